@@ -1,0 +1,415 @@
+=====================
+Titlis-CEP interfaces
+=====================
+
+Titlis-CEP carries four OC-3/STM-1 lines as CEP pseudowires (RFC 4842) over a 64-bit packet interface. Each line is
+served by one partition, ``cep_part``, which turns the line's STS-1 or VC-4 payload into CEP packets and plays received
+packets back onto the line. The top, ``cep_top``, dispatches ingress packets by label, adds transport headers to egress
+packets and holds the APB registers and counters. Everything on this page is visible at the pins and is what the
+testbenches check.
+
+Bytes are numbered in transmission order. On a 64-bit word, byte lane ``k`` is ``data[8k+7:8k]`` and lane 0 is sent
+first. ``keep`` bits are contiguous from lane 0 and all ones except on the last word of a packet.
+
+Clocks and resets
+=================
+
+========== ========== =========================================================================================
+port       frequency  notes
+========== ========== =========================================================================================
+``clk``    115 MHz    core clock, period 8.695 ns; every line and packet port is sampled on its rising edge
+``pclk``   50 MHz     APB clock, asynchronous to ``clk``
+``rst_n``  \-         core reset, active low, asserted asynchronously, released through a synchronizer
+``presetn`` \-        APB reset, active low, asserted asynchronously, released through a synchronizer
+========== ========== =========================================================================================
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the
+reset synchronizers, so that scan controls every flip-flop reset. In functional operation both are held at 0.
+
+Reset of one domain alone
+-------------------------
+
+``rst_n`` alone clears the whole core domain: every partition, the dispatcher, the egress, the template read path, the
+global and per-path registers (settings go back to their reset values) and every counter. While it is low,
+``pkt_in_tready`` and ``pkt_out_tvalid`` are 0, every ``line<p>_out_*`` output is 0, and every APB access completes in
+its first access cycle with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. The template SRAM contents are not cleared.
+
+``presetn`` alone clears only the APB slave and its side of the crossing. No core register, counter or packet is
+changed by it. An access that is in flight when ``presetn`` falls takes effect completely or not at all, and a write in
+flight may be lost; it is never applied twice or in part. While ``presetn`` is low, ``apb_pready``, ``apb_pslverr``
+and ``apb_prdata`` are 0.
+
+Each reset is also caught asynchronously in the other domain and released there through that domain's synchronizer. The
+caught copy clears the handshake state of that domain synchronously, so no running register of the other domain samples
+a signal that changes asynchronously.
+
+The first access after a reset
+------------------------------
+
+An APB access that starts (``apb_psel`` high) in the first ``pclk`` cycle after ``presetn`` is released is served
+normally. An access that starts in the first ``pclk`` cycle after the core has left reset is served normally, exactly
+once, when the core side has seen the reset end; until then it completes with ``apb_pslverr``. The APB side sees the core out of
+reset within 6 ``pclk`` cycles of ``rst_n`` rising. A packet word offered in the first ``clk`` cycle after the core
+reset synchronizer releases is accepted or refused by ``pkt_in_tready`` like any other.
+
+Top-level ports
+===============
+
+``<p>`` is the partition number 0 to 3, from north to south.
+
+================================ === ===== ==================================================================
+port                             dir edge  function
+================================ === ===== ==================================================================
+``line<p>_in_data[7:0]``         in  west  line byte toward the packet side
+``line<p>_in_valid``             in  west  a byte is present; at most one every 4 ``clk`` cycles
+``line<p>_in_frame``             in  west  with the valid of the first byte of a frame (row 0, column 0)
+``line<p>_out_req``              in  west  the framer requests the next outgoing byte; at most one every 4 cycles
+``line<p>_out_frame``            in  west  with the request of the first byte of a frame
+``line<p>_out_data[7:0]``        out west  requested byte, loaded 7 cycles after its request
+``line<p>_out_spe``              out west  the byte is part of the SPE (payload area byte that carries data)
+``line<p>_out_j1``               out west  the byte is the J1 byte of the SPE
+``pkt_in_tdata[63:0]``           in  east  AXI4-Stream ingress, transport header, CEP header and payload
+``pkt_in_tkeep[7:0]``            in  east
+``pkt_in_tlast``                 in  east
+``pkt_in_tvalid``                in  east
+``pkt_in_tready``                out east
+``pkt_out_tdata[63:0]``          out east  AXI4-Stream egress
+``pkt_out_tkeep[7:0]``           out east
+``pkt_out_tlast``                out east
+``pkt_out_tvalid``               out east
+``pkt_out_tready``               in  east
+``apb_paddr[11:0]``              in  north APB4, byte address; bits 1:0 are ignored
+``apb_psel``, ``apb_penable``    in  north
+``apb_pwrite``                   in  north
+``apb_pwdata[31:0]``             in  north
+``apb_pstrb[3:0]``               in  north byte strobes; used by the template window only, registers take whole words
+``apb_prdata[31:0]``             out north
+``apb_pready``                   out north
+``apb_pslverr``                  out north
+``clk``, ``pclk``                in  north
+``rst_n``, ``presetn``           in  north
+``scan_en``, ``test_mode``       in  north
+``scan_in[19:0]``                in  north chains 4p to 4p+3 run through partition p, 16 to 18 through the top on ``clk``,
+                                           19 through the top on ``pclk``
+``scan_out[19:0]``               out north 0 until the chains are stitched
+================================ === ===== ==================================================================
+
+The line ports go through the top on buffers only, so the 7-cycle latency counts at the top's pins.
+
+Partition ports
+===============
+
+``P`` is ``CEP_PATHS`` from ``cep_pkg`` (planned at 3). Apart from ``clk``, ``rst_n``, the scan ports and the line
+ports, every partition port is registered inside the partition and again inside the top.
+
+=================================== === ====== ==============================================================
+port                                dir edge   function
+=================================== === ====== ==============================================================
+``clk``, ``rst_n``                  in  east
+``scan_en``, ``test_mode``          in  east
+``scan_in[3:0]``, ``scan_out[3:0]`` in/ east
+                                    out
+``line_in_*``, ``line_out_*``       \-  west   as ``line<p>_*`` at the top
+``ing_valid``                       in  east   a word from the dispatcher
+``ing_ready``                       out east   the partition can take more words (see flow control)
+``ing_data[63:0]``                  in  east   CEP header and payload, header in lanes 0 to 3 of the first word
+``ing_keep[7:0]``                   in  east
+``ing_sop``, ``ing_eop``            in  east   first and last word of a packet
+``ing_path[1:0]``                   in  east   path within the partition
+``egr_valid``                       out east   a word toward the egress
+``egr_ready``                       in  east   the egress can take more words (see flow control)
+``egr_data[63:0]``                  out east   CEP header and payload, header in lanes 0 to 3 of the first word
+``egr_keep[7:0]``                   out east
+``egr_sop``, ``egr_eop``            out east
+``egr_path[1:0]``                   out east
+``cfg_enable[P-1:0]``               in  east   path enabled
+``cfg_vc4``                         in  east   the partition carries one VC-4 on path 0
+``cfg_long[P-1:0]``                 in  east   payload of 522 bytes, else 261
+``cfg_centre[14P-1:0]``             in  east   jitter buffer centre of path i in bits 14i+13:14i, in bytes
+``cfg_window[12P-1:0]``             in  east   half width of the justification window of path i, in bytes
+``cfg_ss[1:0]``                     in  east   SS bits sent in H1 (and in the Y bytes of a VC-4)
+``evt_tx_packet[P-1:0]``            out east   one pulse per event of path i on bit i, for the counters below
+``evt_rx_packet[P-1:0]``            out east
+``evt_rx_lost[P-1:0]``              out east
+``evt_rx_duplicate[P-1:0]``         out east
+``evt_rx_late[P-1:0]``              out east
+``evt_rx_resync[P-1:0]``            out east
+``evt_tx_dropped[P-1:0]``           out east
+``evt_underrun[P-1:0]``             out east
+``evt_overrun[P-1:0]``              out east
+``evt_justification[P-1:0]``        out east
+``evt_pointer_alarm[P-1:0]``        out east
+=================================== === ====== ==============================================================
+
+Flow control between partition and top
+--------------------------------------
+
+Because ``ing_ready`` and ``egr_ready`` are registered on both sides of the boundary, a sender learns that the receiver
+is full 2 cycles late and its own registered ``valid`` reaches the receiver 2 cycles after that. The sender sends a word
+only in a cycle in which its registered copy of ready is 1. The receiver lowers ready while it still has room for at
+least 4 more words, and it takes every word that arrives. No word is ever refused on these links.
+
+The line side
+=============
+
+Frame and positions
+-------------------
+
+A line carries an STS-3 (STM-1) frame of 9 rows by 270 columns every 125 us, 2,430 bytes in row order. The frame marker
+comes with byte 0 (row 0, column 0). A position is a row ``r`` (0 to 8) and column ``c`` (0 to 269). Columns 0 to 8 are
+transport overhead; the rest is the payload area. The input and output sides count positions independently, each from
+its own frame marker, and a marker that arrives where the count does not expect it restarts the count there. Before the
+first marker every byte is ignored on the input and every requested byte is sent as 0 on the output.
+
+With ``cfg_vc4`` = 0 the line carries three STS-1 paths. Path ``k`` owns every column ``c`` with ``c mod 3 = k``. Its
+H1, H2 and H3 bytes are in row 3 at columns ``k``, ``3+k`` and ``6+k``. Its payload area has 87 bytes per row, and the
+pointer offsets 0 to 782 number them starting with the first one after H3 (row 3, column ``9+k``), running to the end of
+row 8 (offset 521) and on through rows 0 to 2 of the next frame (522 to 782).
+
+With ``cfg_vc4`` = 1 the line carries one VC-4 on path 0. H1 is at row 3 column 0 and H2 at column 3. Columns 1 and 2
+carry the Y byte ``1001SS11`` and columns 4 and 5 carry ``11111111`` (concatenation indication). H3 is columns 6 to 8.
+The payload area has 261 bytes per row. Pointer offset ``n`` (0 to 782) names the three bytes ``3n`` to ``3n+2`` of the
+payload area, counted the same way from row 3 column 9.
+
+Pointer word
+------------
+
+H1 and H2 hold ``NNNN SS II DIDIDIDI`` as in GR-253 and G.707: NDF ``NNNN`` (``0110`` normal, ``1001`` new data), the
+SS bits, and a 10-bit pointer value whose bits 9, 7, 5, 3 and 1 are the I bits and 8, 6, 4, 2 and 0 the D bits.
+
+* An increment (positive justification) is sent as the previous pointer value with all I bits inverted. In that frame
+  the payload byte at offset 0 (three bytes for a VC-4) is a stuff byte, and the pointer is one higher from the next
+  frame.
+* A decrement (negative justification) is sent with all D bits inverted. In that frame H3 (three bytes for a VC-4)
+  carries SPE data, and the pointer is one lower from the next frame.
+* A receiver reads an increment when at least 3 of the 5 I bits are inverted and at most 2 of the D bits, and a
+  decrement the other way round.
+
+The SPE is 783 bytes for an STS-1 and 2,349 for a VC-4. J1 is its first byte and sits at the pointer offset.
+
+Pointer interpreter (line input)
+--------------------------------
+
+Each path runs the pointer state machine once per frame on its H1 and H2 (for a VC-4, the first H1 and H2):
+
+================ ========================================================================== ==========
+state            leaves on                                                                  to
+================ ========================================================================== ==========
+NORM             NDF enabled with a valid value: new pointer at once                        NORM
+NORM             increment or decrement with the NDF normal, at least 3 frames after the      NORM
+                 last pointer change: justification
+NORM             3 frames in a row with a valid normal pointer equal to each other but       NORM
+                 not to the current one: that value becomes the pointer
+NORM             8 invalid pointers in a row (a value over 782, or NDF enabled with one)     LOP
+NORM             3 frames in a row with H1 and H2 all ones                                   AIS
+LOP or AIS       3 frames in a row with the same valid value and a normal NDF                NORM
+LOP              3 frames in a row with H1 and H2 all ones                                   AIS
+AIS              8 invalid pointers in a row                                                 LOP
+================ ========================================================================== ==========
+
+After reset, after a change of ``cfg_vc4`` and while a path is disabled, its interpreter is in LOP. Entering LOP or
+AIS pulses ``evt_pointer_alarm``. In NORM every SPE byte and the J1 byte are marked; in LOP and AIS every payload-area
+byte of the path counts as an SPE byte of value ``0xFF`` (path AIS), so the packet rate does not change.
+
+Packetizer
+----------
+
+A path's SPE bytes are packed in arrival order into payloads of 261 bytes (``cfg_long`` = 0) or 522 bytes (1). The
+first payload starts with the first SPE byte after the path is enabled. Each packet gets a 4-byte CEP header, sent as
+bytes 0 to 3 of the packet:
+
+====== ======= =================================================================================================
+byte   bits    field
+====== ======= =================================================================================================
+0      7       L: the interpreter was in LOP or AIS while any byte of this payload arrived
+0      6       R: the path's receive side is not playing out (before play-out starts, or re-centring)
+0      5       N: a negative justification was read in this payload (H3 carried a data byte of it)
+0      4       P: a positive justification was read in this payload (a stuff byte stood among its bytes)
+0..1   11:0    structure pointer: offset of the J1 byte within the payload, or ``0xFFF`` if it holds none
+2..3   15:0    sequence number, most significant byte first
+====== ======= =================================================================================================
+
+The sequence number of a path starts at 0 when the path is enabled and goes up by one for each payload, modulo 65,536.
+
+The TX buffer holds two halves of 66 words for each path. A packet is queued for sending when its half is full. If a
+half fills while the path's other half still holds an unsent packet, one packet is dropped and ``evt_tx_dropped``
+pulses: the older packet if none of its words has been read for sending yet, and else the newly filled one, whose half
+is then filled again from its start. A packet that has started is always sent whole. A dropped packet's sequence number
+stays used, so the far end sees a lost packet.
+
+Full packets of the partition's paths leave on ``egr_*`` one after the other, oldest first, with no gap between words
+while ``egr_ready`` allows. ``evt_tx_packet`` pulses once for each packet sent.
+
+Receive ordering
+----------------
+
+``L`` is the path's payload size and ``D`` its jitter buffer size: 4,096 bytes for an STS-1, 12,288 for a VC-4. The
+play-out point is the next byte to be played; it lies in the payload of sequence number ``s_p`` at byte offset ``o``.
+For a packet with sequence number ``s``, ``d = (s - s_p) mod 65,536``; ``d`` from 0 to 32,767 is ahead, the rest behind.
+The packet's bytes lie ``d*L - o`` to ``d*L - o + L - 1`` bytes ahead of the play-out point.
+
+Each packet is classified once, by its header, in this order:
+
+1. Path disabled or still in reset: dropped, no event.
+2. Before the path's first packet after enable, reset or a resynchronization: the packet sets ``s_p`` = ``s`` and
+   ``o`` = 0, and is taken as in the window.
+3. Behind (``d`` of 32,768 or more), or ``d`` = 0 with ``o`` > 0: late, dropped, ``evt_rx_late``.
+4. Its last byte lies ``D`` or more bytes ahead (``(d+1)*L - o > D``): too early, dropped, ``evt_overrun``.
+5. Its place already holds a received packet: duplicate, dropped, ``evt_rx_duplicate``.
+6. Otherwise it is written to its place. It is received, with ``evt_rx_packet``, only if its payload is exactly ``L``
+   bytes and the play-out point has not reached its first byte when its last word arrives. A longer payload is written
+   up to ``L`` bytes and the rest is discarded. A packet that is written but not received leaves its place to be
+   concealed, and counts only as lost when that place is played.
+
+A packet with the L bit set is written as ``L`` bytes of ``0xFF``. The received N and P bits are not used.
+
+Three late or too-early packets in a row resynchronize the path if its buffer holds no received packet ahead of the
+play-out point when the third (or a later one in the same run) arrives: that packet is then taken as the first of a new
+stream (rule 2), the buffer is flushed, play-out restarts as after enable, and ``evt_rx_resync`` pulses. Any packet in
+the window ends the run. While the buffer still holds received data, such packets are only dropped and counted.
+
+Concealment, play-out and justification
+---------------------------------------
+
+When the play-out point enters the place of a packet that has not been received, that packet's ``L`` bytes are played
+as ``0xFF`` and ``evt_rx_lost`` pulses once.
+
+The fill is the number of bytes from the play-out point to the end of the furthest packet written. After a (re)start the
+path plays path AIS until the fill reaches ``cfg_centre``. Play-out then begins at the first J1 byte at or after the
+play-out point, as the structure pointers of the received packets give it, and bytes before that J1 are skipped. The J1
+is played at the next SPE position of the line output. The pointer value is that position's offset, and the next
+H1 and H2 carry it with NDF enabled; later frames carry it with a normal NDF. Each later SPE byte is played in turn.
+
+The fill is sampled at each played SPE byte and averaged over two frames (1,566 samples for an STS-1 and 4,698 for a
+VC-4). At the end of each two-frame window the manager asks for a negative justification if the average is above
+``cfg_centre + cfg_window`` and for a positive one if it is below ``cfg_centre - cfg_window``. The pointer generator
+makes at most one justification every four frames and pulses ``evt_justification`` for each.
+
+When the play-out point reaches the end of the furthest packet written (the fill is zero), ``evt_underrun`` pulses and
+the path re-centres: it plays path AIS until the fill is back at the centre and restarts with a new J1 and NDF. When the
+average is above ``D - L``, ``evt_overrun`` pulses and the play-out point moves ahead to leave a fill of
+``cfg_centre``, again with a new J1 and NDF.
+
+Line output
+-----------
+
+The framer requests byte ``n`` at ``clk`` edge ``t`` (``line_out_req`` sampled high); ``line_out_data``,
+``line_out_spe`` and ``line_out_j1`` load that byte at edge ``t+7`` and hold it until the next byte loads.
+
+============================================ =============================== ====== =====
+position                                     data                            spe    j1
+============================================ =============================== ====== =====
+H1, H2 of a playing path                     pointer word                    0      0
+H1 .. H3 and payload of a path not playing   ``0xFF`` (path AIS; H3 0)       0      0
+Y bytes and ``0xFF`` bytes of a VC-4         as above                        0      0
+H3                                           0, or SPE data in a decrement   0 or 1 0 or 1
+payload-area byte of a playing path          SPE byte, 0 in an increment's   1 or 0 J1 only
+                                             stuff byte
+other transport overhead                     0                               0      0
+============================================ =============================== ====== =====
+
+The top
+=======
+
+Ingress dispatch
+----------------
+
+An ingress packet holds a transport header, the 4-byte CEP header and the payload. The dispatcher reads a 20-bit label
+from the three bytes at byte offset ``LABEL_OFFSET`` (``label = {byte0, byte1, byte2[7:4]}``, as an MPLS label) and
+compares it with the labels of the enabled paths. On a match with path ``q`` it removes the path's ``HEADER_LENGTH``
+bytes from the front and sends the rest to partition ``q / P``, path ``q mod P``, realigned so that the CEP header
+starts in lane 0. A packet with no match, or one that ends before its label or its CEP header, is dropped whole and
+counted in ``UNKNOWN_LABEL``. If two enabled paths have the same label, the lower path number takes the packet.
+``pkt_in_tready`` is 0 while the target partition's link is full or the core is in reset.
+
+Egress
+------
+
+The egress takes whole packets from the four partitions in round-robin order. Each packet leaves as the path's
+``HEADER_LENGTH`` bytes from the template SRAM, then the CEP header and payload. A 522-byte payload with a 40-byte
+header is 566 bytes, 71 words; once its first word is valid, ``pkt_out_tvalid`` stays 1 until its last word while
+``pkt_out_tready`` is 1. ``tdata``, ``tkeep`` and ``tlast`` hold steady while ``tvalid`` is 1 and ``tready`` is 0.
+
+Conflicts on shared resources
+=============================
+
+========================================================= =====================================================
+requests that meet                                        outcome
+========================================================= =====================================================
+a line read and a packet write on one jitter buffer        the read goes first; the write waits in the write queue
+a line write and a packet read on the TX buffer            the write goes first; the read waits, and the egress
+                                                           queue keeps the packet gap-free
+an APB access and an egress read on the template SRAM      the egress read goes first; the APB access is done in
+                                                           the next free cycle and completes later
+a counter increment in the cycle the counter is read       the read returns the value before the increment, and
+                                                           the counter restarts at 1
+an APB write to a path's template while it sends           order is free: a packet may carry header words from
+                                                           before and after the write; disable the path first
+an APB access during either reset or in the first cycle    as in "Reset of one domain alone" and "The first access
+after it                                                   after a reset"
+a packet for a disabled path                               dropped by the dispatcher and counted in
+                                                           ``UNKNOWN_LABEL``; one already in a partition is dropped
+                                                           there with no event
+a path disabled while traffic runs                         transmit: a packet already started on ``egr_*`` is sent
+                                                           whole, every other buffered packet is discarded;
+                                                           receive: the buffer is flushed and the path plays path AIS
+a path re-enabled                                          sequence numbers restart at 0 and the receive side takes
+                                                           the first packet as a new stream
+``cfg_vc4`` changed while traffic runs                     as if every path of the partition were disabled and
+                                                           enabled again
+========================================================= =====================================================
+
+Registers
+=========
+
+Registers are 32 bits wide and live in the core domain. Unused bits read 0 and ignore writes. An access to an unused
+address completes with ``apb_pslverr`` = 1. Counters clear when read and saturate (16-bit) or wrap (32-bit).
+
+Global registers
+----------------
+
+======= ================= ====== ======= ==================================================================
+address name              access reset   function
+======= ================= ====== ======= ==================================================================
+0x000   ``ID``            RO     0x43455001 identification
+0x004   ``LABEL_OFFSET``  RW     0       [5:0] byte offset of the label in the transport header (0 to 37)
+0x008   ``SS_BITS``       RW     2       [1:0] SS bits for H1 and the Y bytes
+0x00C   ``UNKNOWN_LABEL`` RC     0       [15:0] ingress packets dropped by the dispatcher, saturating
+======= ================= ====== ======= ==================================================================
+
+Template window
+---------------
+
+0x200 to 0x3FF map the 64 x 64 template SRAM: address ``0x200 + 8w`` is bits 31:0 of word ``w`` and ``0x204 + 8w`` bits
+63:32. ``apb_pstrb`` writes single bytes. Path ``q`` (``q = P*p + i``) uses words ``5q`` to ``5q+4``, header byte ``b``
+in word ``5q + b/8``, lane ``b mod 8``.
+
+Per-path registers
+------------------
+
+Path ``q`` has a block at ``0x400 + 0x40*q``. With ``P`` below 3 the blocks of paths that do not exist read 0 and
+ignore writes.
+
+====== ================== ====== ===== =================================================================
+offset name               access reset function
+====== ================== ====== ===== =================================================================
+0x00   ``PATH_CTRL``      RW     0     [0] enable, [1] VC-4 (path 0 of a partition only; this sets
+                                       ``cfg_vc4``), [2] 522-byte payload
+0x04   ``LABEL``          RW     0     [19:0] pseudowire label
+0x08   ``HEADER_LENGTH``  RW     0     [5:0] transport header bytes, 4 to 40
+0x0C   ``JB_CENTRE``      RW     2048  [13:0] jitter buffer centre in bytes
+0x10   ``JB_WINDOW``      RW     64    [11:0] half width of the justification window in bytes
+0x14   ``TX_PACKETS``     RC     0     32-bit count of packets sent
+0x18   ``RX_PACKETS``     RC     0     32-bit count of packets received
+0x1C   ``RX_LOST``        RC     0     [15:0] packets concealed
+0x20   ``RX_DUPLICATE``   RC     0     [15:0]
+0x24   ``RX_LATE``        RC     0     [15:0]
+0x28   ``RX_RESYNC``      RC     0     [15:0]
+0x2C   ``TX_DROPPED``     RC     0     [15:0]
+0x30   ``UNDERRUN``       RC     0     [15:0]
+0x34   ``OVERRUN``        RC     0     [15:0] re-centrings after overrun and packets dropped as too early
+0x38   ``JUSTIFICATIONS`` RC     0     [15:0] justifications made by the pointer generator
+0x3C   ``POINTER_ALARMS`` RC     0     [15:0] entries into LOP or AIS on the line input
+====== ================== ====== ===== =================================================================
+
+A setting reaches its partition within 8 ``clk`` cycles of the APB access completing.
