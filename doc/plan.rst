@@ -1,0 +1,405 @@
+================
+Titlis-CEP plan
+================
+
+Titlis-CEP carries four OC-3/STM-1 lines across a packet network as CEP pseudowires, in both directions, on one
+115 MHz core clock in IHP SG13G2. Each line has its own hardened partition, ``cep_part``, which serves three STS-1
+paths or one VC-4. The top, ``cep_top``, holds the packet ports, the dispatcher and the egress, the APB registers and
+the counters. What the ports and registers do is specified in "Titlis-CEP interfaces". This plan gives the structure
+behind it: the units, the clocks and resets, the floorplan, the budgets and how we verify them.
+
+Levels and names
+================
+
+========= ============= ============================ ============== ==========================================
+level     module        instances                    planned cells  macros
+========= ============= ============================ ============== ==========================================
+partition ``cep_part``  ``u_part0`` to ``u_part3``,  17,000 each    4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+                        north to south
+top       ``cep_top``   one                          13,000 own     1 x ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+========= ============= ============================ ============== ==========================================
+
+The number of paths per partition is ``CEP_PATHS`` in the package ``cep_pkg``. It may be 1 to 3 and is planned at 3.
+With 1 a partition carries a VC-4 only. The top instantiates ``cep_part`` without a parameter override, so the package
+is the only place where the size changes.
+
+====================== ========= ===========================================================================
+unit                   level     job
+====================== ========= ===========================================================================
+``cep_ptr_interp``     partition one per path, follows H1/H2 and marks SPE bytes, J1 and justifications
+``cep_packetizer``     partition packs SPE bytes into CEP payloads in the TX buffer and sends full packets
+``cep_depacketizer``   partition classifies received packets and writes them into the jitter buffers
+``cep_jitter_buffer``  partition three 512 x 64 SRAMs with the line read port and the packet write queue
+``cep_buffer_mgr``     partition play-out point, fill average, start, re-centring, justification requests
+``cep_ptr_gen``        partition H1/H2/H3, J1 placement and justification on the line output
+``cep_line_out``       partition the 7-stage pipeline from ``line_out_req`` to the output byte
+``cep_apb``            top       APB slave on ``pclk`` and its side of the toggle handshake
+``cep_regs``           top       global registers and the register bus down the east column
+``cep_part_regs``      top       one slice for each partition: its path settings and counters
+``cep_dispatch``       top       label lookup, transport header removal, words to the partitions
+``cep_egress``         top       round-robin over partitions, template header insertion, ``pkt_out_*``
+====================== ========= ===========================================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``cep_sram_512x64``, ``cep_sram_64x64``,
+``cep_clock_gate``, ``cep_sync`` and ``cep_reset_sync``. The SRAM wrappers tie the BIST inputs off and register the
+read data at the macro (address sampled at edge n, data valid after edge n+1).
+
+Line to packet
+==============
+
+The line input is registered at the west edge of the partition. One ``cep_ptr_interp`` per path counts the STS-3
+frame position from ``line_in_frame``, runs the pointer state machine on its H1/H2 and marks each SPE byte, the J1 and
+each justification. In LOP or AIS it passes path AIS, so the packet rate stays the same.
+
+``cep_packetizer`` packs each path's SPE bytes into 64-bit words and writes them into that path's half of the TX
+buffer, one 512 x 64 SRAM with two halves of 66 words for each path. When a half holds a whole payload it is queued
+as a packet with its 4-byte CEP header. Packets leave on ``egr_*`` oldest first, one word a cycle, through an egress
+queue at the east edge that is filled before the first word goes out. Line writes take the single SRAM port ahead of
+packet reads. A packet that has started on ``egr_*`` is always finished, and the drop rule for a stalled path is in
+"Titlis-CEP interfaces", section "Packetizer".
+
+In the top, ``cep_egress`` takes whole packets from the four partitions in turn, prefixes each with its path's
+transport header from the template SRAM, realigns the CEP header and payload behind it and drives ``pkt_out_*``.
+
+Packet to line
+==============
+
+``cep_dispatch`` reads the label at the configured offset, matches it against the twelve path labels, strips the
+transport header and sends the CEP header and payload to the partition on ``ing_*`` with the path number.
+
+``cep_depacketizer`` classifies each packet once, by its header, as the section "Receive ordering" of
+"Titlis-CEP interfaces" lays down, and writes accepted payloads to their place by sequence number. It rotates the
+bytes and uses the SRAM bit mask where a payload does not start on a word boundary. Each STS-1 path owns one jitter
+buffer SRAM, and a VC-4 is striped across all three. Packet writes wait in a write queue of at least four words
+because line reads take the port first.
+
+``cep_buffer_mgr`` keeps the play-out point and the fill of each path, starts play-out when the fill reaches
+``cfg_centre``, averages the fill over two frames and asks for a justification when the average leaves the window.
+``cep_ptr_gen`` places J1, writes H1/H2/H3 (with the concatenation indication for a VC-4) and makes at most one
+justification every four frames. ``cep_line_out`` turns each request into a byte.
+
+Line output pipeline
+--------------------
+
+The framer requests a byte with ``line_out_req`` and the byte loads at the seventh edge after the one that sampled the
+request. The line ports pass the top on buffers only, so the partition's west-edge registers are the port registers
+and the count holds at the top's pins.
+
+===== ============ ===========================================================================================
+edge  stage        work
+===== ============ ===========================================================================================
+n     \-           ``line_out_req`` sampled
+n+1   1            position decode (row, column, path, byte offset), jitter buffer address
+n+2   2            the SRAM samples its address, and a queued packet write waits
+n+3   3            SRAM data registered at the macro
+n+4   4            transfer from the far (eastern) SRAM to the west logic
+n+5   5            byte select from the 64-bit word
+n+6   6            pointer word, stuff byte, path AIS and overhead zero insertion
+n+7   7            ``line_out_data``, ``line_out_spe`` and ``line_out_j1`` load
+===== ============ ===========================================================================================
+
+Stage 3 holds nothing but the read, because the read takes 6.4 to 6.7 ns at the slow corner. Stage 4 exists for
+jitter buffer 2, which stands in an eastern slot 1 mm or more from the line logic. Reads of the two western buffers pass
+the same register, so the latency never depends on the buffer. Requests come at most one every 4 cycles, so at most
+two bytes are in the pipeline at once.
+
+Sizes and rates
+===============
+
+Throughput
+----------
+
+An OC-3 at 155.52 Mb/s is 19.44 MB/s, one byte every 115 / 19.44 = 5.92 cycles at 115 MHz. The design is sized for
+the line rule of at most one byte every 4 cycles, so a framer may send bytes in bursts faster than the average.
+
+A partition moves one 64-bit word per cycle. The longest packet is a 522-byte payload with its 4-byte CEP header and a
+40-byte transport header, 566 bytes or 70.75 words, so it takes 71 cycles on ``pkt_out_*``. The limit is 71 cycles, and
+the workload run of the top testbench prints the worst case as ``FIGURE packet_cycles``.
+
+================================= ============ ============== ======================== ==================
+path and payload                  SPE rate     packets/s      words, 40-byte header    one half fills in
+================================= ============ ============== ======================== ==================
+STS-1, 522 bytes                  6.264 MB/s   12,000         71                       83.3 us
+STS-1, 261 bytes                  6.264 MB/s   24,000         39                       41.7 us
+VC-4, 522 bytes                   18.79 MB/s   36,000         71                       27.8 us
+VC-4, 261 bytes                   18.79 MB/s   72,000         39                       13.9 us
+================================= ============ ============== ======================== ==================
+
+The STS-1 SPE is 783 bytes and the VC-4 SPE 2,349 bytes every 125 us. A partition sends at most 72,000 packets a
+second either way, so the four partitions fill 4 x 72,000 x 39 / 115 M = 9.8% of ``pkt_out_*``. The last column is
+the longest stall on ``egr_*`` that a path survives without a drop.
+
+TX buffer
+---------
+
+A CEP header and a 522-byte payload are 526 bytes, 65.75 words, rounded up to 66. Two halves for each of three paths
+use 2 x 66 x 3 = 396 of the 512 words. Line writes need at most one cycle in 32 (8 bytes a word, a byte at most every
+4 cycles). A 71-word packet therefore meets at most three line writes, and an egress queue of at least 8 words, filled
+before the first word leaves, never runs dry while the top is ready.
+
+Jitter buffer
+-------------
+
+One 512 x 64 SRAM is 4,096 bytes. At the STS-1 SPE rate of 783 bytes per 125 us (6.264 MB/s) that is 4,096 / 6.264 =
+654 us. A VC-4 striped over all three SRAMs has 12,288 bytes at 2,349 bytes per 125 us (18.79 MB/s), again 654 us.
+
+A packet is accepted only if its last byte lies less than one buffer depth ahead of play-out, so an accepted packet can
+never land on bytes that are still to be played. The depth in packets is the window that far-end jitter and reordering
+must fit into.
+
+============== ============== ============= =============
+path           depth          522 bytes     261 bytes
+============== ============== ============= =============
+STS-1          4,096 bytes    7.85 packets  15.7 packets
+VC-4           12,288 bytes   23.5 packets  47.1 packets
+============== ============== ============= =============
+
+The fill is averaged over two frames (250 us) because that is a whole number of packets for both payload sizes and
+both path types: 1,566 bytes = 3 x 522 = 6 x 261 for an STS-1, and 4,698 = 9 x 522 = 18 x 261 for a VC-4. The
+arrival phase of the packets therefore does not ripple into the average. One frame of an STS-1 would hold 1.5 packets
+of 522 bytes and show up to 43.5 bytes of ripple.
+
+A justification moves one byte (three for a VC-4) at most every four frames, which follows a far-end clock offset of up
+to 1 / (4 x 783) = 319 ppm. The same figure holds for a VC-4 (3 / (4 x 2,349)).
+
+Clocking and resets
+===================
+
+Clocks and modes
+----------------
+
+``clk`` is the core clock at 115 MHz (8.695 ns). ``pclk`` runs the APB slave at 50 MHz and is asynchronous to it. The
+only crossing is the APB toggle handshake in ``cep_apb`` and the two caught resets described below.
+
+There are two modes. In ``func`` both scan controls are 0. In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both
+clocks run at 25 MHz (40 ns) from their own ports. Capture runs with ``scan_en`` at 0 under the functional
+constraints, so it is timed in ``func``. ``test_mode`` bypasses the reset synchronizers, and that bypass is timed in
+``shift``.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low, asserted asynchronously and released through a
+``cep_reset_sync`` in their own domain. Each partition synchronizes ``rst_n`` itself, so its reset tree stays inside
+it. No port accepts a transfer while the logic behind it is in reset (``ing_ready``, ``egr_valid``, ``pkt_in_tready``
+and ``pkt_out_tvalid`` are 0).
+
+The handshake needs more than that. If the APB side were reset while its request toggle is 1, the toggle would fall
+asynchronously and the core would see a request that was never made. The rules are:
+
+* Each reset is also caught asynchronously in the other domain by a ``cep_reset_sync`` on that domain's clock and
+  then passed through a ``cep_sync``, so that the caught copy both asserts and releases on that domain's edges.
+* The caught copy is used only as a synchronous clear of that domain's end of the handshake (toggle synchronizer,
+  edge detector and pending access). It must reach the clear at least one edge before a toggle changed by the same
+  reset can reach the edge detector, which covers a cycle lost to metastability in either synchronizer. The toggle
+  therefore passes one more stage than the caught copy.
+* The held address, write data and read data registers have no reset. They are stable whenever the other side samples
+  them.
+* While the APB side sees the core in reset, every access completes in its first access cycle with ``apb_pslverr``.
+
+The outcome seen at the pins is given in "Titlis-CEP interfaces", sections "Reset of one domain alone" and "The first
+access after a reset".
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is on a scan chain. Each partition has four chains (partition p holds chains 4p to 4p+3). The top
+has chains 16 to 18 on ``clk`` and chain 19 alone on ``pclk``, because chains never mix clocks. A chain does not end on
+the first stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` behind ``cep_clock_gate``, with ``scan_en`` on
+the test enable.
+
+Floorplan
+=========
+
+The die is about 2,370 um wide and 2,850 um tall, close to the 4 by 5 outline. The partitions are stacked from north
+to south, ``u_part0`` at the top, against a 20 um strip along the west edge that holds the top's line port buffers.
+The channels between partitions are 20 um wide, inside the limit of 30 um. The top's own logic fills a north band
+about 150 um tall (APB, crossing, global registers and the template SRAM, pins facing south) and an east column about
+300 um wide. The column holds each partition's register slice beside it, and the dispatcher and egress between
+partitions 1 and 2, next to the packet pins at the middle of the east edge. A cut across the column then carries at
+most two partitions' packet buses, the register bus and the template read data, about 460 wires against about 750
+usable vertical tracks on Metal2 and Metal4.
+
+============= ====== ==================================================================
+edge          level  pins
+============= ====== ==================================================================
+west          top    ``line<p>_*`` in partition order from the north
+east          top    ``pkt_in_*`` and ``pkt_out_*``, at the middle
+north         top    ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, scan
+west          part   ``line_in_*``, ``line_out_*``
+east          part   ``ing_*``, ``egr_*``, ``cfg_*``, ``evt_*``, ``clk`` (middle), ``rst_n``, scan
+============= ====== ==================================================================
+
+Partition
+---------
+
+A partition is 2,030 by 650 um. Its four SRAM strips (784.48 by 191.34 um, pins along one long edge) lie in two rows
+along the north and south edges with their pins facing inward. The north row is unflipped (R0) and the south row
+mirrored (MX). Two strips side by side take 1,569 um of the width, which leaves about 460 um of full-height core
+for the line logic at the west end and the packet logic at the east end. Between the rows a band 650 - 2 x 191.34 =
+267 um tall runs the whole width, so every byte crosses from west to east on Metal3 and Metal5 inside the band and
+never climbs over a strip. That is about 550 tracks on each of those layers at a 0.48 um pitch, less the Metal5
+straps. Jitter buffers 0 and 1 take the two western slots, next to the line output, and jitter buffer 2 and the TX
+buffer the eastern ones. A row of capture registers lines each strip's pin edge.
+
+Area
+----
+
+Utilization is standard-cell area over the core area less the macros, that is sign-off's ``cell_area_um2 /
+(core_area_um2 - macro_area_um2)``. Buffers, clock tree, tie and antenna cells count, fill and decap do not.
+
+================================== =======================================================
+item                               figure
+================================== =======================================================
+SRAM strip                         784.48 x 191.34 = 150,100 um2, four per partition 600,400
+partition core                     2,030 x 650 = 1,319,500 um2
+core less macros                   1,319,500 - 600,400 = 719,100 um2
+standard cells                     17,000 x 22 um2 = 374,000 um2
+utilization                        374,000 / 719,100 = 52.0%
+band between the rows              267 um
+die width                          20 (west strip) + 2,030 + about 300 (east column) + margins = about 2,370 um
+die height                         about 150 (north band) + 4 x 650 + 3 x 20 + margins = about 2,850 um
+template SRAM                      784.48 x 64.36 um in the north band
+================================== =======================================================
+
+The top's 13,000 cells are planned from its register bits. Its counters are 3 paths x (2 x 32 + 9 x 16 bits) = 624
+bits for each partition and 2,496 for the chip. The path settings add 12 x 55 = 660 bits, and the top's side of the
+partition boundary registers 4 x 276 = 1,104 (78 bits on ``ing_*``, 78 on ``egr_*``, 87 on ``cfg_*`` and 33 on
+``evt_*``). With the dispatch and egress data paths and the APB crossing that is
+about 5,000 flip-flops, and with their incrementers and read multiplexers about 13,000 cells. Both cell counts are
+estimates and are re-derived from the first synthesis, whose figures the run records will carry. The locked sign-off
+limits hold planned sizes of 34,000 and 26,000 cells, twice these, so we record our counts against 17,000 and 13,000.
+
+Power
+=====
+
+Each partition carries its grid on Metal5 (horizontal straps, which also cross the SRAMs' Metal4 supply pins) and
+TopMetal1 (vertical straps, which are the partition's supply pins). The top lays TopMetal2 straps over everything,
+joins them to the partitions' TopMetal1 pins, and feeds its own rows through TopMetal1 and via stacks. Signals route
+on Metal1 to Metal5 at both levels. The supply nets are ``VDD`` and ``VSS`` at 1.2 V.
+
+The drops of the two levels add, so the static drop limit of 3% is divided into 2.0% inside a partition and 0.9% at
+the top, 2.9% in all. The activity for the power analysis comes from the workload run of the top testbench.
+
+Clock tree
+----------
+
+``clk`` enters at the north edge and runs down the east column to a pin at the middle of each partition's east edge.
+Each partition builds its own tree and reports its insertion delay in its timing views, and the top balances its own
+registers against it. The SRAM clock pins are tapped about 0.5 ns ahead of the register leaves. That helps the read
+path and the SRAMs' long input hold times (up to 1.4 ns at the slow corner). ``pclk`` stays in the north band.
+
+Timing budget
+=============
+
+===================================== =================================================================
+item                                  value
+===================================== =================================================================
+core period                           8.695 ns at slow (1.08 V, 125 C), hold also at fast (1.32 V, -40 C)
+on-chip variation                     5%, early and late
+uncertainty                           0.25 ns setup, 0.05 ns hold
+APB period                            20 ns
+crossings and asynchronous resets     ``set_max_delay`` 8.0 ns with ``-ignore_clock_latency``, no hold
+clock drivers                         ``sg13g2_buf_8``
+other drivers and loads               ``sg13g2_buf_4``, 20 fF on outputs
+===================================== =================================================================
+
+The 8.0 ns bound is shorter than one core period, so held address and data settle well before the toggle that
+announces them has passed its synchronizer.
+
+Port budgets
+------------
+
+Budgets are input and output delays against the clock named, counted from the mean clock arrival at the registers.
+
+=========== ======================================================= =========== ===========
+level       ports                                                   ``func``    ``shift``
+=========== ======================================================= =========== ===========
+top         ``line*`` against ``clk``                               3.5 ns      10 ns
+top         ``pkt_*`` against ``clk``                               4.3 ns      10 ns
+top         ``apb_*`` against ``pclk``                              9 ns        10 ns
+top         all others                                              3.5 ns      10 ns
+partition   ``line_in_*``, ``line_out_*``                           3.8 ns      10 ns
+partition   ``ing_*``, ``egr_*``, ``cfg_*``, ``evt_*``              2.5 ns      10 ns
+partition   scan ports, ``scan_en``, ``test_mode``, ``rst_n``       3.5 ns      10 ns
+=========== ======================================================= =========== ===========
+
+The partition's budgets follow from the top's. A line port passes the top on a buffer in the west strip, which costs
+about 0.3 ns, so the partition sees 3.5 + 0.3 = 3.8 ns. Every east-edge port is registered on both sides, and the
+top's register sits beside the partition in the east column. Its 2.5 ns cover clock-to-output, up to about 300 um of
+wire and a buffer, and leave the partition 8.695 - 2.5 - 0.25 = 5.9 ns to its first or from its last register.
+
+SRAM read path
+--------------
+
+The read takes up to 6.7 ns at the slow corner, 7.04 ns with 5% variation. Against 8.695 ns less 0.25 ns of
+uncertainty that leaves 1.41 ns for the wire to the capture register and its setup, and the early SRAM clock adds about
+0.5 ns. Nothing else fits in stage 3, so the capture registers must sit at the strip's pins.
+
+Stage margins
+-------------
+
+The flow repairs to a setup margin that shrinks towards sign-off. Its starting values are 0.60 ns at placement,
+0.45 ns after the clock tree, 0.35 ns at global route and 0.25 ns (the sign-off uncertainty) at sign-off. They are
+re-derived from the first full partition run without post-route repair, as the uncertainty plus each stage's measured
+optimism against sign-off. The aim is that every endpoint that meets its margin after global routing also meets
+sign-off timing before any post-route repair. The per-layer RC is fitted to extraction first, so that net capacitance
+after global routing lies within 5% of extraction in total and within 10% on 95% of the nets over 100 um.
+
+Verification plan
+=================
+
+A reference model is written from "Titlis-CEP interfaces" before the RTL. The self-checking top testbench is written
+from the same specification by an author other than the RTL's and compares the pins against the model. A run is
+chosen with ``+test=NAME``. Each partition also has a testbench of its own for fast mutant runs. The receive ordering
+rules (window, duplicates, late packets, concealment, and the write queue against line reads) are model-checked in
+Murphi by ``make model``, outside CI, before the depacketizer and jitter buffer RTL are written.
+
+======================================================= =====================================================
+run or check                                            what it shows
+======================================================= =====================================================
+top testbench ``+test=workload``                        sustained OC-3 traffic on all four lines, STS-1 and
+                                                        VC-4, ``FIGURE packet_cycles`` (at most 71) and
+                                                        ``FIGURE line_latency_cycles`` (7 for every byte),
+                                                        activity for power
+top testbench, sequence cases                           lost, duplicate, reordered, late, early, short and
+                                                        long packets, far-end restarts
+top testbench, clock offset                             justifications follow a far-end offset, none at zero
+top testbench, VC-4 loopback                            one partition's line output into another's input
+top testbench, ``pkt_out_tready`` stalls                short and long stalls mid-packet, drops counted
+top testbench, resets                                   each reset alone in mid-traffic, an access in the
+                                                        first cycle after it ends, accesses in core reset
+scan shift simulation                                   a pattern through every chain
+four-state simulation                                   no control output unknown after reset
+flat timing across the hierarchy                        both levels together at both corners
+CI floorplan check                                      utilization, keep-outs, pin sides, macro orientation,
+                                                        chains and routing layers on the placed design
+======================================================= =====================================================
+
+CI runs the sign-off command's lock, design and testbench checks on every landing, the flow through global placement
+of a partition with an equivalence check of its netlist against the RTL, the early sign-off of every level and the
+floorplan check. ``make signoff`` rebuilds every level from a clean checkout and runs the whole sign-off outside CI.
+
+Each finding of "Titlis-CEP design review" names the run that covers it. None of these runs exists yet.
+
+Known risks
+===========
+
+1. The SRAM read path leaves about 1.4 ns after variation. The capture registers must sit at the pins and the SRAM
+   clocks must be early, or stage 3 fails.
+2. The strips block Metal1 to Metal4, so the band carries all west-east traffic on Metal3 and Metal5 together with
+   the Metal5 straps. The congestion map of the first placement decides its height.
+3. The 7-cycle latency has no spare stage once the far jitter buffer is counted, so the line output pipeline is
+   written and timed first.
+4. The east column has about 460 wires against 750 tracks at its busiest cut. Wider packet buses or more settings
+   would use up that margin.
+5. The cell counts of both levels are estimates until the first synthesis.
+
+Freeze and change control
+=========================
+
+RTL freeze has not been declared yet. Until then the RTL, constraints and flow change freely, and each change that
+alters the architecture (a unit, a size in ``cep_pkg``, a clock, a budget or the floorplan) is reviewed like the plan
+before it lands. At freeze the outline joins the locked limits and coverage counts from then on. After freeze a change
+is made as an ECO: the frozen RTL and scripts stay as they are, and the ECO is a script on the frozen database with its
+own sign-off configuration under the same limits.
