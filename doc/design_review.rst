@@ -1,0 +1,161 @@
+========================
+Titlis-CEP design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to
+12 are the findings of that round and rows 13 to 17 those of a second review of the plan. Each fix stands in "Titlis-CEP
+plan" or "Titlis-CEP interfaces", and no target was eased. No testbench or flow run exists yet, so every entry in the
+last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 7 28 25
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - 1
+     - ``egr_*`` had no ready. A 522-byte payload with a 40-byte header is 71 words. If ``pkt_out_tready`` falls for
+       10 cycles at word 30, the top holds 2 words and loses 8. Stalling the burst instead holds the TX port for the
+       whole stall, and a 4-word line write queue overflows after about 128 cycles at one byte in 4.
+     - serious
+     - ``egr_*`` has a ready. Line writes take the TX port ahead of packet reads, and an egress queue of at least 8
+       words is filled before the first beat. A half still unsent when the next one fills is dropped and counted
+       (see row 13).
+     - Top testbench, case ``pkt_out_tready`` random (30% low) and held low for 1, 100, 1,000 and 20,000 cycles
+       mid-packet. Every payload matches the model or is a counted drop, the AXI outputs hold while stalled and
+       ``packet_cycles`` stays at most 71. Planned.
+   * - 2
+     - With the top registering the line ports as well, a request sampled by the top at edge m reaches the partition
+       at m+1, the byte loads there at m+8 and at the top's pin at m+9. That is 9 cycles, not 7.
+     - serious
+     - The line ports pass the top on buffers only. The partition's west-edge registers are the port registers.
+     - Top testbench ``+test=workload``, ``FIGURE line_latency_cycles`` at the top's pins, and the CI floorplan
+       check finds no top register on a ``line*`` net. Planned.
+   * - 3
+     - Nine 32-bit counters for each of 12 paths are 3,456 scan flip-flops (about 219,000 um2), 113% of the north band
+       left beside the template SRAM, and about 11,500 of the top's 13,000 cells.
+     - serious
+     - The counters move into one register slice per partition in the east column. Packet counters stay 32 bits and
+       event counters become 16-bit saturating. The band keeps the APB slave, the crossing, the global registers and
+       the template SRAM. The top's size is re-derived from its bits at first synthesis.
+     - First top synthesis, cells and area of the slices and counters against their region, and top global placement
+       density in the column and the band. Planned.
+   * - 4
+     - A 200 um east column carried about 672 north-south wires against about 549 usable tracks on Metal2 and Metal4,
+       122% before the column's own cells route.
+     - serious
+     - The column is about 300 um wide, the slices sit beside their partitions, and the dispatcher and egress sit
+       between partitions 1 and 2 with the packet pins at the middle of the east edge. The busiest cut carries about
+       460 wires against 750 tracks.
+     - Top global route with partition abstracts, no Metal2 or Metal4 overflow over the column, and the CI floorplan
+       check reports the nets across each cut. Planned.
+   * - 5
+     - Each side of the toggle handshake was reset by its own reset. ``rst_n`` alone 10 ns after a request toggle sets
+       the acknowledge equal to the request, so the write is acknowledged and never done. After an odd number of
+       accesses a core reset replays the last one, ``presetn`` alone makes a phantom access, and an access during
+       core reset waits without bound.
+     - serious
+     - Each reset is also synchronized into the other domain and clears both ends of the handshake. While the core
+       is in reset every access ends at once with ``apb_pslverr`` and zero read data (see row 14).
+     - Top testbench, reset cases. ``rst_n`` pulse one cycle after the second write's request, an odd number of
+       writes then ``rst_n`` while idle and a read-back of reset values, a write in the first ``pclk`` cycle after
+       ``rst_n`` ends lands once, a ``presetn`` pulse changes no register, and a read during a long core reset ends
+       in its first access cycle with ``apb_pslverr``. Planned.
+   * - 6
+     - The path expects sequence 20,000 and the far end restarts at 0. Every packet looks late and is dropped for
+       1.7 s (20,000 packets of 522 bytes) or for ever, and a jump of 25,536 aliases onto a slot that is still to be played.
+     - serious
+     - The window runs from the play-out point to one buffer depth ahead. Three packets in a row outside it make the
+       path adopt the new number, flush, restart with a new-data flag and count a resynchronization (narrowed by rows
+       15 and 16).
+     - Murphi sequence model with a small sequence number and a restart (``make model``). Top testbench, case jumps
+       of -20,000, +20,000 and +32,768 on STS-1/522 and VC-4/261 and a long outage. Payload returns once the buffer
+       has run empty (up to about 650 us), plus three packets, plus start-up to the centre. Planned.
+   * - 7
+     - For a VC-4 the generator wrote the pointer (or zero) into the second and third H1 and H2, where an AU-4
+       carries the concatenation indication, so a downstream interpreter declares LOP in every frame.
+     - serious
+     - The generator writes the Y bytes (SS bits from ``SS_BITS``) and all-ones bytes there.
+     - Top testbench, VC-4 loopback from one partition's line output into another's line input. The second
+       interpreter locks with no LOP, and the testbench checks row 3, columns 1, 2, 4 and 5. Planned.
+   * - 8
+     - A one-frame fill average for STS-1 with 522-byte payloads ripples by up to 43.5 bytes with the packet phase,
+       so a narrow window gives steady justifications at zero offset.
+     - minor
+     - The fill is averaged over two frames (250 us), a whole number of packets in every case.
+     - Top testbench, STS-1/522 at zero far-end offset, no justification after lock for the rest of the run.
+       Planned.
+   * - 9
+     - Play-out started at half full while the manager centres on the configured point. With the centre at 1,024
+       bytes the path justifies at the full rate for about 0.5 s.
+     - minor
+     - Play-out starts at the configured centre.
+     - Top testbench, centre at one quarter and three quarters, only the justifications that the offset needs.
+       Planned.
+   * - 10
+     - The stage margins stepped by 0.10 to 0.15 ns, while global route in this kit reads about 0.6 ns worse than
+       after the clock tree. An endpoint meeting 0.45 ns after the tree reads -0.14 ns at global route.
+     - minor
+     - The margins are starting values. They are re-derived from the first full run as the uncertainty plus each
+       stage's measured optimism, after the per-layer RC fit.
+     - Partition flow run without post-route repair, per-endpoint slack after the tree, at global route and at
+       sign-off, with the derivation recorded in the run records. Planned.
+   * - 11
+     - 17,000 cells of 22 um2 in a 2,100 by 650 um partition less its macros give 48.9%, not 52%. Sign-off's own
+       utilization (cells and macros over the core) reads 71% for the same layout.
+     - minor
+     - The partition is 2,030 by 650 um, and utilization is defined as ``cell_area_um2 / (core_area_um2 -
+       macro_area_um2)`` and measured by the project's script.
+     - CI floorplan check, which prints both figures on the placed partition. Planned.
+   * - 12
+     - The plan said that bytes cross the band on all five routing layers, but only Metal3 and Metal5 run west to
+       east. No failing case followed.
+     - minor
+     - Wording corrected.
+     - Partition global route, congestion on Metal3 and Metal5 in the band. Planned.
+   * - 13
+     - STS-1 with 522-byte payloads. Ten words of a packet have gone out when ``pkt_out_tready`` falls for 90 us.
+       The other half fills after 83 us, and the drop rule discards the older packet although it is partly sent.
+     - serious
+     - Once the first word of a packet has been read for sending, the packet is sent to its end. The newly filled
+       packet is dropped and counted instead, and its sequence number stays used.
+     - Top testbench, this case. The started packet completes, ``TX_DROPPED`` counts one, and the far end sees one
+       missing sequence number. Planned.
+   * - 14
+     - ``presetn`` falls just before a ``clk`` edge while the core side samples a write's strobe, address and data.
+       The asynchronous change reaches running core registers and can corrupt them.
+     - serious
+     - Each reset is caught asynchronously, synchronized and used as a synchronous clear that acts before the
+       toggle's reset edge could count as a request. The held address and data are not reset.
+     - Top testbench, ``presetn`` falling at stepped phases around the ``clk`` edge that samples a write. The write
+       is done whole or not at all and no other register changes. Sign-off clock-domain crossing check on the top.
+       Planned.
+   * - 15
+     - STS-1, 522 bytes, buffer 4,096 bytes (7.85 packets). While the start of packet N plays, N+7 arrives early,
+       ends at byte 4,176 and overwrites 80 unplayed bytes of N. With 261 bytes the same happens with N+15, and on a
+       VC-4 with 522 bytes N+23 overwrites 240 bytes.
+     - serious
+     - A packet is accepted only if its last byte lies less than one buffer depth ahead of play-out. Otherwise it is
+       dropped and counted as an overrun.
+     - Top testbench, sequence case with N+7 (STS-1/522), N+15 (STS-1/261) and N+23 (VC-4/522). Each is dropped
+       and counted in ``OVERRUN`` and N plays intact. Murphi sequence model. Planned.
+   * - 16
+     - Playing 110 with 110 to 113 held, packets 100, 101 and 102 arrive late back to back. Three in a row outside
+       the window flush a healthy path.
+     - serious
+     - A resynchronization is allowed only when the buffer holds no received packet ahead of play-out and the last
+       three packets were outside the window. The late ones are dropped and counted. Row 6 now expects payload back
+       after the buffer has run empty plus three packets plus start-up.
+     - Top testbench, this case. ``RX_LATE`` counts three, ``RX_RESYNC`` stays 0 and the payload is unbroken.
+       Murphi sequence model. Planned.
+   * - 17
+     - On a 522-byte path a packet ends after 200 bytes. It was accepted, so the other 322 bytes of its place, 650 us
+       old, reached the line.
+     - serious
+     - At most the configured payload size is written, and the packet is marked received only when its end confirms
+       exactly that length. Otherwise its place is concealed and counted as lost.
+     - Top testbench, sequence case with short (200-byte) and long (530-byte) payloads. The place plays as ``0xFF``,
+       ``RX_LOST`` counts it and ``RX_PACKETS`` does not. Planned.
