@@ -66,7 +66,8 @@ last column is planned.
        in its first access cycle with ``apb_pslverr``. Planned.
    * - 6
      - The path expects sequence 20,000 and the far end restarts at 0. Every packet looks late and is dropped for
-       1.7 s (20,000 packets of 522 bytes) or for ever, and a jump of 25,536 aliases onto a slot that is still to be played.
+       1.7 s (20,000 packets of 522 bytes) or for ever, and a jump of 25,536 aliases onto a slot that is still to be
+       played.
      - serious
      - The window runs from the play-out point to one buffer depth ahead. Three packets in a row outside it make the
        path adopt the new number, flush, restart with a new-data flag and count a resynchronization (narrowed by rows

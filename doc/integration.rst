@@ -44,8 +44,9 @@ port        ``func``     ``shift``    notes
 =========== ============ ============ ================================================================
 
 The block is constrained with ``sg13g2_buf_8`` driving each clock pin, ``sg13g2_buf_4`` driving the other inputs
-and 20 fF on every output. Each partition builds its own ``clk`` tree and the top balances against it. The insertion delay of
-the whole block will be in the top's Liberty view, and the chip must balance its own ``clk`` registers against it.
+and 20 fF on every output. Each partition builds its own ``clk`` tree and the top balances against it. The insertion
+delay of the whole block will be in the top's Liberty view, and the chip must balance its own ``clk`` registers
+against it.
 
 Both resets assert asynchronously and are released through synchronizers inside the block, so the chip may release
 them at any time. Each can be applied alone, and the outcome (including what the APB side returns while the core is in
