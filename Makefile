@@ -1,0 +1,140 @@
+# Titlis-CEP build
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+BUILD := $(CURDIR)/build
+REAL_BUILD := $(realpath $(BUILD))
+THREADS ?= 8
+PYTHON ?= python3
+
+include tools/tools.mk
+
+.PHONY: all kit synth-part place-part ci-part ci-checks-part eqcheck-part early-part \
+        check-floorplan check-floorplan-bad check-ci-bad pictures-part synth-top early-top
+
+all: place-part
+
+# Kit set-up
+KIT := $(BUILD)/kit
+$(KIT)/kit.mk: flow/kit_setup.tcl
+	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(KIT)
+include $(KIT)/kit.mk
+kit: $(KIT)/kit.mk
+
+# Libraries and views
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_512_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_512_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_64_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# Partition: synthesis
+PART := $(BUILD)/cep_part
+PART_RTL ?= $(call design_files,designs/cep_part.json)
+PART_LIBS := $(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB)
+PART_NETLIST := $(PART)/synth.v
+
+$(PART_NETLIST): $(PART_RTL) constraints/cep_part_func.sdc tools/synth.tcl $(KIT)/kit.mk
+	$(call synthesize,cep_part,$(PART)/synth,constraints/cep_part_func.sdc,$(PART_LIBS),$(PART_RTL))
+	tclsh tools/cell_count.tcl $(PART)/synth/cells.txt | tee $(PART)/synth/count.txt
+	cp $(PART)/synth/synth.v $@
+
+synth-part: $(PART_NETLIST)
+
+# Partition: floorplan to placement
+# The flow reads the netlist as given, so its own synthesis steps are marked as done. It stops
+# after detailed placement, and both global and legal placement are timed.
+PART_RESULTS := $(PART)/results/ihp-sg13g2/cep_part/base
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/cep_part/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PART) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CEP_ROOT=$(CURDIR) CEP_KIT=$(KIT) \
+	CEP_NETLIST=$(PART_NETLIST) \
+	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
+PART_PLACED := $(PART)/placed.def
+PART_MARGIN = $(shell echo "$(SETUP_MARGIN_PLACE) - $(SIGNOFF_UNCERTAINTY)" | bc)
+PART_TIMING = CEP_SDC=constraints/cep_part_func.sdc CEP_LIBS='$(PART_LIBS)' \
+	CEP_RC=$(LAYER_PARASITICS_FILE) CEP_MARGIN=$(PART_MARGIN) $(PNR) flow/report_placed.tcl
+
+$(PART_PLACED): $(PART_NETLIST) $(wildcard flow/cep_part/*) flow/export.tcl constraints/cep_part_func.sdc
+	rm -rf $(PART)/results $(PART)/logs $(PART)/reports $(PART)/objects
+	mkdir -p $(PART_RESULTS)
+	cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
+	cp constraints/cep_part_func.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	$(PART_FLOW) 3_5_place_dp
+	CEP_ODB=$(PART_RESULTS)/3_5_place_dp.odb CEP_OUT=$(PART) \
+	  $(PNR) flow/export.tcl > $(PART)/export.log 2>&1 || { tail -20 $(PART)/export.log; exit 1; }
+
+place-part: $(PART_PLACED)
+	CEP_ODB=$(PART_RESULTS)/3_3_place_gp.odb CEP_REPORT=$(PART)/global_placement \
+	  $(PART_TIMING) > $(PART)/global_placement.log 2>&1 || { tail -20 $(PART)/global_placement.log; exit 1; }
+	CEP_ODB=$(PART_RESULTS)/3_5_place_dp.odb CEP_REPORT=$(PART)/detailed_placement \
+	  $(PART_TIMING) > $(PART)/detailed_placement.log 2>&1 || { tail -20 $(PART)/detailed_placement.log; exit 1; }
+	grep -h "placed timing" $(PART)/global_placement.log $(PART)/detailed_placement.log
+
+# Partition: checks that CI holds the placed design to
+ci-checks-part: $(PART_PLACED)
+	for sdc in constraints/cep_part_func.sdc constraints/cep_part_shift.sdc; do \
+	  CEP_ODB=$(PART_RESULTS)/3_5_place_dp.odb CEP_LIBS='$(PART_LIBS)' CEP_SDC=$$sdc \
+	  CEP_RC=$(LAYER_PARASITICS_FILE) $(PNR) flow/ci_checks.tcl > $(PART)/ci_$$(basename $$sdc .sdc).log 2>&1; \
+	  status=$$?; grep "^CI " $(PART)/ci_$$(basename $$sdc .sdc).log | head -40; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+FLOORPLAN_CHECK = CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)' $(PNR) scripts/check_floorplan.tcl
+
+check-floorplan: $(PART_PLACED)
+	CEP_DEF=$(PART_PLACED) CEP_CONFIG=flow/cep_part/config.mk CEP_LEVEL=part \
+	  $(FLOORPLAN_CHECK) > $(PART)/floorplan_check.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^read\|^generated" $(PART)/floorplan_check.log; exit $$status
+
+PART_EQ := $(REAL_BUILD)/cep_part/eqcheck
+
+eqcheck-part: $(PART_PLACED)
+	$(call equivalence,cep_part,$(PART_EQ),$(PART)/placed_eq.v,$(PART_LIBS),$(PART_RTL),clk,$(PART)/synth/stages $(PART)/synth/hints)
+
+early-part: $(PART_PLACED)
+	signoff run signoff/cep_part.toml --early $(PART_PLACED) --out $(BUILD)/signoff-early/cep_part
+
+ci-part: place-part ci-checks-part check-floorplan eqcheck-part early-part
+
+# Checks seen to fail on bad inputs
+check-floorplan-bad:
+	CEP_DEF=tests/cases/floorplan_bad/placed.def CEP_CONFIG=tests/cases/floorplan_bad/config.mk CEP_LEVEL=part \
+	  $(FLOORPLAN_CHECK) > $(BUILD)/floorplan_bad.log 2>&1; status=$$?; \
+	  grep "FAULT\|FAILED" $(BUILD)/floorplan_bad.log; \
+	  [ $$status -ne 0 ] && grep -q "line port line_in_data\[0\] is not on the west edge" $(BUILD)/floorplan_bad.log
+
+check-ci-bad:
+	CEP_DEF=tests/cases/floorplan_bad/placed.def CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)' \
+	  CEP_LIBS='$(PART_LIBS)' CEP_SDC=tests/cases/floorplan_bad/constraints.sdc CEP_RC=$(LAYER_PARASITICS_FILE) \
+	  $(PNR) flow/ci_checks.tcl > $(BUILD)/ci_bad.log 2>&1; status=$$?; \
+	  grep "^CI CHECKS" $(BUILD)/ci_bad.log; [ $$status -ne 0 ] \
+	  && grep -q "matches nothing: get_ports line_in_strobe" $(BUILD)/ci_bad.log \
+	  && grep -q "unconstrained endpoint" $(BUILD)/ci_bad.log \
+	  && grep -q "macros u_tx.u_macro and u_jb1.u_macro overlap" $(BUILD)/ci_bad.log \
+	  && grep -q "supply pin u_sync.meta/VDD is not on a POWER net" $(BUILD)/ci_bad.log
+
+# Pictures of the placed partition
+pictures-part: $(PART_PLACED)
+	QT_QPA_PLATFORM=offscreen CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)' CEP_DEF=$(PART_PLACED) \
+	  CEP_OUT=$(PART) openroad -no_splash -threads $(THREADS) -exit flow/pictures.tcl > $(PART)/pictures.log 2>&1 \
+	  || { tail -20 $(PART)/pictures.log; exit 1; }
+	ls $(PART)/*.png
+
+# Top: synthesis and the early sign-off on its netlist
+TOP := $(BUILD)/cep_top
+TOP_RTL ?= $(call design_files,designs/cep_top.json)
+TOP_LIBS := $(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB) $(SRAM_64_SLOW_LIB)
+
+$(TOP)/synth.v: $(TOP_RTL) constraints/cep_top_func.sdc tools/synth.tcl $(KIT)/kit.mk
+	$(call synthesize,cep_top,$(TOP)/synth,constraints/cep_top_func.sdc,$(TOP_LIBS),$(TOP_RTL))
+	tclsh tools/cell_count.tcl $(TOP)/synth/cells.txt | tee $(TOP)/synth/count.txt
+	cp $(TOP)/synth/synth.v $@
+
+synth-top: $(TOP)/synth.v
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/cep_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff-early/cep_top

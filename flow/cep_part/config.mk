@@ -1,0 +1,67 @@
+# cep_part on IHP SG13G2
+# The top Makefile passes CEP_ROOT (the checkout), CEP_KIT (the generated kit set-up) and
+# CEP_NETLIST (the synthesized netlist).
+
+export DESIGN_NAME = cep_part
+export DESIGN_NICKNAME = cep_part
+export PLATFORM = ihp-sg13g2
+
+include $(CEP_KIT)/kit.mk
+
+HOOKS = $(CEP_ROOT)/flow/cep_part
+
+# Inputs
+export SYNTH_NETLIST_FILES = $(CEP_NETLIST)
+export SDC_FILE = $(CEP_ROOT)/constraints/cep_part_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Floorplan
+# 4,230 sites by 172 rows, one row and ten sites inside the die on each side.
+export DIE_AREA = 0 0 2040.0 657.72
+export CORE_AREA = 4.8 3.78 2035.2 653.94
+export UTILIZATION_TARGET = 52
+export UTILIZATION_TOLERANCE = 3
+export MAKE_TRACKS = $(HOOKS)/tracks.tcl
+export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+
+# Macros and keep-outs
+# Rows stop 10 um beside a strip and 5 um off its pin edge, so the capture registers can sit
+# close to the pins.
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macro_place.tcl
+export MACRO_HALO_X = 10
+export MACRO_HALO_Y = 5
+export MACRO_PLACE_HALO = $(MACRO_HALO_X) $(MACRO_HALO_Y)
+export TAPCELL_TCL = $(HOOKS)/tapcell.tcl
+
+# Pins
+export POST_MACRO_PLACE_TCL = $(HOOKS)/pins.tcl
+
+# Power grid
+export PDN_TCL = $(HOOKS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+
+# Clock tree
+# The leaves obey the library's fan-out limit of 8.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Fill
+# Decap cells next to signal wires break M1.b, so fill is plain filler.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export SKIP_REPORT_METRICS = 1

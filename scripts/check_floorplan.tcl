@@ -1,0 +1,328 @@
+# Floorplan and scan check of a placed level, run in the router
+# Inputs: CEP_DEF (placed DEF), CEP_LEFS (technology LEF first), CEP_CONFIG (the level's flow
+# settings), CEP_LEVEL (part or top)
+#
+# Partition: utilization against its target, keep-outs beside the SRAM strips, pin sides and
+# order, strip orientation by row, routing layers, and the scan chains.
+# Top: no cell but buffers and inverters on a line port's net.
+
+set faults {}
+proc fault {text} {
+  lappend ::faults $text
+  puts "FAULT: $text"
+}
+
+# Flow settings
+set settings {}
+set handle [open $::env(CEP_CONFIG)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*export\s+([A-Z_0-9]+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $handle
+proc setting {name} {
+  if {![dict exists $::settings $name]} {
+    puts "FAULT: the flow settings lack $name"
+    exit 1
+  }
+  return [dict get $::settings $name]
+}
+
+foreach lef $::env(CEP_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CEP_DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc um {value} {
+  return [expr {$value / $::dbu}]
+}
+
+# Routing layers
+# Signals stay on Metal1 to Metal5 at both levels.
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {[setting $name] ni $signal_layers} {
+    fault "$name is [setting $name], outside Metal1 to Metal5"
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $signal_layers} {
+        fault "port [$port getName] has a pin on $layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni $signal_layers && ![string match Via* $layer]} {
+      fault "net [$net getName] is routed on $layer"
+      break
+    }
+  }
+}
+
+if {$::env(CEP_LEVEL) eq "top"} {
+  # Line ports at the top
+  # The top passes them on buffers only, so that the partitions' west-edge registers are the
+  # port registers and the fixed latency counts at the top's pins.
+  set passing {sg13g2_buf_* sg13g2_inv_* sg13g2_antennanp}
+  set checked 0
+  foreach port [$block getBTerms] {
+    if {![string match line* [$port getName]]} continue
+    incr checked
+    set nets [list [$port getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || $net in $seen} continue
+      lappend seen $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set kind [$master getName]
+        set allowed 0
+        foreach pattern $passing {
+          if {[string match $pattern $kind]} { set allowed 1 }
+        }
+        if {!$allowed} {
+          fault "[$inst getName] ($kind) is on the net of [$port getName]"
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  if {!$checked} {
+    fault "the top has no line port"
+  }
+  puts "top: $checked line ports checked"
+} else {
+  # Utilization
+  # Standard-cell area (fill and decap aside) over the core less the macros, and sign-off's own
+  # figure, which counts the macros as well, over the whole core.
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      lappend macros $inst
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+  set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set target [setting UTILIZATION_TARGET]
+  set tolerance [setting UTILIZATION_TOLERANCE]
+  puts [format "utilization %.1f%% (%d cells, %.0f um2, over %.0f um2 of core less macros), target %s%%" \
+    $utilization $cells $cell_area [expr {$core_area - $macro_area}] $target]
+  puts [format "sign-off's utilisation_pct %.1f%% (cells and macros over the core)" $whole]
+  if {abs($utilization - $target) > $tolerance} {
+    fault [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $target]
+  }
+
+  # SRAM strips
+  # The north row is upright against the core's north edge and the south row mirrored against
+  # its south edge, so both face the band.
+  set row_height 3.78
+  set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+  set rows {north 0 south 0}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {([$box yMin] + [$box yMax]) / 2.0 > $middle} {
+      dict incr rows north
+      if {$orient ne "R0"} { fault "[$inst getName] in the north row is $orient, not R0" }
+      if {[um [expr {[$core yMax] - [$box yMax]}]] > $row_height} {
+        fault "[$inst getName] stands off the core's north edge"
+      }
+    } else {
+      dict incr rows south
+      if {$orient ne "MX"} { fault "[$inst getName] in the south row is $orient, not MX" }
+      if {[um [expr {[$box yMin] - [$core yMin]}]] > $row_height} {
+        fault "[$inst getName] stands off the core's south edge"
+      }
+    }
+  }
+  if {[dict get $rows north] != 2 || [dict get $rows south] != 2} {
+    fault "strips by row: $rows, not two in each"
+  }
+
+  # Keep-outs
+  # No row and no cell within the halo of a strip.
+  set halo_x [expr {[setting MACRO_HALO_X] * $dbu}]
+  set halo_y [expr {[setting MACRO_HALO_Y] * $dbu}]
+  set intruders 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo_x}]
+    set y0 [expr {[$box yMin] - $halo_y}]
+    set x1 [expr {[$box xMax] + $halo_x}]
+    set y1 [expr {[$box yMax] + $halo_y}]
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area xMin] < $x1 && $x0 < [$area xMax] && [$area yMin] < $y1 && $y0 < [$area yMax]} {
+        fault "row [$row getName] reaches into the keep-out of [$inst getName]"
+      }
+    }
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock]} continue
+      set area [$cell getBBox]
+      if {[$area xMin] < $x1 && $x0 < [$area xMax] && [$area yMin] < $y1 && $y0 < [$area yMax]} {
+        incr intruders
+        if {$intruders <= 10} {
+          fault "[$cell getName] lies in the keep-out of [$inst getName]"
+        }
+      }
+    }
+  }
+  if {$intruders > 10} {
+    fault "[expr {$intruders - 10}] more cells lie in keep-outs"
+  }
+
+  # Pins
+  # Line ports on the west edge, north to south in port order; all others on the east edge,
+  # with clk at its middle.
+  set west {}
+  set edge_tolerance [expr {2.0 * $dbu}]
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    set pins [$port getBPins]
+    if {![llength $pins]} {
+      fault "port $name has no pin"
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set on_west [expr {abs($x - [$die xMin]) <= $edge_tolerance}]
+    set on_east [expr {abs($x - [$die xMax]) <= $edge_tolerance}]
+    if {[string match line_* $name]} {
+      if {!$on_west} { fault "line port $name is not on the west edge" }
+      lappend west [list $name $y]
+    } elseif {!$on_east} {
+      fault "port $name is not on the east edge"
+    }
+    if {$name eq "clk"} {
+      set offset [um [expr {abs($y - ([$die yMin] + [$die yMax]) / 2.0)}]]
+      if {$offset > 5.0} {
+        fault [format "clk is %.1f um from the middle of the east edge" $offset]
+      }
+    }
+  }
+  set order {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[string match line_* $name]} { lappend order $name }
+  }
+  set by_place [lmap pin [lsort -real -decreasing -index 1 $west] { lindex $pin 0 }]
+  set declared {}
+  foreach base {line_in_data line_in_valid line_in_frame line_out_req line_out_frame line_out_data
+                line_out_spe line_out_j1} {
+    set bits [lsearch -all -inline -regexp $order "^${base}(\\\[\[0-9\]+\\\])?\$"]
+    lappend declared {*}[lsort -dictionary -decreasing $bits]
+  }
+  if {$by_place ne $declared} {
+    fault "line ports are not in port order from north to south"
+  }
+  puts "pins: [llength $west] line ports on the west edge"
+
+  # Scan chains
+  # Each chain is traced back from its scan_out port through the scan data pins and buffers.
+  set flops {}
+  set plain 0
+  foreach inst [$block getInsts] {
+    set kind [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbp* $kind]} {
+      dict set flops $inst 0
+    } elseif {[regexp {^sg13g2_df} $kind]} {
+      incr plain
+    }
+  }
+  if {$plain} {
+    fault "$plain flip-flops are not scan flip-flops"
+  }
+  set chains 0
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$port getName] -> index]} continue
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set reached ""
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      # Repair may have put buffers into the chain.
+      if {$driver ne "" && [regexp {^sg13g2_(buf_|dlygate)} [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+        continue
+      }
+      if {$driver eq "" || ![dict exists $flops $driver]} {
+        foreach other [$net getBTerms] {
+          if {[$other getName] ne [$port getName]} { set reached [$other getName] }
+        }
+        break
+      }
+      if {[dict get $flops $driver]} {
+        fault "[$driver getName] is on two chains"
+        break
+      }
+      dict set flops $driver 1
+      if {$last eq ""} { set last $driver }
+      incr length
+      set net [[$driver findITerm SCD] getNet]
+    }
+    if {!$length} {
+      puts "scan_out\[$index\] is not stitched"
+      continue
+    }
+    incr chains
+    if {$reached ne "scan_in\[$index\]"} {
+      fault "chain $index runs from '$reached', not from scan_in\[$index\]"
+    }
+    if {[string match *meta* [$last getName]]} {
+      fault "chain $index ends on [$last getName], the first stage of a synchronizer"
+    }
+    puts "chain $index: $length flops"
+  }
+  set loose [llength [lsearch -all [dict values $flops] 0]]
+  if {$chains != [setting SCAN_CHAINS]} {
+    fault "$chains chains stitched, not [setting SCAN_CHAINS]"
+  } elseif {$loose} {
+    fault "$loose scan flip-flops are on no chain"
+  }
+}
+
+if {[llength $faults]} {
+  puts "FLOORPLAN CHECK FAILED: [llength $faults] faults"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"

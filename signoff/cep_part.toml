@@ -1,0 +1,74 @@
+include = "signoff/cep_part.limits.toml"
+design = "designs/cep_part.json"
+
+[files]
+synth = "build/cep_part/synth.v"
+def = "build/cep_part/final.def"
+gds = "build/cep_part/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cep_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cep_part_shift.sdc"]
+
+# Port budgets, derived from the top's in the plan, section "Port budgets"
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["line_*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["ing_*", "egr_*", "cfg_*", "evt_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "while shifting, test_mode drives every flip-flop reset straight from rst_n, which the tester times like any other input"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the partition's own reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, their chains and the clock gates' test enables are put in after synthesis"
