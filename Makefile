@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-.PHONY: all kit synth-part place-part ci-part ci-checks-part eqcheck-part early-part \
+.PHONY: all kit synth-part place-part cts-part ci-part ci-checks-part eqcheck-part early-part \
         check-floorplan check-floorplan-bad check-ci-bad pictures-part synth-top early-top
 
 all: place-part
@@ -54,9 +54,9 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CEP_NETLIST=$(PART_NETLIST) \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 PART_PLACED := $(PART)/placed.def
-PART_MARGIN = $(shell echo "$(SETUP_MARGIN_PLACE) - $(SIGNOFF_UNCERTAINTY)" | bc)
+margin_beyond = $(shell echo "$(1) - $(SIGNOFF_UNCERTAINTY)" | bc)
 PART_TIMING = CEP_SDC=constraints/cep_part_func.sdc CEP_LIBS='$(PART_LIBS)' \
-	CEP_RC=$(LAYER_PARASITICS_FILE) CEP_MARGIN=$(PART_MARGIN) $(PNR) flow/report_placed.tcl
+	CEP_RC=$(LAYER_PARASITICS_FILE) $(PNR) flow/report_placed.tcl
 
 $(PART_PLACED): $(PART_NETLIST) $(wildcard flow/cep_part/*) flow/export.tcl constraints/cep_part_func.sdc
 	rm -rf $(PART)/results $(PART)/logs $(PART)/reports $(PART)/objects
@@ -69,10 +69,20 @@ $(PART_PLACED): $(PART_NETLIST) $(wildcard flow/cep_part/*) flow/export.tcl cons
 
 place-part: $(PART_PLACED)
 	CEP_ODB=$(PART_RESULTS)/3_3_place_gp.odb CEP_REPORT=$(PART)/global_placement \
+	  CEP_MARGIN=$(call margin_beyond,$(SETUP_MARGIN_PLACE)) \
 	  $(PART_TIMING) > $(PART)/global_placement.log 2>&1 || { tail -20 $(PART)/global_placement.log; exit 1; }
 	CEP_ODB=$(PART_RESULTS)/3_5_place_dp.odb CEP_REPORT=$(PART)/detailed_placement \
+	  CEP_MARGIN=$(call margin_beyond,$(SETUP_MARGIN_PLACE)) \
 	  $(PART_TIMING) > $(PART)/detailed_placement.log 2>&1 || { tail -20 $(PART)/detailed_placement.log; exit 1; }
-	grep -h "placed timing" $(PART)/global_placement.log $(PART)/detailed_placement.log
+	grep -H "timing at the slow corner" $(PART)/global_placement.log $(PART)/detailed_placement.log
+
+# Partition: clock tree, outside CI
+cts-part: $(PART_PLACED)
+	$(PART_FLOW) 4_1_cts
+	CEP_ODB=$(PART_RESULTS)/4_1_cts.odb CEP_REPORT=$(PART)/clock_tree CEP_TREE=1 \
+	  CEP_MARGIN=$(call margin_beyond,$(SETUP_MARGIN_CTS)) \
+	  $(PART_TIMING) > $(PART)/clock_tree.log 2>&1 || { tail -20 $(PART)/clock_tree.log; exit 1; }
+	grep -H "timing at the slow corner" $(PART)/clock_tree.log
 
 # Partition: checks that CI holds the placed design to
 ci-checks-part: $(PART_PLACED)

@@ -55,10 +55,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 
-# Clock tree
-# The leaves obey the library's fan-out limit of 8.
+# Clock tree and repair
+# The leaves obey the library's fan-out limit of 8. Hold into the SRAMs needs a margin of 0.1 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export CEP_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(HOOKS)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/repair.tcl
 
 # Fill
 # Decap cells next to signal wires break M1.b, so fill is plain filler.

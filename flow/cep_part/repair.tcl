@@ -1,0 +1,3 @@
+# Before global routing
+# Repair after global routing aims at this stage's margin beyond the uncertainty.
+set ::env(SETUP_SLACK_MARGIN) [expr {$::env(SETUP_MARGIN_GRT) - $::env(SIGNOFF_UNCERTAINTY)}]
