@@ -24,7 +24,12 @@ set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 # Design
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+# Hardened blocks stay instances of their own, with the ports of their RTL.
+set boxes {}
+foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
+    lappend boxes -blackbox $module
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages

@@ -13,10 +13,11 @@ PNR_EXE := $(shell command -v $(PNR_TOOL))
 PNR = $(PNR_EXE) -no_splash -threads $(THREADS) -exit
 
 # Synthesis
-# $(call synthesize,TOP,OUT,SDC,LIBS,FILES) writes OUT/synth.v with the reports beside it.
+# $(call synthesize,TOP,OUT,SDC,LIBS,FILES,BLACKBOXES) writes OUT/synth.v with the reports beside
+# it. BLACKBOXES, which may be empty, are hardened blocks kept as instances.
 define synthesize
 	mkdir -p $(2)
-	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)' SYNTH_FILES='$(5)' \
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)' SYNTH_FILES='$(5)' SYNTH_BLACKBOXES='$(6)' \
 	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
 	$(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -30 $(2)/synth.log; exit 1; }
