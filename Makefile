@@ -10,7 +10,7 @@ PYTHON ?= python3
 include tools/tools.mk
 
 .PHONY: all kit synth-part place-part cts-part ci-part ci-checks-part eqcheck-part early-part \
-        check-floorplan check-floorplan-bad check-ci-bad pictures-part synth-top early-top
+        check-floorplan bad-inputs check-floorplan-bad check-ci-bad pictures-part synth-top early-top
 
 all: place-part
 
@@ -108,7 +108,9 @@ eqcheck-part: $(PART_PLACED)
 early-part: $(PART_PLACED)
 	signoff run signoff/cep_part.toml --early $(PART_PLACED) --out $(BUILD)/signoff-early/cep_part
 
-ci-part: place-part ci-checks-part check-floorplan eqcheck-part early-part
+ci-part: place-part ci-checks-part check-floorplan eqcheck-part early-part bad-inputs
+
+bad-inputs: check-floorplan-bad check-ci-bad
 
 # Checks seen to fail on bad inputs
 check-floorplan-bad:
@@ -140,7 +142,7 @@ TOP_RTL ?= $(call design_files,designs/cep_top.json)
 TOP_LIBS := $(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB) $(SRAM_64_SLOW_LIB)
 
 $(TOP)/synth.v: $(TOP_RTL) constraints/cep_top_func.sdc tools/synth.tcl $(KIT)/kit.mk
-	$(call synthesize,cep_top,$(TOP)/synth,constraints/cep_top_func.sdc,$(TOP_LIBS),$(TOP_RTL))
+	$(call synthesize,cep_top,$(TOP)/synth,constraints/cep_top_func.sdc,$(TOP_LIBS),$(TOP_RTL),cep_part)
 	tclsh tools/cell_count.tcl $(TOP)/synth/cells.txt | tee $(TOP)/synth/count.txt
 	cp $(TOP)/synth/synth.v $@
 
