@@ -9,15 +9,16 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-.PHONY: all kit synth-part place-part cts-part ci-part ci-checks-part eqcheck-part early-part \
+.PHONY: all kit synth-part place-part cts-part rc-fit-part ci-part ci-checks-part eqcheck-part early-part \
         check-floorplan bad-inputs check-floorplan-bad check-ci-bad pictures-part synth-top early-top
 
 all: place-part
 
 # Kit set-up
 KIT := $(BUILD)/kit
-$(KIT)/kit.mk: flow/kit_setup.tcl
-	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(KIT)
+FITTED_RC := flow/rc_fitted.tcl
+$(KIT)/kit.mk: flow/kit_setup.tcl $(wildcard $(FITTED_RC))
+	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(KIT) $(FITTED_RC)
 include $(KIT)/kit.mk
 kit: $(KIT)/kit.mk
 
@@ -83,6 +84,28 @@ cts-part: $(PART_PLACED)
 	  CEP_MARGIN=$(call margin_beyond,$(SETUP_MARGIN_CTS)) \
 	  $(PART_TIMING) > $(PART)/clock_tree.log 2>&1 || { tail -20 $(PART)/clock_tree.log; exit 1; }
 	grep -H "timing at the slow corner" $(PART)/clock_tree.log
+
+# Partition: per-layer RC fitted to extraction, outside CI
+# The partition is routed, its global-route estimate and its extraction are compared with the
+# platform's values, the fit is written to flow/rc_fitted.tcl, and the comparison is made again
+# with the fitted values.
+RC_SAMPLE := $(PART)/rc_sample
+RC_SAMPLE_RUN = CEP_LIBS='$(PART_LIBS)' $(PNR) flow/rc_sample.tcl
+
+rc-fit-part: $(PART_PLACED)
+	$(PART_FLOW) 5_2_route
+	rm -rf $(RC_SAMPLE) && mkdir -p $(RC_SAMPLE)/fitted
+	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(RC_SAMPLE)/platform
+	CEP_STEP=estimate CEP_ODB=$(PART_RESULTS)/5_1_grt.odb CEP_OUT=$(RC_SAMPLE) CEP_RC=$(RC_SAMPLE)/platform/rc.tcl \
+	  $(RC_SAMPLE_RUN) > $(RC_SAMPLE)/estimate.log 2>&1
+	CEP_STEP=extract CEP_ODB=$(PART_RESULTS)/5_2_route.odb CEP_OUT=$(RC_SAMPLE) \
+	  CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(RC_SAMPLE_RUN) > $(RC_SAMPLE)/extract.log 2>&1
+	$(PYTHON) flow/rc_fit.py $(RC_SAMPLE) $(RC_SAMPLE)/platform/rc.tcl $(FITTED_RC)
+	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(RC_SAMPLE)/fitted $(FITTED_RC)
+	cp $(RC_SAMPLE)/extract.spef $(RC_SAMPLE)/lengths.tsv $(RC_SAMPLE)/fitted/
+	CEP_STEP=estimate CEP_ODB=$(PART_RESULTS)/5_1_grt.odb CEP_OUT=$(RC_SAMPLE)/fitted CEP_RC=$(RC_SAMPLE)/fitted/rc.tcl \
+	  $(RC_SAMPLE_RUN) > $(RC_SAMPLE)/fitted/estimate.log 2>&1
+	$(PYTHON) flow/rc_fit.py --compare $(RC_SAMPLE)/fitted
 
 # Partition: checks that CI holds the placed design to
 ci-checks-part: $(PART_PLACED)
