@@ -10,7 +10,7 @@ PYTHON ?= python3
 include tools/tools.mk
 
 .PHONY: all kit synth-part place-part cts-part rc-fit-part ci-part ci-checks-part eqcheck-part early-part \
-        check-floorplan bad-inputs check-floorplan-bad check-ci-bad pictures-part synth-top early-top
+        check-floorplan bad-inputs check-floorplan-bad check-floorplan-bad-top check-ci-bad pictures-part synth-top early-top
 
 all: place-part
 
@@ -133,7 +133,7 @@ early-part: $(PART_PLACED)
 
 ci-part: place-part ci-checks-part check-floorplan eqcheck-part early-part bad-inputs
 
-bad-inputs: check-floorplan-bad check-ci-bad
+bad-inputs: check-floorplan-bad check-floorplan-bad-top check-ci-bad
 
 # Checks seen to fail on bad inputs
 check-floorplan-bad:
@@ -141,6 +141,12 @@ check-floorplan-bad:
 	  $(FLOORPLAN_CHECK) > $(BUILD)/floorplan_bad.log 2>&1; status=$$?; \
 	  grep "FAULT\|FAILED" $(BUILD)/floorplan_bad.log; \
 	  [ $$status -ne 0 ] && grep -q "line port line_in_data\[0\] is not on the west edge" $(BUILD)/floorplan_bad.log
+
+check-floorplan-bad-top:
+	CEP_DEF=tests/cases/floorplan_bad_top/placed.def CEP_CONFIG=tests/cases/floorplan_bad_top/config.mk CEP_LEVEL=top \
+	  $(FLOORPLAN_CHECK) > $(BUILD)/floorplan_bad_top.log 2>&1; status=$$?; \
+	  grep "FAULT\|FAILED" $(BUILD)/floorplan_bad_top.log; \
+	  [ $$status -ne 0 ] && grep -q "u_line0_in_register (sg13g2_dfrbpq_1) is on the net of line0_in_data" $(BUILD)/floorplan_bad_top.log
 
 check-ci-bad:
 	CEP_DEF=tests/cases/floorplan_bad/placed.def CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)' \
