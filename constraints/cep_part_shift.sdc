@@ -23,6 +23,11 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
+# SRAM read data
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in its unit of pF, a limit
+# that no load meets. Its delay tables run to 64 fF, which is the limit held here instead.
+set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
+
 # Port budgets, counted from the mean clock arrival at the registers
 # The tester drives every input and strobes every output 10 ns from the scan clock. rst_n is
 # timed like the others, because the reset bypass puts it on every flip-flop's reset pin.

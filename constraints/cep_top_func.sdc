@@ -24,6 +24,11 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk pclk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
+# SRAM read data
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in its unit of pF, a limit
+# that no load meets. Its delay tables run to 64 fF, which is the limit held here instead.
+set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
+
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -55,6 +55,10 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM Liberty's max_capacitance on A_DOUT is 6.4e-14 in pF, which no load meets; the SDC holds these pins to the 64 fF that the delay tables reach"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
