@@ -254,7 +254,8 @@ if {$::env(CEP_LEVEL) eq "top"} {
   puts "pins: [llength $west] line ports on the west edge"
 
   # Scan chains
-  # Each chain is traced back from its scan_out port through the scan data pins and buffers.
+  # Each chain is traced back from its scan_out port through the scan data pins, buffers and
+  # inverters.
   set flops {}
   set plain 0
   foreach inst [$block getInsts] {
@@ -280,8 +281,8 @@ if {$::env(CEP_LEVEL) eq "top"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
-      # Repair may have put buffers into the chain.
-      if {$driver ne "" && [regexp {^sg13g2_(buf_|dlygate)} [[$driver getMaster] getName]]} {
+      # Repair may have put buffers or inverter pairs into the chain.
+      if {$driver ne "" && [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$driver getMaster] getName]]} {
         set net [[$driver findITerm A] getNet]
         continue
       }
@@ -313,6 +314,41 @@ if {$::env(CEP_LEVEL) eq "top"} {
     }
     puts "chain $index: $length flops"
   }
+  # Scan enable
+  # Every scan flop and every clock gate takes its test enable from scan_en, through buffers
+  # and pairs of inverters at most.
+  set astray 0
+  foreach inst [$block getInsts] {
+    set kind [[$inst getMaster] getName]
+    if {![string match sg13g2_sdfrbp* $kind] && $kind ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm SCE] getNet]
+    set origin ""
+    set inverted 0
+    while {$net ne "NULL"} {
+      set ports [lmap port [$net getBTerms] { $port getName }]
+      if {[llength $ports]} {
+        set origin [lindex $ports 0]
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind_of]} break
+      if {$kind_of eq "inv"} { set inverted [expr {!$inverted}] }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$origin ne "scan_en" || $inverted} {
+      incr astray
+      if {$astray <= 10} {
+        fault "the test enable of [$inst getName] ($kind) does not come from scan_en"
+      }
+    }
+  }
+  if {$astray > 10} {
+    fault "[expr {$astray - 10}] more test enables do not come from scan_en"
+  }
+
   set loose [llength [lsearch -all [dict values $flops] 0]]
   if {$chains != [setting SCAN_CHAINS]} {
     fault "$chains chains stitched, not [setting SCAN_CHAINS]"
