@@ -7,22 +7,66 @@
     "rtl/cep_clock_gate.sv",
     "rtl/cep_sram_512x64.sv",
     "rtl/cep_sram_64x64.sv",
+    "rtl/cep_ptr_interp.sv",
+    "rtl/cep_packetizer.sv",
+    "rtl/cep_depacketizer.sv",
+    "rtl/cep_jitter_buffer.sv",
+    "rtl/cep_buffer_mgr.sv",
+    "rtl/cep_ptr_gen.sv",
+    "rtl/cep_line_out.sv",
     "rtl/cep_part.sv",
+    "rtl/cep_apb.sv",
+    "rtl/cep_regs.sv",
+    "rtl/cep_part_regs.sv",
+    "rtl/cep_dispatch.sv",
+    "rtl/cep_egress.sv",
     "rtl/cep_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "model/cep_ref.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "cep_part"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "cep_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/cep_top/config.mk", "sdc": ["constraints/cep_top_func.sdc"]},
-  "goal": {"figure": "bench_packet_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cep_top/config.mk",
+    "sdc": [
+      "constraints/cep_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packet_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
