@@ -6,19 +6,53 @@
     "rtl/cep_reset_sync.sv",
     "rtl/cep_clock_gate.sv",
     "rtl/cep_sram_512x64.sv",
+    "rtl/cep_ptr_interp.sv",
+    "rtl/cep_packetizer.sv",
+    "rtl/cep_depacketizer.sv",
+    "rtl/cep_jitter_buffer.sv",
+    "rtl/cep_buffer_mgr.sv",
+    "rtl/cep_ptr_gen.sv",
+    "rtl/cep_line_out.sv",
     "rtl/cep_part.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "cep_top", "files": ["rtl/cep_top.sv"], "instance": "u_part0"},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cep_top",
+    "files": [
+      "rtl/cep_top.sv"
+    ],
+    "instance": "u_part0"
+  },
   "spec": "doc/interface.rst",
   "model": "model/cep_ref.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/cep_part/config.mk", "sdc": ["constraints/cep_part_func.sdc"]},
-  "goal": {"figure": "bench_line_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cep_part/config.mk",
+    "sdc": [
+      "constraints/cep_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
