@@ -30,7 +30,32 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
     lappend boxes -blackbox $module
 }
 read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Constraints
+# gatesyn takes an input under a timing exception as asynchronous, and then keeps every enable
+# behind a clear that the input reaches as a multiplexer: with the reset exceptions in, not one
+# clock gate is inferred. Its copy of the constraints therefore leaves out the exceptions that
+# start at the reset ports (SYNTH_RESETS). They bound only the reset synchronizers' clears and
+# drop their hold checks, and synthesis times neither.
+set handle [open $::env(SYNTH_SDC)]
+set constraints [read $handle]
+close $handle
+set kept {}
+foreach line [split $constraints \n] {
+    set dropped 0
+    foreach reset $::env(SYNTH_RESETS) {
+        if {[regexp {^\s*set_(max_delay|false_path)\s} $line] && [string first "-from \[get_ports $reset\]" $line] >= 0} {
+            set dropped 1
+        }
+    }
+    if {!$dropped} {
+        lappend kept $line
+    }
+}
+set handle [open $out/constraints.sdc w]
+puts $handle [join $kept \n]
+close $handle
+read_sdc -read_dir /opt/signoff $out/constraints.sdc
 
 synthesize -stages $out/stages
 write_hints $out/hints
