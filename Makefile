@@ -39,7 +39,7 @@ PART_LIBS := $(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB)
 PART_NETLIST := $(PART)/synth.v
 
 $(PART_NETLIST): $(PART_RTL) constraints/cep_part_func.sdc tools/synth.tcl $(KIT)/kit.mk
-	$(call synthesize,cep_part,$(PART)/synth,constraints/cep_part_func.sdc,$(PART_LIBS),$(PART_RTL))
+	$(call synthesize,cep_part,$(PART)/synth,constraints/cep_part_func.sdc,$(PART_LIBS),$(PART_RTL),rst_n)
 	tclsh tools/cell_count.tcl $(PART)/synth/cells.txt | tee $(PART)/synth/count.txt
 	cp $(PART)/synth/synth.v $@
 
@@ -171,7 +171,7 @@ TOP_RTL ?= $(call design_files,designs/cep_top.json)
 TOP_LIBS := $(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB) $(SRAM_64_SLOW_LIB)
 
 $(TOP)/synth.v: $(TOP_RTL) constraints/cep_top_func.sdc tools/synth.tcl $(KIT)/kit.mk
-	$(call synthesize,cep_top,$(TOP)/synth,constraints/cep_top_func.sdc,$(TOP_LIBS),$(TOP_RTL),cep_part)
+	$(call synthesize,cep_top,$(TOP)/synth,constraints/cep_top_func.sdc,$(TOP_LIBS),$(TOP_RTL),rst_n presetn,cep_part)
 	tclsh tools/cell_count.tcl $(TOP)/synth/cells.txt | tee $(TOP)/synth/count.txt
 	cp $(TOP)/synth/synth.v $@
 

@@ -59,9 +59,9 @@ set_output_delay {*}$outside -max 3.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Asynchronous reset
-# rst_n is asserted at any time and reaches only the reset synchronizer here, whose release is
-# timed on clk, so the pin gets a bound and no hold check. The bound covers every path from it;
-# the input delay beside it, the scan ports' budget, only completes the port's constraints.
+# rst_n is asserted at any time and, in this mode, reaches only the clears of the reset
+# synchronizer, whose release is timed on clk. The pin gets a bound and no hold check. The input
+# delay beside it, the scan ports' budget, only completes the port's constraints.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$outside -max 3.5 [get_ports rst_n]
