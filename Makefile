@@ -119,7 +119,7 @@ ci-checks-part: $(PART_PLACED)
 FLOORPLAN_CHECK = CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)' $(PNR) scripts/check_floorplan.tcl
 
 check-floorplan: $(PART_PLACED)
-	CEP_DEF=$(PART_PLACED) CEP_CONFIG=flow/cep_part/config.mk CEP_LEVEL=part \
+	CEP_DEF=$(PART_PLACED) CEP_CONFIG=flow/cep_part/config.mk CEP_LEVEL=part CEP_PENDING=signoff/pending \
 	  $(FLOORPLAN_CHECK) > $(PART)/floorplan_check.log 2>&1; status=$$?; \
 	  grep -v "^\[INFO\|^read\|^generated" $(PART)/floorplan_check.log; exit $$status
 

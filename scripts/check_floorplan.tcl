@@ -1,15 +1,16 @@
 # Floorplan and scan check of a placed level, run in the router
 # Inputs: CEP_DEF (placed DEF), CEP_LEFS (technology LEF first), CEP_CONFIG (the level's flow
-# settings), CEP_LEVEL (part or top)
+# settings), CEP_LEVEL (part or top), CEP_PENDING (the pending list, optional)
 #
 # Partition: utilization against its target, keep-outs beside the SRAM strips, pin sides and
 # order, strip orientation by row, routing layers, and the scan chains.
 # Top: no cell but buffers and inverters on a line port's net.
 
+# Each fault has a kind. A miss that the project has accepted for now stands in signoff/pending
+# as DESIGN_floorplan_KIND (CEP_PENDING), and is then reported without failing the check.
 set faults {}
-proc fault {text} {
-  lappend ::faults $text
-  puts "FAULT: $text"
+proc fault {kind text} {
+  lappend ::faults [list $kind $text]
 }
 
 # Flow settings
@@ -47,7 +48,7 @@ proc um {value} {
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {[setting $name] ni $signal_layers} {
-    fault "$name is [setting $name], outside Metal1 to Metal5"
+    fault layers "$name is [setting $name], outside Metal1 to Metal5"
   }
 }
 foreach port [$block getBTerms] {
@@ -56,7 +57,7 @@ foreach port [$block getBTerms] {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
       if {$layer ni $signal_layers} {
-        fault "port [$port getName] has a pin on $layer"
+        fault layers "port [$port getName] has a pin on $layer"
       }
     }
   }
@@ -68,7 +69,7 @@ foreach net [$block getNets] {
   foreach shape [$wire getShapes] {
     set layer [[$shape getTechLayer] getName]
     if {$layer ni $signal_layers && ![string match Via* $layer]} {
-      fault "net [$net getName] is routed on $layer"
+      fault layers "net [$net getName] is routed on $layer"
       break
     }
   }
@@ -100,7 +101,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
           if {[string match $pattern $kind]} { set allowed 1 }
         }
         if {!$allowed} {
-          fault "[$inst getName] ($kind) is on the net of [$port getName]"
+          fault line_ports "[$inst getName] ($kind) is on the net of [$port getName]"
           continue
         }
         foreach other [$inst getITerms] {
@@ -112,7 +113,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
     }
   }
   if {!$checked} {
-    fault "the top has no line port"
+    fault line_ports "the top has no line port"
   }
   puts "top: $checked line ports checked"
 } else {
@@ -143,7 +144,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
     $utilization $cells $cell_area [expr {$core_area - $macro_area}] $target]
   puts [format "sign-off's utilisation_pct %.1f%% (cells and macros over the core)" $whole]
   if {abs($utilization - $target) > $tolerance} {
-    fault [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $target]
+    fault utilization [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $target]
   }
 
   # SRAM strips
@@ -157,20 +158,20 @@ if {$::env(CEP_LEVEL) eq "top"} {
     set orient [$inst getOrient]
     if {([$box yMin] + [$box yMax]) / 2.0 > $middle} {
       dict incr rows north
-      if {$orient ne "R0"} { fault "[$inst getName] in the north row is $orient, not R0" }
+      if {$orient ne "R0"} { fault macros "[$inst getName] in the north row is $orient, not R0" }
       if {[um [expr {[$core yMax] - [$box yMax]}]] > $row_height} {
-        fault "[$inst getName] stands off the core's north edge"
+        fault macros "[$inst getName] stands off the core's north edge"
       }
     } else {
       dict incr rows south
-      if {$orient ne "MX"} { fault "[$inst getName] in the south row is $orient, not MX" }
+      if {$orient ne "MX"} { fault macros "[$inst getName] in the south row is $orient, not MX" }
       if {[um [expr {[$box yMin] - [$core yMin]}]] > $row_height} {
-        fault "[$inst getName] stands off the core's south edge"
+        fault macros "[$inst getName] stands off the core's south edge"
       }
     }
   }
   if {[dict get $rows north] != 2 || [dict get $rows south] != 2} {
-    fault "strips by row: $rows, not two in each"
+    fault macros "strips by row: $rows, not two in each"
   }
 
   # Keep-outs
@@ -187,7 +188,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
     foreach row [$block getRows] {
       set area [$row getBBox]
       if {[$area xMin] < $x1 && $x0 < [$area xMax] && [$area yMin] < $y1 && $y0 < [$area yMax]} {
-        fault "row [$row getName] reaches into the keep-out of [$inst getName]"
+        fault keepouts "row [$row getName] reaches into the keep-out of [$inst getName]"
       }
     }
     foreach cell [$block getInsts] {
@@ -196,13 +197,13 @@ if {$::env(CEP_LEVEL) eq "top"} {
       if {[$area xMin] < $x1 && $x0 < [$area xMax] && [$area yMin] < $y1 && $y0 < [$area yMax]} {
         incr intruders
         if {$intruders <= 10} {
-          fault "[$cell getName] lies in the keep-out of [$inst getName]"
+          fault keepouts "[$cell getName] lies in the keep-out of [$inst getName]"
         }
       }
     }
   }
   if {$intruders > 10} {
-    fault "[expr {$intruders - 10}] more cells lie in keep-outs"
+    fault keepouts "[expr {$intruders - 10}] more cells lie in keep-outs"
   }
 
   # Pins
@@ -215,7 +216,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
     set name [$port getName]
     set pins [$port getBPins]
     if {![llength $pins]} {
-      fault "port $name has no pin"
+      fault pins "port $name has no pin"
       continue
     }
     set box [[lindex $pins 0] getBBox]
@@ -224,15 +225,15 @@ if {$::env(CEP_LEVEL) eq "top"} {
     set on_west [expr {abs($x - [$die xMin]) <= $edge_tolerance}]
     set on_east [expr {abs($x - [$die xMax]) <= $edge_tolerance}]
     if {[string match line_* $name]} {
-      if {!$on_west} { fault "line port $name is not on the west edge" }
+      if {!$on_west} { fault pins "line port $name is not on the west edge" }
       lappend west [list $name $y]
     } elseif {!$on_east} {
-      fault "port $name is not on the east edge"
+      fault pins "port $name is not on the east edge"
     }
     if {$name eq "clk"} {
       set offset [um [expr {abs($y - ([$die yMin] + [$die yMax]) / 2.0)}]]
       if {$offset > 5.0} {
-        fault [format "clk is %.1f um from the middle of the east edge" $offset]
+        fault pins [format "clk is %.1f um from the middle of the east edge" $offset]
       }
     }
   }
@@ -249,7 +250,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
     lappend declared {*}[lsort -dictionary -decreasing $bits]
   }
   if {$by_place ne $declared} {
-    fault "line ports are not in port order from north to south"
+    fault pins "line ports are not in port order from north to south"
   }
   puts "pins: [llength $west] line ports on the west edge"
 
@@ -267,7 +268,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
     }
   }
   if {$plain} {
-    fault "$plain flip-flops are not scan flip-flops"
+    fault scan "$plain flip-flops are not scan flip-flops"
   }
   set chains 0
   foreach port [$block getBTerms] {
@@ -293,7 +294,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
         break
       }
       if {[dict get $flops $driver]} {
-        fault "[$driver getName] is on two chains"
+        fault scan "[$driver getName] is on two chains"
         break
       }
       dict set flops $driver 1
@@ -307,10 +308,10 @@ if {$::env(CEP_LEVEL) eq "top"} {
     }
     incr chains
     if {$reached ne "scan_in\[$index\]"} {
-      fault "chain $index runs from '$reached', not from scan_in\[$index\]"
+      fault scan "chain $index runs from '$reached', not from scan_in\[$index\]"
     }
     if {[string match *meta* [$last getName]]} {
-      fault "chain $index ends on [$last getName], the first stage of a synchronizer"
+      fault scan "chain $index ends on [$last getName], the first stage of a synchronizer"
     }
     puts "chain $index: $length flops"
   }
@@ -341,24 +342,55 @@ if {$::env(CEP_LEVEL) eq "top"} {
     if {$origin ne "scan_en" || $inverted} {
       incr astray
       if {$astray <= 10} {
-        fault "the test enable of [$inst getName] ($kind) does not come from scan_en"
+        fault scan "the test enable of [$inst getName] ($kind) does not come from scan_en"
       }
     }
   }
   if {$astray > 10} {
-    fault "[expr {$astray - 10}] more test enables do not come from scan_en"
+    fault scan "[expr {$astray - 10}] more test enables do not come from scan_en"
   }
 
   set loose [llength [lsearch -all [dict values $flops] 0]]
   if {$chains != [setting SCAN_CHAINS]} {
-    fault "$chains chains stitched, not [setting SCAN_CHAINS]"
+    fault scan "$chains chains stitched, not [setting SCAN_CHAINS]"
   } elseif {$loose} {
-    fault "$loose scan flip-flops are on no chain"
+    fault scan "$loose scan flip-flops are on no chain"
   }
 }
 
-if {[llength $faults]} {
-  puts "FLOORPLAN CHECK FAILED: [llength $faults] faults"
+# Verdict
+set pending {}
+if {[info exists ::env(CEP_PENDING)] && [file exists $::env(CEP_PENDING)]} {
+  set handle [open $::env(CEP_PENDING)]
+  foreach line [split [read $handle] \n] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match "[$block getName]_floorplan_*" $key]} {
+      lappend pending $key
+    }
+  }
+  close $handle
+}
+set failed 0
+set seen {}
+foreach entry $faults {
+  lassign $entry kind text
+  set key "[$block getName]_floorplan_$kind"
+  lappend seen $key
+  if {$key in $pending} {
+    puts "PENDING ($key): $text"
+  } else {
+    puts "FAULT: $text"
+    incr failed
+  }
+}
+foreach key $pending {
+  if {$key ni $seen} {
+    puts "FAULT: pending row $key has nothing failing under it and must be removed"
+    incr failed
+  }
+}
+if {$failed} {
+  puts "FLOORPLAN CHECK FAILED: $failed faults"
   exit 1
 }
-puts "FLOORPLAN CHECK PASSED"
+puts "FLOORPLAN CHECK PASSED[expr {[llength $faults] ? " with [llength $faults] pending faults" : ""}]"
