@@ -42,15 +42,16 @@ set constraints [read $handle]
 close $handle
 set kept {}
 foreach line [split $constraints \n] {
-    set dropped 0
-    foreach reset $::env(SYNTH_RESETS) {
-        if {[regexp {^\s*set_(max_delay|false_path)\s} $line] && [string first "-from \[get_ports $reset\]" $line] >= 0} {
-            set dropped 1
+    if {[regexp {^\s*set_(max_delay|false_path)\s.*-from \[get_ports \{?([^\]\}]*)\}?\]} $line -> kind ports]} {
+        set resets_only 1
+        foreach port $ports {
+            if {$port ni $::env(SYNTH_RESETS)} {
+                set resets_only 0
+            }
         }
+        if {$resets_only} continue
     }
-    if {!$dropped} {
-        lappend kept $line
-    }
+    lappend kept $line
 }
 set handle [open $out/constraints.sdc w]
 puts $handle [join $kept \n]
