@@ -179,3 +179,8 @@ synth-top: $(TOP)/synth.v
 
 early-top: $(TOP)/synth.v
 	signoff run signoff/cep_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff-early/cep_top
+
+# Landing checks: the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

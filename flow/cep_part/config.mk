@@ -21,9 +21,10 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Floorplan
-# 4,230 sites by 172 rows, one row and ten sites inside the die on each side.
-export DIE_AREA = 0 0 2040.0 657.72
-export CORE_AREA = 4.8 3.78 2035.2 653.94
+# 4,230 sites by 199 rows, one row and ten sites inside the die on each side. The height was
+# raised from 172 rows after the first placement came out at 64.5% (see runs, R02).
+export DIE_AREA = 0 0 2040.0 759.78
+export CORE_AREA = 4.8 3.78 2035.2 756.00
 export UTILIZATION_TARGET = 52
 export UTILIZATION_TOLERANCE = 3
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl

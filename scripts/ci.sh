@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Landing checks, in the order of their cost
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Reference model
+step "reference model self-test" python3 model/cep_ref.py --self-test
+
+# Lock, design and benches at both levels
+step "sign-off function, cep_part" \
+  signoff run signoff/cep_part.toml --only lock,design,bench --out "$OUT/signoff/cep_part"
+step "sign-off function, cep_top" \
+  signoff run signoff/cep_top.toml --only lock,design,bench --out "$OUT/signoff/cep_top"
+
+# Partition through placement, its checks, equivalence and early sign-off
+step "partition flow and checks" make --no-print-directory THREADS="$THREADS" ci-part
+
+# Top synthesis and early sign-off on its netlist
+step "top synthesis and early sign-off" make --no-print-directory THREADS="$THREADS" early-top
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
