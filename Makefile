@@ -184,3 +184,7 @@ early-top: $(TOP)/synth.v
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Partition back end and sign-off checks of the project's own, outside CI
+-include flow/backend_part.mk
+-include scripts/checks.mk
