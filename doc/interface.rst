@@ -14,14 +14,14 @@ first. ``keep`` bits are contiguous from lane 0 and all ones except on the last 
 Clocks and resets
 =================
 
-========== ========== =========================================================================================
-port       frequency  notes
-========== ========== =========================================================================================
-``clk``    115 MHz    core clock, period 8.695 ns; every line and packet port is sampled on its rising edge
-``pclk``   50 MHz     APB clock, asynchronous to ``clk``
-``rst_n``  \-         core reset, active low, asserted asynchronously, released through a synchronizer
-``presetn`` \-        APB reset, active low, asserted asynchronously, released through a synchronizer
-========== ========== =========================================================================================
+=========== ========== =========================================================================================
+port        frequency  notes
+=========== ========== =========================================================================================
+``clk``     115 MHz    core clock, period 8.695 ns; every line and packet port is sampled on its rising edge
+``pclk``    50 MHz     APB clock, asynchronous to ``clk``
+``rst_n``   \-         core reset, active low, asserted asynchronously, released through a synchronizer
+``presetn`` \-         APB reset, active low, asserted asynchronously, released through a synchronizer
+=========== ========== =========================================================================================
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the
 reset synchronizers, so that scan controls every flip-flop reset. In functional operation both are held at 0.
@@ -207,8 +207,10 @@ LOP              3 frames in a row with H1 and H2 all ones                      
 AIS              8 invalid pointers in a row                                                 LOP
 ================ ========================================================================== ==========
 
-After reset, after a change of ``cfg_vc4`` and while a path is disabled, its interpreter is in LOP. Entering LOP or
-AIS pulses ``evt_pointer_alarm``. In NORM every SPE byte and the J1 byte are marked; in LOP and AIS every payload-area
+An NDF counts as normal or enabled when 3 of its 4 bits match (G.707). A value that is neither and not all ones is
+invalid. Leaving LOP or AIS and taking a new value both count as pointer changes for the 3-frame rule. After reset,
+after a change of ``cfg_vc4`` and while a path is disabled, its interpreter is in LOP. Entering LOP or AIS from a
+frame's pointer pulses ``evt_pointer_alarm``; the forced LOP of reset, disable or a ``cfg_vc4`` change does not. In NORM every SPE byte and the J1 byte are marked; in LOP and AIS every payload-area
 byte of the path counts as an SPE byte of value ``0xFF`` (path AIS), so the packet rate does not change.
 
 Packetizer
@@ -230,6 +232,9 @@ byte   bits    field
 ====== ======= =================================================================================================
 
 The sequence number of a path starts at 0 when the path is enabled and goes up by one for each payload, modulo 65,536.
+P is set in the payload that holds the first SPE byte after the stuff byte, and N in the payload that holds the data
+bytes carried in H3. R is taken when the payload's last byte arrives. A change of ``cfg_long`` applies from the next
+payload.
 
 The TX buffer holds two halves of 66 words for each path. A packet is queued for sending when its half is full. If a
 half fills while the path's other half still holds an unsent packet, one packet is dropped and ``evt_tx_dropped``
@@ -238,7 +243,9 @@ is then filled again from its start. A packet that has started is always sent wh
 stays used, so the far end sees a lost packet.
 
 Full packets of the partition's paths leave on ``egr_*`` one after the other, oldest first, with no gap between words
-while ``egr_ready`` allows. ``evt_tx_packet`` pulses once for each packet sent.
+while ``egr_ready`` allows. ``evt_tx_packet`` pulses once for each packet sent, when its last word leaves. A packet
+counts as started for the drop rule once it is picked for sending. Packets discarded because a path is disabled or
+``cfg_vc4`` changes raise no ``evt_tx_dropped``.
 
 Receive ordering
 ----------------
@@ -257,26 +264,36 @@ Each packet is classified once, by its header, in this order:
 4. Its last byte lies ``D`` or more bytes ahead (``(d+1)*L - o > D``): too early, dropped, ``evt_overrun``.
 5. Its place already holds a received packet: duplicate, dropped, ``evt_rx_duplicate``.
 6. Otherwise it is written to its place. It is received, with ``evt_rx_packet``, only if its payload is exactly ``L``
-   bytes and the play-out point has not reached its first byte when its last word arrives. A longer payload is written
+   bytes and the play-out point has not reached its first byte when its last word arrives. The point reaches a byte
+   when that byte is requested for the line (played or skipped). A longer payload is written
    up to ``L`` bytes and the rest is discarded. A packet that is written but not received leaves its place to be
    concealed, and counts only as lost when that place is played.
 
-A packet with the L bit set is written as ``L`` bytes of ``0xFF``. The received N and P bits are not used.
+A packet with the L bit set is written as ``L`` bytes of ``0xFF`` and follows the same length rule. The received N and
+P bits are not used. The classification uses the play-out point as it stands when the header is taken, and the fill
+counts a packet's place from then on, whatever its length turns out to be.
 
 Three late or too-early packets in a row resynchronize the path if its buffer holds no received packet ahead of the
 play-out point when the third (or a later one in the same run) arrives: that packet is then taken as the first of a new
-stream (rule 2), the buffer is flushed, play-out restarts as after enable, and ``evt_rx_resync`` pulses. Any packet in
-the window ends the run. While the buffer still holds received data, such packets are only dropped and counted.
+stream (rule 2), the buffer is flushed, play-out restarts as after enable, and ``evt_rx_resync`` pulses (that packet
+gives no other event). Any packet in the window ends the run, duplicates and wrong-length packets included. While the
+buffer still holds received data, such packets are only dropped and counted. A path that is still waiting for its
+centre (see below) when the third packet of such a run arrives starts play-out at once with what it holds, so it runs
+empty and the next packet of the run resynchronizes it. Without this a waiting path that holds a few packets would
+wait until the sequence number wrapped.
 
 Concealment, play-out and justification
 ---------------------------------------
 
 When the play-out point enters the place of a packet that has not been received, that packet's ``L`` bytes are played
-as ``0xFF`` and ``evt_rx_lost`` pulses once.
+as ``0xFF`` and ``evt_rx_lost`` pulses once. A place that is only skipped (while aligning to a J1 or re-centring) is
+not counted.
 
 The fill is the number of bytes from the play-out point to the end of the furthest packet written. After a (re)start the
-path plays path AIS until the fill reaches ``cfg_centre``. Play-out then begins at the first J1 byte at or after the
-play-out point, as the structure pointers of the received packets give it, and bytes before that J1 are skipped. The J1
+path plays path AIS until the fill reaches ``cfg_centre`` and a J1 position is known from a received structure
+pointer. Play-out then begins at the first J1 byte at or after the play-out point, and bytes before that J1 are
+skipped. While no J1 is known, the oldest bytes are skipped to hold the fill at the centre. For a VC-4 the J1 is played
+at the first byte of a three-byte group. The J1
 is played at the next SPE position of the line output. The pointer value is that position's offset, and the next
 H1 and H2 carry it with NDF enabled; later frames carry it with a normal NDF. Each later SPE byte is played in turn.
 
@@ -319,8 +336,10 @@ from the three bytes at byte offset ``LABEL_OFFSET`` (``label = {byte0, byte1, b
 compares it with the labels of the enabled paths. On a match with path ``q`` it removes the path's ``HEADER_LENGTH``
 bytes from the front and sends the rest to partition ``q / P``, path ``q mod P``, realigned so that the CEP header
 starts in lane 0. A packet with no match, or one that ends before its label or its CEP header, is dropped whole and
-counted in ``UNKNOWN_LABEL``. If two enabled paths have the same label, the lower path number takes the packet.
-``pkt_in_tready`` is 0 while the target partition's link is full or the core is in reset.
+counted in ``UNKNOWN_LABEL``. A packet shorter than ``LABEL_OFFSET`` + 3 bytes or than its path's ``HEADER_LENGTH``
++ 4 bytes counts as one that ends too early. If two enabled paths have the same label, the lower path number takes
+the packet. ``pkt_in_tready`` is 0 while the core is in reset, while the dispatcher's 8-word queue is full (for
+example while a label match is pending, or behind a packet for a partition whose link is full).
 
 Egress
 ------
@@ -337,6 +356,8 @@ Conflicts on shared resources
 requests that meet                                        outcome
 ========================================================= =====================================================
 a line read and a packet write on one jitter buffer        the read goes first; the write waits in the write queue
+a packet's last word and the line request for its first    the request goes first: the packet is concealed, counted
+byte in one cycle                                          lost, and not received
 a line write and a packet read on the TX buffer            the write goes first; the read waits, and the egress
                                                            queue keeps the packet gap-free
 an APB access and an egress read on the template SRAM      the egress read goes first; the APB access is done in
@@ -357,25 +378,31 @@ a path re-enabled                                          sequence numbers rest
                                                            the first packet as a new stream
 ``cfg_vc4`` changed while traffic runs                     as if every path of the partition were disabled and
                                                            enabled again
+``cfg_long`` changed while traffic runs                    transmit: from the next payload; receive: the path
+                                                           restarts as after enable
 ========================================================= =====================================================
 
 Registers
 =========
 
 Registers are 32 bits wide and live in the core domain. Unused bits read 0 and ignore writes. An access to an unused
-address completes with ``apb_pslverr`` = 1. Counters clear when read and saturate (16-bit) or wrap (32-bit).
+address (0x010 to 0x1FF and 0x700 to 0xFFF) completes with ``apb_pslverr`` = 1. Writes to read-only and counter
+registers are ignored without an error. Counters clear when read and saturate (16-bit) or wrap (32-bit). A write of
+``LABEL_OFFSET`` above 37 is stored as 37, and of ``HEADER_LENGTH`` above 40 as 40. An access that is in flight when
+``rst_n`` falls completes with ``apb_pslverr``; a template write inside it may or may not have been done. A counter
+read in flight when ``presetn`` falls may clear the counter although its value is not returned.
 
 Global registers
 ----------------
 
-======= ================= ====== ======= ==================================================================
-address name              access reset   function
-======= ================= ====== ======= ==================================================================
+======= ================= ====== ========== ===============================================================
+address name              access reset      function
+======= ================= ====== ========== ===============================================================
 0x000   ``ID``            RO     0x43455001 identification
-0x004   ``LABEL_OFFSET``  RW     0       [5:0] byte offset of the label in the transport header (0 to 37)
-0x008   ``SS_BITS``       RW     2       [1:0] SS bits for H1 and the Y bytes
-0x00C   ``UNKNOWN_LABEL`` RC     0       [15:0] ingress packets dropped by the dispatcher, saturating
-======= ================= ====== ======= ==================================================================
+0x004   ``LABEL_OFFSET``  RW     0          [5:0] byte offset of the label in the transport header (0 to 37)
+0x008   ``SS_BITS``       RW     2          [1:0] SS bits for H1 and the Y bytes
+0x00C   ``UNKNOWN_LABEL`` RC     0          [15:0] ingress packets dropped by the dispatcher, saturating
+======= ================= ====== ========== ===============================================================
 
 Template window
 ---------------

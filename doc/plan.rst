@@ -70,7 +70,7 @@ transport header and sends the CEP header and payload to the partition on ``ing_
 ``cep_depacketizer`` classifies each packet once, by its header, as the section "Receive ordering" of
 "Titlis-CEP interfaces" lays down, and writes accepted payloads to their place by sequence number. It rotates the
 bytes and uses the SRAM bit mask where a payload does not start on a word boundary. Each STS-1 path owns one jitter
-buffer SRAM, and a VC-4 is striped across all three. Packet writes wait in a write queue of at least four words
+buffer SRAM, and a VC-4 is striped across all three. Packet writes wait in a write queue of at least five words
 because line reads take the port first.
 
 ``cep_buffer_mgr`` keeps the play-out point and the fill of each path, starts play-out when the fill reaches

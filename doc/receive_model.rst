@@ -154,16 +154,16 @@ fails. The whole run took 13 min 20 s on a machine busy with other jobs.
 =============================== =========== ========= === ==========================================================
 run                             result         states   s properties that fail
 =============================== =========== ========= === ==========================================================
-order_spec                      miss          736,920  17 two drops at most while play-out waits
-order_proposed                  as expected   736,920  33 none
+order_no_start_on_run           as expected   736,920  17 two drops at most while play-out waits
+order_spec                      as expected   736,920  33 none
 order_window_first_byte         as expected   736,920  16 the fill never exceeds the buffer
                                                           write lands on an unplayed byte of another packet
 order_resync_with_data          as expected   653,040  15 flush discards a received packet still to be played
 order_no_resync                 as expected   815,760  17 two drops at most once the buffer holds no received packet
 order_any_length                as expected   538,200  10 received byte was never written
 order_flag_after_entry          as expected   635,400  13 a concealed packet is never marked received
-pipeline_spec                   miss        1,370,479  32 received flag set as play-out enters the packet
-pipeline_proposed               as expected 1,372,143  34 none
+pipeline_flag_same_cycle        as expected 1,370,479  32 received flag set as play-out enters the packet
+pipeline_spec                   as expected 1,372,143  34 none
 pipeline_flag_at_write          as expected 4,488,095 131 flush discards a received packet
                                                           received flag of a flushed packet set in the new stream
 pipeline_flag_at_write_proposed as expected 4,436,003 125 none
@@ -175,17 +175,18 @@ pipeline_window_first_byte      as expected 4,150,761  82 byte played for a pack
                                                           write reaches an unplayed byte of another packet
 =============================== =========== ========= === ==========================================================
 
-The runs of the rules as specified, ``order_spec`` and ``pipeline_spec``, are the two misses. Each breaks one
-property (counterexamples 1 and 2 below), and with the proposed change to the rule every property holds
-(``order_proposed`` and ``pipeline_proposed``). ``make model`` therefore fails until the specification is changed.
+The rules as first written broke one property in each model (counterexamples 1 and 2 below, now the runs
+``order_no_start_on_run`` and ``pipeline_flag_same_cycle``, which must fail). The specification was changed as each
+counterexample proposed, and with the changes every property holds (``order_spec`` and ``pipeline_spec``). The
+figures in the table come from the run before the runs were renamed; the models did not change.
 
 Counterexamples and the rule changes they need
 ==============================================
 
-The rules are left exactly as specified in "Titlis-CEP interfaces". Each counterexample is also a scenario of
+Counterexamples 1 and 2 changed "Titlis-CEP interfaces" as proposed below. Each counterexample is also a scenario of
 "Receive ordering bench scenarios", which gives it at the chip's sizes.
 
-1. **A waiting path with received packets never resynchronizes** (``order_spec``, scenario S1). After a (re)start the
+1. **A waiting path with received packets never resynchronizes** (``order_no_start_on_run``, scenario S1). After a (re)start the
    path waits for the fill to reach the centre. If it holds one or more received packets below the centre and every
    later packet is late or too early (a far-end restart, or a gap longer than the window during the fill), no packet
    is in the window to raise the fill, and no resynchronization is allowed while the buffer holds received data. The
@@ -194,15 +195,15 @@ The rules are left exactly as specified in "Titlis-CEP interfaces". Each counter
    "Three late or too-early packets in a row while the path waits for its centre with received packets start
    play-out at once." The path then plays what it holds, runs empty, and resynchronizes on the next such packet, with
    no data discarded. Resynchronizing a waiting path at once would also end the stall, but it discards received
-   packets, which the rule was written to avoid.
+   packets, which the rule was written to avoid. The specification now carries this rule.
 
-2. **A packet's last word in the cycle that play-out enters it** (``pipeline_spec``, scenario S2). The depacketizer
+2. **A packet's last word in the cycle that play-out enters it** (``pipeline_flag_same_cycle``, scenario S2). The depacketizer
    tests the play-out point as it stood at the start of the cycle, while the line request of the same cycle decides
    concealment on the flags as they stood. The packet is then marked received although play-out has reached its
    first byte and conceals it, so it would count as received and as lost. The specification gives no outcome for the
    collision. We propose a row for the table of conflicts in "Titlis-CEP interfaces": the last word of a packet and
    the line request for its first byte in one cycle, the request goes first, and the packet is not received and is
-   concealed.
+   concealed. The table of conflicts now has this row.
 
 3. **A received flag written when the last word reaches the SRAM** (``pipeline_flag_at_write``, scenario S3). If the
    flag were written when the packet's last word leaves the write queue, a resynchronization decided while that word
@@ -215,8 +216,7 @@ The rules are left exactly as specified in "Titlis-CEP interfaces". Each counter
 
 4. **A write queue of exactly four words never raises ready** (``pipeline_queue_4``). Read strictly, "lowers ready
    while it still has room for at least 4 more words" gives ready only while more than 4 words are free, so the
-   queue must hold at least 5. The plan's "at least four words" should read "at least five", unless the rule counts
-   the room some other way.
+   queue must hold at least 5. The plan now asks for at least five words (the receive queue holds 7).
 
 The other runs break the earlier rules that the specification has already fixed, and show that each property catches
 them: a window placed by the first byte (scenario S4), resynchronization with received data (S5), no

@@ -17,16 +17,16 @@ MODEL_RUMUR_FLAGS = --threads $(MODEL_THREADS) --deadlock-detection off --value-
 # specified expects a pass, so a counterexample found there fails `make model`.
 
 # Message model
-MODEL_RUNS := order_spec order_proposed order_window_first_byte order_resync_with_data \
+MODEL_RUNS := order_spec order_no_start_on_run order_window_first_byte order_resync_with_data \
 	order_no_resync order_any_length order_flag_after_entry
 
 order_spec.model := receive_order
-order_spec.set :=
+order_spec.set := FIX_START_ON_RUN=true
 order_spec.expect := pass
 
-order_proposed.model := receive_order
-order_proposed.set := FIX_START_ON_RUN=true
-order_proposed.expect := pass
+order_no_start_on_run.model := receive_order
+order_no_start_on_run.set :=
+order_no_start_on_run.expect := two drops at most while play-out waits
 
 order_window_first_byte.model := receive_order
 order_window_first_byte.set := FIX_START_ON_RUN=true OLD_WINDOW_BY_FIRST_BYTE=true
@@ -49,16 +49,16 @@ order_flag_after_entry.set := FIX_START_ON_RUN=true OLD_RECEIVED_AT_END_ALWAYS=t
 order_flag_after_entry.expect := a concealed packet is never marked received
 
 # Pipeline model
-MODEL_RUNS += pipeline_spec pipeline_proposed pipeline_flag_at_write pipeline_flag_at_write_proposed \
+MODEL_RUNS += pipeline_spec pipeline_flag_same_cycle pipeline_flag_at_write pipeline_flag_at_write_proposed \
 	pipeline_queue_4 pipeline_no_reserve pipeline_read_every_cycle pipeline_window_first_byte
 
 pipeline_spec.model := receive_pipeline
-pipeline_spec.set :=
+pipeline_spec.set := FIX_SAME_CYCLE=true
 pipeline_spec.expect := pass
 
-pipeline_proposed.model := receive_pipeline
-pipeline_proposed.set := FIX_SAME_CYCLE=true
-pipeline_proposed.expect := pass
+pipeline_flag_same_cycle.model := receive_pipeline
+pipeline_flag_same_cycle.set :=
+pipeline_flag_same_cycle.expect := received flag set as play-out enters the packet
 
 pipeline_flag_at_write.model := receive_pipeline
 pipeline_flag_at_write.set := FLAG_AT_WRITE=true QUEUE=7 FIX_SAME_CYCLE=true
