@@ -44,3 +44,10 @@ endef
 
 # Simulation
 SIM = $(SIM_TOOL) sim
+
+# $(call simulate,TOP,DEFINES,ARGUMENTS,LOG) compiles and runs TOP in four states from ARGUMENTS (sources,
+# -f lists and plusargs) and writes its output to LOG. Specify blocks are left out, so that a netlist runs
+# with the kit's cell models from X. It fails on $error, a failed assertion, a crash or SIM_LIMIT seconds.
+SIM_LIMIT ?= 600
+simulate = timeout $(SIM_LIMIT) $(SIM) --top $(1) --threads $(THREADS) -nospecify $(addprefix +define+,$(2)) \
+	$(3) > $(4) 2>&1
