@@ -279,8 +279,9 @@ stream (rule 2), the buffer is flushed, play-out restarts as after enable, and `
 gives no other event). Any packet in the window ends the run, duplicates and wrong-length packets included. While the
 buffer still holds received data, such packets are only dropped and counted. A path that is still waiting for its
 centre (see below) when the third packet of such a run arrives starts play-out at once with what it holds, so it runs
-empty and the next packet of the run resynchronizes it. Without this a waiting path that holds a few packets would
-wait until the sequence number wrapped.
+empty and the next packet of the run resynchronizes it. If no J1 position is known yet, it cannot play what it holds
+and resynchronizes at once instead. Without this a waiting path that holds a few packets would wait until the sequence
+number wrapped.
 
 Concealment, play-out and justification
 ---------------------------------------
