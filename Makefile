@@ -10,7 +10,8 @@ PYTHON ?= python3
 include tools/tools.mk
 
 .PHONY: all kit synth-part place-part cts-part rc-fit-part ci-part ci-checks-part eqcheck-part early-part \
-        check-floorplan bad-inputs check-floorplan-bad check-floorplan-bad-top check-ci-bad pictures-part synth-top early-top
+        check-floorplan bad-inputs check-floorplan-bad check-floorplan-bad-top check-ci-bad pictures-part synth-top early-top \
+        abstract-part place-top check-floorplan-top pictures-top
 
 all: place-part
 
@@ -26,8 +27,13 @@ kit: $(KIT)/kit.mk
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_512_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+SRAM_64_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_512_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_512_TYP_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_512_FAST_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 SRAM_64_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -84,6 +90,30 @@ cts-part: $(PART_PLACED)
 	  CEP_MARGIN=$(call margin_beyond,$(SETUP_MARGIN_CTS)) \
 	  $(PART_TIMING) > $(PART)/clock_tree.log 2>&1 || { tail -20 $(PART)/clock_tree.log; exit 1; }
 	grep -H "timing at the slow corner" $(PART)/clock_tree.log
+
+# Partition: abstract for the top, outside CI
+# The views come from the placed partition with its clock tree built, on placement's wire
+# estimates, so they are estimates until the partition is routed. Each corner is written in a
+# session of its own, from constraints without the driving cells.
+VIEWS := $(PART)/views
+PART_VIEWS := $(VIEWS)/cep_part.lef $(VIEWS)/cep_part_slow.lib $(VIEWS)/cep_part_typ.lib $(VIEWS)/cep_part_fast.lib
+PART_TREE := $(PART_RESULTS)/4_1_cts.odb
+ABSTRACT = CEP_ODB=$(PART_TREE) CEP_SDC=$(VIEWS)/constraints.sdc CEP_RC=$(LAYER_PARASITICS_FILE) \
+	CEP_OUT=$(VIEWS) $(PNR) flow/abstract.tcl
+
+$(PART_VIEWS) &: $(PART_PLACED) flow/abstract.tcl constraints/cep_part_func.sdc
+	$(PART_FLOW) 4_1_cts
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v '^\s*set_driving_cell' constraints/cep_part_func.sdc > $(VIEWS)/constraints.sdc
+	CEP_CORNER=slow CEP_LEF=1 CEP_LIBS='$(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB)' $(ABSTRACT) > $(VIEWS)/slow.log 2>&1 \
+	  || { tail -20 $(VIEWS)/slow.log; exit 1; }
+	CEP_CORNER=typ CEP_LIBS='$(STD_TYP_LIB) $(SRAM_512_TYP_LIB)' $(ABSTRACT) > $(VIEWS)/typ.log 2>&1 \
+	  || { tail -20 $(VIEWS)/typ.log; exit 1; }
+	CEP_CORNER=fast CEP_LIBS='$(STD_FAST_LIB) $(SRAM_512_FAST_LIB)' $(ABSTRACT) > $(VIEWS)/fast.log 2>&1 \
+	  || { tail -20 $(VIEWS)/fast.log; exit 1; }
+	grep -h "^abstract" $(VIEWS)/slow.log $(VIEWS)/typ.log $(VIEWS)/fast.log
+
+abstract-part: $(PART_VIEWS)
 
 # Partition: per-layer RC fitted to extraction, outside CI
 # The partition is routed, its global-route estimate and its extraction are compared with the
@@ -180,6 +210,52 @@ synth-top: $(TOP)/synth.v
 early-top: $(TOP)/synth.v
 	signoff run signoff/cep_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff-early/cep_top
 
+# Top: floorplan to placement, on the partition's abstract
+# As for the partition, the flow takes the synthesized netlist as given and stops after detailed
+# placement. The timing of both placements reads the partition's slow view, so its figures are
+# estimates until the partition is routed.
+TOP_RESULTS := $(TOP)/results/ihp-sg13g2/cep_top/base
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/cep_top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CEP_ROOT=$(CURDIR) CEP_KIT=$(KIT) \
+	CEP_NETLIST=$(TOP)/synth.v CEP_VIEWS=$(VIEWS) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_PLACED := $(TOP)/placed.def
+TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_64_LEF) $(VIEWS)/cep_part.lef
+TOP_TIMING = CEP_SDC=constraints/cep_top_func.sdc CEP_LIBS='$(TOP_LIBS) $(VIEWS)/cep_part_slow.lib' \
+	CEP_AFTER_SDC=flow/cep_top/partition_clock.tcl CEP_PART_VIEW=$(VIEWS)/cep_part_slow.lib \
+	CEP_RC=$(LAYER_PARASITICS_FILE) $(PNR) flow/report_placed.tcl
+
+$(TOP_PLACED): $(TOP)/synth.v $(PART_VIEWS) $(wildcard flow/cep_top/*) $(wildcard flow/cep_part/*) flow/export.tcl \
+               constraints/cep_top_func.sdc
+	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/cep_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) 3_5_place_dp
+	CEP_ODB=$(TOP_RESULTS)/3_5_place_dp.odb CEP_OUT=$(TOP) \
+	  $(PNR) flow/export.tcl > $(TOP)/export.log 2>&1 || { tail -20 $(TOP)/export.log; exit 1; }
+
+place-top: $(TOP_PLACED)
+	CEP_ODB=$(TOP_RESULTS)/3_3_place_gp.odb CEP_REPORT=$(TOP)/global_placement \
+	  CEP_MARGIN=$(call margin_beyond,$(SETUP_MARGIN_PLACE)) \
+	  $(TOP_TIMING) > $(TOP)/global_placement.log 2>&1 || { tail -20 $(TOP)/global_placement.log; exit 1; }
+	CEP_ODB=$(TOP_RESULTS)/3_5_place_dp.odb CEP_REPORT=$(TOP)/detailed_placement \
+	  CEP_MARGIN=$(call margin_beyond,$(SETUP_MARGIN_PLACE)) \
+	  $(TOP_TIMING) > $(TOP)/detailed_placement.log 2>&1 || { tail -20 $(TOP)/detailed_placement.log; exit 1; }
+	grep -H "timing at the slow corner" $(TOP)/global_placement.log $(TOP)/detailed_placement.log
+
+check-floorplan-top: $(TOP_PLACED)
+	CEP_DEF=$(TOP_PLACED) CEP_CONFIG=flow/cep_top/config.mk CEP_LEVEL=top CEP_PENDING=signoff/pending \
+	  CEP_LEFS='$(TOP_LEFS)' $(PNR) scripts/check_floorplan.tcl > $(TOP)/floorplan_check.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^read\|^generated" $(TOP)/floorplan_check.log; exit $$status
+
+pictures-top: $(TOP_PLACED)
+	QT_QPA_PLATFORM=offscreen CEP_LEFS='$(TOP_LEFS)' CEP_DEF=$(TOP_PLACED) \
+	  CEP_OUT=$(TOP) openroad -no_splash -threads $(THREADS) -exit flow/pictures.tcl > $(TOP)/pictures.log 2>&1 \
+	  || { tail -20 $(TOP)/pictures.log; exit 1; }
+	ls $(TOP)/*.png
+
 # Landing checks: the README's test command
 .PHONY: ci
 ci:
@@ -188,3 +264,4 @@ ci:
 # Partition back end and sign-off checks of the project's own, outside CI
 -include flow/backend_part.mk
 -include scripts/checks.mk
+-include model/model.mk
