@@ -276,6 +276,8 @@ class Packetizer:
             self.flag_l = True
         if h3_data:
             self.flag_n = True
+        # The P flag goes with the payload that holds the byte after the stuff byte. A stuff byte
+        # between two payloads is refused, so that the vectors never depend on this choice.
         if after_stuff:
             if len(self.payload) == 0:
                 raise ValueError("stuff byte on a payload boundary")
@@ -421,6 +423,7 @@ class ReceivePath:
             data = bytes([0xFF]) * self.length
         else:
             data = bytes(payload[:self.length]) + bytes([0xFF]) * max(0, self.length - len(payload))
+        # A play-out point that stands on the first byte has not yet played it.
         good = len(payload) == self.length and self.play <= slot * self.length
         self.slots[slot] = (good, data, None if flag_l else pointer)
         if good:
@@ -438,6 +441,7 @@ class ReceivePath:
                 best = place
         return best
 
+    # Play-out waits for a received J1 rather than skipping a buffer that holds none.
     def ready_to_start(self):
         return not self.playing and not self.fresh and self.fill() >= self.centre \
             and self._next_j1() is not None
@@ -524,6 +528,7 @@ class LineOutput:
                 return 0xFF, 0, 0
             self.new_data[path] = False
             return self.words[path] & 0xFF, 0, 0
+        # While a VC-4 is not playing, the Y bytes are sent as all ones like the rest of the pointer.
         if role == "y":
             return ((0x9 << 4) | (self.ss << 2) | 0x3) if receive.playing else 0xFF, 0, 0
         if role == "ff":
@@ -536,6 +541,7 @@ class LineOutput:
             if receive.playing and self.justify[path] > 0 and number < unit:
                 return 0, 0, 0
             if not receive.playing:
+                # A VC-4 J1 must open a triple, so a start waits for the next one.
                 if receive.ready_to_start() and number % unit == 0:
                     receive.start()
                     self.new_data[path] = True
@@ -622,18 +628,21 @@ def txptr_scripts():
         for f in range(first, last):
             script.set(f, path, n(NDF_NORMAL, ss, value))
 
-    # line 0: STS-1 with decrement, increment and new data; LOP; AIS and a three-frame move
+    # line 0: STS-1 with decrement, increment four frames later and new data; LOP and an
+    # increment whose word reads above 782; AIS and a three-frame move
     script = LineScript(False, frames)
     steady(script, 0, 0, 100)
     script.set(6, 0, n(NDF_NORMAL, ss, 100 ^ D_BITS), h3_data=True)
     steady(script, 0, 7, 99)
-    script.set(11, 0, n(NDF_NORMAL, ss, 99 ^ I_BITS), stuff=True)
-    steady(script, 0, 12, 100)
+    script.set(10, 0, n(NDF_NORMAL, ss, 99 ^ I_BITS), stuff=True)
+    steady(script, 0, 11, 100)
     script.set(16, 0, n(NDF_NEW, ss, 400))
     steady(script, 0, 17, 400)
     steady(script, 1, 0, 600, 4)
     steady(script, 1, 4, 1000, 12)
-    steady(script, 1, 12, 300)
+    steady(script, 1, 12, 300, 18)
+    script.set(18, 1, n(NDF_NORMAL, ss, 300 ^ I_BITS), stuff=True)
+    steady(script, 1, 19, 301)
     steady(script, 2, 0, 50, 5)
     for f in range(5, 8):
         script.set(f, 2, 0xFFFF, ais=True)
@@ -641,13 +650,13 @@ def txptr_scripts():
     steady(script, 2, 13, 60)
     scripts.append((script, [261, 522, 261]))
 
-    # line 1: VC-4 with decrement, increment and new data
+    # line 1: VC-4 with decrement, increment four frames later, and new data
     script = LineScript(True, frames)
     steady(script, 0, 0, 200)
     script.set(6, 0, n(NDF_NORMAL, ss, 200 ^ D_BITS), h3_data=True)
     steady(script, 0, 7, 199)
-    script.set(11, 0, n(NDF_NORMAL, ss, 199 ^ I_BITS), stuff=True)
-    steady(script, 0, 12, 200)
+    script.set(10, 0, n(NDF_NORMAL, ss, 199 ^ I_BITS), stuff=True)
+    steady(script, 0, 11, 200)
     script.set(16, 0, n(NDF_NEW, ss, 700))
     steady(script, 0, 17, 700)
     scripts.append((script, [261]))
@@ -667,13 +676,14 @@ def txptr_scripts():
     steady(script, 2, 8, 770)
     scripts.append((script, [522, 522, 522]))
 
-    # line 3: VC-4 with 522-byte payloads: LOP and recovery, then a decrement
+    # line 3: VC-4 with 522-byte payloads: LOP and recovery, then a decrement whose word reads
+    # above 782
     script = LineScript(True, frames)
     steady(script, 0, 0, 500, 3)
     steady(script, 0, 3, 900, 11)
-    steady(script, 0, 11, 500, 17)
-    script.set(17, 0, n(NDF_NORMAL, ss, 500 ^ D_BITS), h3_data=True)
-    steady(script, 0, 18, 499)
+    steady(script, 0, 11, 578, 17)
+    script.set(17, 0, n(NDF_NORMAL, ss, 578 ^ D_BITS), h3_data=True)
+    steady(script, 0, 18, 577)
     scripts.append((script, [522]))
     return scripts
 
