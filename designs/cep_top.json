@@ -47,11 +47,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "cep_top_tb",
+    "files": [
+      "tb/top_pkg.sv",
+      "tb/top_line_source.sv",
+      "tb/top_line_sink.sv",
+      "tb/cep_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 36,
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=txptr",
+      "+test=seqjump",
+      "+test=order",
+      "+test=justify",
+      "+test=concat",
+      "+test=registers",
+      "+test=resets"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/cep_ref.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "cep_part"
   ],
   "platform": "ihp-sg13g2",
