@@ -32,7 +32,9 @@ Reset of one domain alone
 ``rst_n`` alone clears the whole core domain: every partition, the dispatcher, the egress, the template read path, the
 global and per-path registers (settings go back to their reset values) and every counter. While it is low,
 ``pkt_in_tready`` and ``pkt_out_tvalid`` are 0, every ``line<p>_out_*`` output is 0, and every APB access completes in
-its first access cycle with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. The template SRAM contents are not cleared.
+its first access cycle with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. The APB side sees the core reset within 3
+``pclk`` cycles of ``rst_n`` falling; an access that starts before then completes with ``apb_pslverr`` = 1 within 4
+``pclk`` cycles of its start. The template SRAM contents are not cleared.
 
 ``presetn`` alone clears only the APB slave and its side of the crossing. No core register, counter or packet is
 changed by it. An access that is in flight when ``presetn`` falls takes effect completely or not at all, and a write in
