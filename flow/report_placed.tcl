@@ -1,6 +1,7 @@
-# Timing of a placed partition at the slow corner
+# Timing of a placed level at the slow corner
 # Inputs: CEP_ODB, CEP_SDC, CEP_LIBS (slow corner), CEP_RC, CEP_REPORT (file stem), CEP_MARGIN
-# (the stage margin beyond the SDC's uncertainty), and CEP_TREE=1 once the clock tree is built
+# (the stage margin beyond the SDC's uncertainty), CEP_TREE=1 once the clock tree is built, and
+# CEP_AFTER_SDC, a script read after the SDC (optional)
 
 foreach lib $::env(CEP_LIBS) {
   read_liberty $lib
@@ -10,6 +11,9 @@ if {[info exists ::env(CEP_TREE)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(CEP_SDC)
+if {[info exists ::env(CEP_AFTER_SDC)]} {
+  source $::env(CEP_AFTER_SDC)
+}
 source $::env(CEP_RC)
 estimate_parasitics -placement
 
