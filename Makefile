@@ -10,8 +10,8 @@ PYTHON ?= python3
 include tools/tools.mk
 
 .PHONY: all kit synth-part place-part cts-part rc-fit-part ci-part ci-checks-part eqcheck-part early-part \
-        check-floorplan bad-inputs check-floorplan-bad check-floorplan-bad-top check-ci-bad pictures-part synth-top early-top \
-        abstract-part place-top check-floorplan-top pictures-top
+        check-floorplan bad-inputs check-floorplan-bad check-floorplan-bad-top check-floorplan-bad-top-outline check-ci-bad \
+        pictures-part synth-top early-top abstract-part place-top check-floorplan-top pictures-top
 
 all: place-part
 
@@ -163,7 +163,7 @@ early-part: $(PART_PLACED)
 
 ci-part: place-part ci-checks-part check-floorplan eqcheck-part early-part bad-inputs
 
-bad-inputs: check-floorplan-bad check-floorplan-bad-top check-ci-bad
+bad-inputs: check-floorplan-bad check-floorplan-bad-top check-floorplan-bad-top-outline check-ci-bad
 
 # Checks seen to fail on bad inputs
 check-floorplan-bad:
@@ -177,6 +177,19 @@ check-floorplan-bad-top:
 	  $(FLOORPLAN_CHECK) > $(BUILD)/floorplan_bad_top.log 2>&1; status=$$?; \
 	  grep "FAULT\|FAILED" $(BUILD)/floorplan_bad_top.log; \
 	  [ $$status -ne 0 ] && grep -q "u_line0_in_register (sg13g2_dfrbpq_1) is on the net of line0_in_data" $(BUILD)/floorplan_bad_top.log
+
+check-floorplan-bad-top-outline:
+	CEP_DEF=tests/cases/floorplan_bad_top_outline/placed.def CEP_CONFIG=tests/cases/floorplan_bad_top_outline/config.mk \
+	  CEP_LEVEL=top CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_64_LEF) tests/cases/floorplan_bad_top_outline/partition.lef' \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad_top_outline.log 2>&1; status=$$?; \
+	  grep "FAULT\|FAILED" $(BUILD)/floorplan_bad_top_outline.log; [ $$status -ne 0 ] \
+	  && grep -q "u_part1 is MX, not R0" $(BUILD)/floorplan_bad_top_outline.log \
+	  && grep -q "the channel below u_part0 is 74.00 um, over the 30 um limit" $(BUILD)/floorplan_bad_top_outline.log \
+	  && grep -q "row ROW_channel reaches into the channel below u_part0" $(BUILD)/floorplan_bad_top_outline.log \
+	  && grep -q "u_stray stands in the channel below u_part0" $(BUILD)/floorplan_bad_top_outline.log \
+	  && grep -q "the template SRAM u_regs.u_template.u_macro is MX, not R0" $(BUILD)/floorplan_bad_top_outline.log \
+	  && grep -q "line port line0_in_data\[0\] is not beside u_part0" $(BUILD)/floorplan_bad_top_outline.log \
+	  && grep -q "packet port pkt_in_tdata\[0\] is not on the east edge" $(BUILD)/floorplan_bad_top_outline.log
 
 check-ci-bad:
 	CEP_DEF=tests/cases/floorplan_bad/placed.def CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)' \

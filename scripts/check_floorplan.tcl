@@ -4,7 +4,9 @@
 #
 # Partition: utilization against its target, keep-outs beside the SRAM strips, pin sides and
 # order, strip orientation by row, routing layers, and the scan chains.
-# Top: no cell but buffers and inverters on a line port's net.
+# Top: no cell but buffers and inverters on a line port's net, the partitions' order, orientation
+# and channels, the template SRAM's orientation, pin sides, routing layers, the utilization of the
+# top's own rows, and the scan chains through the partitions and the top.
 
 # Each fault has a kind. A miss that the project has accepted for now stands in signoff/pending
 # as DESIGN_floorplan_KIND (CEP_PENDING), and is then reported without failing the check.
@@ -75,6 +77,99 @@ foreach net [$block getNets] {
   }
 }
 
+# Scan chains
+# A chain is traced back from its scan_out port through scan data pins, buffers and inverters
+# (repair may have put them in), to the port or pin that feeds it. Returns the flops from the
+# last one back and what the trace reached.
+proc trace_chain {port flops_name} {
+  upvar $flops_name flops
+  set net [$port getNet]
+  set chain {}
+  set reached ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne "" && [regexp {^sg13g2_(buf_|inv_|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      continue
+    }
+    if {$driver eq "" || ![dict exists $flops [$driver getInst]]} {
+      if {$driver ne ""} {
+        set reached "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      }
+      foreach other [$net getBTerms] {
+        if {[$other getName] ne [$port getName]} { set reached [$other getName] }
+      }
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict get $flops $inst]} {
+      fault scan "[$inst getName] is on two chains"
+      break
+    }
+    dict set flops $inst 1
+    lappend chain $inst
+    set net [[$inst findITerm SCD] getNet]
+  }
+  return [list $chain $reached]
+}
+
+# Every scan flop and every clock gate takes its test enable from scan_en, through buffers and
+# pairs of inverters at most.
+proc check_scan_enable {block} {
+  set astray 0
+  foreach inst [$block getInsts] {
+    set kind [[$inst getMaster] getName]
+    if {![string match sg13g2_sdfrbp* $kind] && $kind ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm SCE] getNet]
+    set origin ""
+    set inverted 0
+    while {$net ne "NULL"} {
+      set ports [lmap port [$net getBTerms] { $port getName }]
+      if {[llength $ports]} {
+        set origin [lindex $ports 0]
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind_of]} break
+      if {$kind_of eq "inv"} { set inverted [expr {!$inverted}] }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$origin ne "scan_en" || $inverted} {
+      incr astray
+      if {$astray <= 10} {
+        fault scan "the test enable of [$inst getName] ($kind) does not come from scan_en"
+      }
+    }
+  }
+  if {$astray > 10} {
+    fault scan "[expr {$astray - 10}] more test enables do not come from scan_en"
+  }
+}
+
+# Scan flops as a dict from instance to 0 (on no chain yet); other flip-flops are faults.
+proc scan_flops {block} {
+  set flops {}
+  set plain 0
+  foreach inst [$block getInsts] {
+    set kind [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbp* $kind]} {
+      dict set flops $inst 0
+    } elseif {[regexp {^sg13g2_df} $kind]} {
+      incr plain
+    }
+  }
+  if {$plain} {
+    fault scan "$plain flip-flops are not scan flip-flops"
+  }
+  return $flops
+}
+
 if {$::env(CEP_LEVEL) eq "top"} {
   # Line ports at the top
   # The top passes them on buffers only, so that the partitions' west-edge registers are the
@@ -116,6 +211,273 @@ if {$::env(CEP_LEVEL) eq "top"} {
     fault line_ports "the top has no line port"
   }
   puts "top: $checked line ports checked"
+
+  # Partitions and channels
+  # u_part0 to u_partN-1 stand upright against the west strip, each below the one before, with
+  # plain channels of at most 30 um between them: no row and no cell.
+  set channel_limit 30.0
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_part([0-9]+)$} [$inst getName] -> index]} {
+      dict set partitions $index $inst
+    }
+  }
+  set count [dict size $partitions]
+  if {!$count} {
+    fault partitions "the top has no partition u_part<p>"
+  }
+  set strip [setting WEST_STRIP]
+  set previous ""
+  for {set index 0} {$index < $count} {incr index} {
+    if {![dict exists $partitions $index]} {
+      fault partitions "u_part$index is missing"
+      set previous ""
+      continue
+    }
+    set inst [dict get $partitions $index]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "R0"} {
+      fault partitions "[$inst getName] is [$inst getOrient], not R0"
+    }
+    if {abs([um [expr {[$box xMin] - [$die xMin]}]] - $strip) > 0.01} {
+      fault partitions [format "%s stands %.2f um from the west edge, not against the %.2f um strip" \
+        [$inst getName] [um [expr {[$box xMin] - [$die xMin]}]] $strip]
+    }
+    if {$previous ne ""} {
+      set above [$previous getBBox]
+      set channel [um [expr {[$above yMin] - [$box yMax]}]]
+      if {$channel < 0} {
+        fault partitions "[$inst getName] is not south of [$previous getName]"
+      } else {
+        if {$channel > $channel_limit} {
+          fault channels [format "the channel below %s is %.2f um, over the %.0f um limit" \
+            [$previous getName] $channel $channel_limit]
+        }
+        set x0 [expr {max([$box xMin], [$above xMin])}]
+        set x1 [expr {min([$box xMax], [$above xMax])}]
+        set y0 [$box yMax]
+        set y1 [$above yMin]
+        foreach row [$block getRows] {
+          set area [$row getBBox]
+          if {[$area xMin] < $x1 && $x0 < [$area xMax] && [$area yMin] < $y1 && $y0 < [$area yMax]} {
+            fault channels "row [$row getName] reaches into the channel below [$previous getName]"
+          }
+        }
+        set inside 0
+        foreach cell [$block getInsts] {
+          if {[[$cell getMaster] isBlock]} continue
+          set area [$cell getBBox]
+          if {[$area xMin] < $x1 && $x0 < [$area xMax] && [$area yMin] < $y1 && $y0 < [$area yMax]} {
+            incr inside
+            if {$inside <= 5} {
+              fault channels "[$cell getName] stands in the channel below [$previous getName]"
+            }
+          }
+        }
+        if {$inside > 5} {
+          fault channels "[expr {$inside - 5}] more cells stand in the channel below [$previous getName]"
+        }
+        puts [format "channel below %s: %.2f um, %d cells" [$previous getName] $channel $inside]
+      }
+    }
+    set previous $inst
+  }
+
+  # Template SRAM
+  # Upright, so that its pins on the bottom edge face south, and in the band above the partitions.
+  set srams [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? "[[$inst getMaster] getName] $inst" : ""}
+  }] RM_IHPSG13_1P_64x64*]
+  if {[llength $srams] != 1} {
+    fault macros "[llength $srams] template SRAMs, not one"
+  }
+  foreach entry $srams {
+    set inst [lindex $entry 1]
+    if {[$inst getOrient] ne "R0"} {
+      fault macros "the template SRAM [$inst getName] is [$inst getOrient], not R0"
+    }
+    if {$count && [dict exists $partitions 0] && [[$inst getBBox] yMin] < [[[dict get $partitions 0] getBBox] yMax]} {
+      fault macros "the template SRAM [$inst getName] is not in the band above u_part0"
+    }
+  }
+
+  # Pins
+  # line<p>_* on the west edge beside partition p, pkt_* on the east edge within a tenth of the
+  # die's height from its middle, and the clocks, resets, APB, test and scan pins on the north
+  # edge.
+  set edge_tolerance [expr {2.0 * $dbu}]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+  set sides {west 0 east 0 north 0}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    set pins [$port getBPins]
+    if {![llength $pins]} {
+      fault pins "port $name has no pin"
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[regexp {^line([0-9]+)_} $name -> part]} {
+      if {abs($x - [$die xMin]) > $edge_tolerance} {
+        fault pins "line port $name is not on the west edge"
+      } elseif {![dict exists $partitions $part]} {
+        fault pins "line port $name has no partition u_part$part"
+      } else {
+        set beside [[dict get $partitions $part] getBBox]
+        if {$y < [$beside yMin] || $y > [$beside yMax]} {
+          fault pins "line port $name is not beside u_part$part"
+        }
+      }
+      dict incr sides west
+    } elseif {[string match pkt_* $name]} {
+      if {abs($x - [$die xMax]) > $edge_tolerance} {
+        fault pins "packet port $name is not on the east edge"
+      } elseif {abs($y - $middle) > [$die dy] / 10.0} {
+        fault pins [format "packet port %s is %.0f um from the middle of the east edge" $name [um [expr {abs($y - $middle)}]]]
+      }
+      dict incr sides east
+    } elseif {[regexp {^(apb_|scan_|clk$|pclk$|rst_n$|presetn$|test_mode$)} $name]} {
+      if {abs($y - [$die yMax]) > $edge_tolerance} {
+        fault pins "port $name is not on the north edge"
+      }
+      dict incr sides north
+    } else {
+      fault pins "port $name has no side in the floorplan"
+    }
+  }
+  puts "pins by side: $sides"
+
+  # Utilization of the top's own rows
+  # Standard-cell area (fill and decap aside) over the area of the rows, which is what is left of
+  # the core once the macros, their keep-outs and the channels are cut out, for the whole top and
+  # for each region. The unfenced rows hold the dispatcher's and egress's shared logic.
+  set regions {}
+  foreach region [$block getRegions] {
+    foreach area [$region getBoundaries] {
+      lappend regions [list [$region getName] [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+    }
+  }
+  proc region_of {regions x y} {
+    foreach region $regions {
+      lassign $region name x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        return $name
+      }
+    }
+    return unfenced
+  }
+  set row_area {}
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    set name [region_of $regions [expr {([$area xMin] + [$area xMax]) / 2}] [expr {([$area yMin] + [$area yMax]) / 2}]]
+    dict set row_area $name [expr {([dict exists $row_area $name] ? [dict get $row_area $name] : 0.0) +
+                                   [um [$area dx]] * [um [$area dy]]}]
+  }
+  set cell_area {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    set area [$inst getBBox]
+    set name [region_of $regions [expr {([$area xMin] + [$area xMax]) / 2}] [expr {([$area yMin] + [$area yMax]) / 2}]]
+    dict set cell_area $name [expr {([dict exists $cell_area $name] ? [dict get $cell_area $name] : 0.0) +
+                                    [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set all_rows 0.0
+  set all_cells 0.0
+  foreach name [lsort [dict keys $row_area]] {
+    set rows [dict get $row_area $name]
+    set cells [expr {[dict exists $cell_area $name] ? [dict get $cell_area $name] : 0.0}]
+    set all_rows [expr {$all_rows + $rows}]
+    set all_cells [expr {$all_cells + $cells}]
+    puts [format "utilization of %-10s %5.1f%% (%.0f um2 of cells over %.0f um2 of rows)" $name \
+      [expr {100.0 * $cells / $rows}] $cells $rows]
+  }
+  set target [setting UTILIZATION_TARGET]
+  set tolerance [setting UTILIZATION_TOLERANCE]
+  if {$all_rows == 0.0} {
+    fault utilization "the top has no rows"
+  } else {
+    set utilization [expr {100.0 * $all_cells / $all_rows}]
+    puts [format "utilization %.1f%% of the top's rows (%.0f um2 of cells), target %s%%" $utilization $all_cells $target]
+    if {abs($utilization - $target) > $tolerance} {
+      fault utilization [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $target]
+    }
+  }
+
+  # Scan chains
+  # Chain c below SCAN_CHAIN_FIRST comes out of partition c / 4. The top's own chains run from
+  # scan_in to scan_out through flops of the clock that SCAN_CLOCKS gives them alone.
+  set flops [scan_flops $block]
+  set first [setting SCAN_CHAIN_FIRST]
+  set clocks [setting SCAN_CLOCKS]
+  for {set index 0} {$index < $first} {incr index} {
+    set port [$block findBTerm "scan_out\[$index\]"]
+    if {$port eq "NULL"} {
+      fault scan "no port scan_out\[$index\]"
+      continue
+    }
+    lassign [trace_chain $port flops] chain reached
+    set expected "u_part[expr {$index / 4}]/scan_out\[[expr {$index % 4}]\]"
+    if {[llength $chain] || $reached ne $expected} {
+      fault scan "scan_out\[$index\] comes from '$reached', not from $expected"
+    }
+  }
+  proc clock_port {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        return [[lindex [$net getBTerms] 0] getName]
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} break
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} { set input [$driver findITerm A] }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    return ""
+  }
+  set chains 0
+  for {set offset 0} {$offset < [setting SCAN_CHAINS]} {incr offset} {
+    set index [expr {$first + $offset}]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    if {$port eq "NULL"} {
+      fault scan "no port scan_out\[$index\]"
+      continue
+    }
+    lassign [trace_chain $port flops] chain reached
+    if {![llength $chain]} {
+      fault scan "chain $index is not stitched"
+      continue
+    }
+    incr chains
+    if {$reached ne "scan_in\[$index\]"} {
+      fault scan "chain $index runs from '$reached', not from scan_in\[$index\]"
+    }
+    if {[string match *meta* [[lindex $chain 0] getName]]} {
+      fault scan "chain $index ends on [[lindex $chain 0] getName], the first stage of a synchronizer"
+    }
+    set clock [lindex $clocks $offset]
+    set strays 0
+    foreach inst $chain {
+      if {[clock_port [[$inst findITerm CLK] getNet]] ne $clock} {
+        incr strays
+      }
+    }
+    if {$strays} {
+      fault scan "chain $index holds $strays flops that are not on $clock"
+    }
+    puts "chain $index on $clock: [llength $chain] flops"
+  }
+  check_scan_enable $block
+  set loose [llength [lsearch -all [dict values $flops] 0]]
+  if {$loose} {
+    fault scan "$loose scan flip-flops are on no chain"
+  }
 } else {
   # Utilization
   # Standard-cell area (fill and decap aside) over the core less the macros, and sign-off's own
@@ -255,54 +617,12 @@ if {$::env(CEP_LEVEL) eq "top"} {
   puts "pins: [llength $west] line ports on the west edge"
 
   # Scan chains
-  # Each chain is traced back from its scan_out port through the scan data pins, buffers and
-  # inverters.
-  set flops {}
-  set plain 0
-  foreach inst [$block getInsts] {
-    set kind [[$inst getMaster] getName]
-    if {[string match sg13g2_sdfrbp* $kind]} {
-      dict set flops $inst 0
-    } elseif {[regexp {^sg13g2_df} $kind]} {
-      incr plain
-    }
-  }
-  if {$plain} {
-    fault scan "$plain flip-flops are not scan flip-flops"
-  }
+  set flops [scan_flops $block]
   set chains 0
   foreach port [$block getBTerms] {
     if {![regexp {^scan_out\[([0-9]+)\]$} [$port getName] -> index]} continue
-    set net [$port getNet]
-    set length 0
-    set last ""
-    set reached ""
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      # Repair may have put buffers or inverter pairs into the chain.
-      if {$driver ne "" && [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$driver getMaster] getName]]} {
-        set net [[$driver findITerm A] getNet]
-        continue
-      }
-      if {$driver eq "" || ![dict exists $flops $driver]} {
-        foreach other [$net getBTerms] {
-          if {[$other getName] ne [$port getName]} { set reached [$other getName] }
-        }
-        break
-      }
-      if {[dict get $flops $driver]} {
-        fault scan "[$driver getName] is on two chains"
-        break
-      }
-      dict set flops $driver 1
-      if {$last eq ""} { set last $driver }
-      incr length
-      set net [[$driver findITerm SCD] getNet]
-    }
-    if {!$length} {
+    lassign [trace_chain $port flops] chain reached
+    if {![llength $chain]} {
       puts "scan_out\[$index\] is not stitched"
       continue
     }
@@ -310,45 +630,12 @@ if {$::env(CEP_LEVEL) eq "top"} {
     if {$reached ne "scan_in\[$index\]"} {
       fault scan "chain $index runs from '$reached', not from scan_in\[$index\]"
     }
-    if {[string match *meta* [$last getName]]} {
-      fault scan "chain $index ends on [$last getName], the first stage of a synchronizer"
+    if {[string match *meta* [[lindex $chain 0] getName]]} {
+      fault scan "chain $index ends on [[lindex $chain 0] getName], the first stage of a synchronizer"
     }
-    puts "chain $index: $length flops"
+    puts "chain $index: [llength $chain] flops"
   }
-  # Scan enable
-  # Every scan flop and every clock gate takes its test enable from scan_en, through buffers
-  # and pairs of inverters at most.
-  set astray 0
-  foreach inst [$block getInsts] {
-    set kind [[$inst getMaster] getName]
-    if {![string match sg13g2_sdfrbp* $kind] && $kind ne "sg13g2_slgcp_1"} continue
-    set net [[$inst findITerm SCE] getNet]
-    set origin ""
-    set inverted 0
-    while {$net ne "NULL"} {
-      set ports [lmap port [$net getBTerms] { $port getName }]
-      if {[llength $ports]} {
-        set origin [lindex $ports 0]
-        break
-      }
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind_of]} break
-      if {$kind_of eq "inv"} { set inverted [expr {!$inverted}] }
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$origin ne "scan_en" || $inverted} {
-      incr astray
-      if {$astray <= 10} {
-        fault scan "the test enable of [$inst getName] ($kind) does not come from scan_en"
-      }
-    }
-  }
-  if {$astray > 10} {
-    fault scan "[expr {$astray - 10}] more test enables do not come from scan_en"
-  }
+  check_scan_enable $block
 
   set loose [llength [lsearch -all [dict values $flops] 0]]
   if {$chains != [setting SCAN_CHAINS]} {
