@@ -14,6 +14,7 @@ HOOKS = $(CEP_ROOT)/flow/cep_part
 export SYNTH_NETLIST_FILES = $(CEP_NETLIST)
 export SDC_FILE = $(CEP_ROOT)/constraints/cep_part_func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -57,12 +58,16 @@ export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 
 # Clock tree and repair
-# The leaves obey the library's fan-out limit of 8. Hold into the SRAMs needs a margin of 0.1 ns.
+# The leaves obey the library's fan-out limit of 8. No distance between tree buffers is set: 100 um
+# made the tree 14 to 20 cells deep, with 1.7 to 2.5 ns of latency. The SRAM strips are taken off
+# the tree and tapped 0.5 ns ahead of the register leaves. Hold into the SRAMs needs a margin of
+# 0.1 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export CEP_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(HOOKS)/sram_detach.tcl
 export POST_CTS_TCL = $(HOOKS)/cts.tcl
+export CEP_SRAM_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/repair.tcl
 
