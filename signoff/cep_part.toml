@@ -71,6 +71,11 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through the partition's own reset synchronizer"
 
+[[allow]]
+what = "unread_input"
+names = ["ing_keep[0]"]
+reason = "keep bits are contiguous from lane 0 (\"Titlis-CEP interfaces\", opening section), so lane 0 of every word holds a byte and the depacketizer counts bytes from the top keep bit down; its register is removed by synthesis"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
