@@ -29,11 +29,35 @@
     "sync": false
   },
   "bench": {
-    "top": "cep_top",
+    "top": "cep_part_tb",
     "files": [
-      "rtl/cep_top.sv"
+      "tb/part_tb_pkg.sv",
+      "tb/part_rx_model_pkg.sv",
+      "tb/part_tx_model_pkg.sv",
+      "tb/part_line_source.sv",
+      "tb/part_line_sink.sv",
+      "tb/part_ingress_driver.sv",
+      "tb/part_egress_monitor.sv",
+      "tb/part_event_monitor.sv",
+      "tb/cep_part_tb.sv"
     ],
-    "instance": "u_part0"
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=tx_sts1",
+      "+test=tx_vc4",
+      "+test=tx_pointer",
+      "+test=egress_stall",
+      "+test=rx_sts1",
+      "+test=rx_vc4",
+      "+test=rx_order",
+      "+test=rx_restart",
+      "+test=rx_outage",
+      "+test=justification",
+      "+test=reset_cfg"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cep_ref.py",
