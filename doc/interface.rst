@@ -210,7 +210,8 @@ AIS              8 invalid pointers in a row                                    
 ================ ========================================================================== ==========
 
 An NDF counts as normal or enabled when 3 of its 4 bits match (G.707). A value that is neither and not all ones is
-invalid. Leaving LOP or AIS and taking a new value both count as pointer changes for the 3-frame rule. After reset,
+invalid. H1 and H2 all ones count toward AIS and not as an invalid pointer. Leaving LOP or AIS and taking a new value
+both count as pointer changes for the 3-frame rule. After reset,
 after a change of ``cfg_vc4`` and while a path is disabled, its interpreter is in LOP. Entering LOP or AIS from a
 frame's pointer pulses ``evt_pointer_alarm``; the forced LOP of reset, disable or a ``cfg_vc4`` change does not. In NORM every SPE byte and the J1 byte are marked; in LOP and AIS every payload-area
 byte of the path counts as an SPE byte of value ``0xFF`` (path AIS), so the packet rate does not change.
@@ -276,7 +277,8 @@ P bits are not used. The classification uses the play-out point as it stands whe
 counts a packet's place from then on, whatever its length turns out to be.
 
 Three late or too-early packets in a row resynchronize the path if its buffer holds no received packet ahead of the
-play-out point when the third (or a later one in the same run) arrives: that packet is then taken as the first of a new
+play-out point when the third (or a later one in the same run) arrives (the received packet being played counts
+while any of its bytes is still to be played): that packet is then taken as the first of a new
 stream (rule 2), the buffer is flushed, play-out restarts as after enable, and ``evt_rx_resync`` pulses (that packet
 gives no other event). Any packet in the window ends the run, duplicates and wrong-length packets included. While the
 buffer still holds received data, such packets are only dropped and counted. A path that is still waiting for its
@@ -321,7 +323,9 @@ position                                     data                            spe
 ============================================ =============================== ====== =====
 H1, H2 of a playing path                     pointer word                    0      0
 H1 .. H3 and payload of a path not playing   ``0xFF`` (path AIS; H3 0)       0      0
-Y bytes and ``0xFF`` bytes of a VC-4         as above                        0      0
+Y bytes of a VC-4                            ``1001SS11``, ``0xFF`` while    0      0
+                                             the path is not playing
+``0xFF`` bytes of a VC-4 (columns 4, 5)      ``0xFF``                        0      0
 H3                                           0, or SPE data in a decrement   0 or 1 0 or 1
 payload-area byte of a playing path          SPE byte, 0 in an increment's   1 or 0 J1 only
                                              stuff byte
