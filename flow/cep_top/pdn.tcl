@@ -25,8 +25,9 @@ define_pdn_grid -name partitions -macro -cells cep_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # Template SRAM
-# Metal5 straps across its Metal4 supply bars, as in the partition
+# Metal5 straps across its Metal4 supply bars, as in the partition, but every 12 um: the array's
+# supply bars cover only the top 19 um of this 64 um macro, which straps every 24 um missed.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.4 -pitch 24.0 -offset 6.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.4 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
