@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: all kit synth-part place-part cts-part rc-fit-part ci-part ci-checks-part eqcheck-part early-part \
         check-floorplan bad-inputs check-floorplan-bad check-floorplan-bad-top check-floorplan-bad-top-outline check-ci-bad \
-        pictures-part synth-top early-top abstract-part place-top check-floorplan-top pictures-top
+        pictures-part synth-top early-top abstract-part place-top ci-checks-top check-floorplan-top pictures-top
 
 all: place-part
 
@@ -257,6 +257,14 @@ place-top: $(TOP_PLACED)
 	  CEP_MARGIN=$(call margin_beyond,$(SETUP_MARGIN_PLACE)) \
 	  $(TOP_TIMING) > $(TOP)/detailed_placement.log 2>&1 || { tail -20 $(TOP)/detailed_placement.log; exit 1; }
 	grep -H "timing at the slow corner" $(TOP)/global_placement.log $(TOP)/detailed_placement.log
+
+ci-checks-top: $(TOP_PLACED)
+	for sdc in constraints/cep_top_func.sdc constraints/cep_top_shift.sdc; do \
+	  CEP_ODB=$(TOP_RESULTS)/3_5_place_dp.odb CEP_LIBS='$(TOP_LIBS) $(VIEWS)/cep_part_slow.lib' CEP_SDC=$$sdc \
+	  CEP_RC=$(LAYER_PARASITICS_FILE) $(PNR) flow/ci_checks.tcl > $(TOP)/ci_$$(basename $$sdc .sdc).log 2>&1; \
+	  status=$$?; grep "^CI " $(TOP)/ci_$$(basename $$sdc .sdc).log | head -40; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 check-floorplan-top: $(TOP_PLACED)
 	CEP_DEF=$(TOP_PLACED) CEP_CONFIG=flow/cep_top/config.mk CEP_LEVEL=top CEP_PENDING=signoff/pending \
