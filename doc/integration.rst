@@ -2,7 +2,7 @@
 Titlis-CEP integration notes
 ============================
 
-Titlis-CEP is delivered as one hard block, ``cep_top``, of about 2,370 by 2,850 um. It holds four hardened partitions
+Titlis-CEP is delivered as one hard block, ``cep_top``, of 2,610 by 3,228 um. It holds four hardened partitions
 (``u_part0`` to ``u_part3``, one per OC-3/STM-1 line, north to south) and the top logic with the packet ports, the APB
 registers and the counters. The line ports are on the west edge in partition order, the packet ports at the middle of
 the east edge, and APB, clocks, resets and scan on the north edge. The behaviour at the pins is specified in

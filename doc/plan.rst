@@ -211,14 +211,15 @@ the test enable.
 Floorplan
 =========
 
-The die is about 2,370 um wide and 2,850 um tall, close to the 4 by 5 outline. The partitions are stacked from north
-to south, ``u_part0`` at the top, against a 20 um strip along the west edge that holds the top's line port buffers.
-The channels between partitions are 20 um wide, inside the limit of 30 um. The top's own logic fills a north band
-about 150 um tall (APB, crossing, global registers and the template SRAM, pins facing south) and an east column about
-300 um wide. The column holds each partition's register slice beside it, and the dispatcher and egress between
-partitions 1 and 2, next to the packet pins at the middle of the east edge. A cut across the column then carries at
-most two partitions' packet buses, the register bus and the template read data, about 460 wires against about 750
-usable vertical tracks on Metal2 and Metal4.
+The die is 2,610 um wide and 3,228 um tall (aspect 0.81), close to the 4 by 5 outline. The partitions are stacked
+from north to south, ``u_part0`` at the top, against a 20 um strip along the west edge that holds the top's line port
+buffers. The channels between partitions are 20 um wide, inside the limit of 30 um. The top's own logic fills a north
+band 121 um tall (APB, crossing, global registers and the template SRAM, pins facing south) and an east column 540 um
+wide. The column holds each partition's register slice beside it, and the dispatcher and egress between partitions 1
+and 2, next to the packet pins at the middle of the east edge. A cut across the column then carries at most two
+partitions' packet buses, the register bus and the template read data, about 460 wires against about 1,350 usable
+vertical tracks on Metal2 and Metal4. The plan had the die at about 2,370 by 2,850 um with a 150 um band and a 300
+um column; the sizes below come from the first synthesis and placement.
 
 ============= ====== ==================================================================
 edge          level  pins
@@ -233,14 +234,20 @@ east          part   ``ing_*``, ``egr_*``, ``cfg_*``, ``evt_*``, ``clk`` (middle
 Partition
 ---------
 
-A partition is 2,030 by 650 um. Its four SRAM strips (784.48 by 191.34 um, pins along one long edge) lie in two rows
-along the north and south edges with their pins facing inward. The north row is unflipped (R0) and the south row
-mirrored (MX). Two strips side by side take 1,569 um of the width, which leaves about 460 um of full-height core
-for the line logic at the west end and the packet logic at the east end. Between the rows a band 650 - 2 x 191.34 =
-267 um tall runs the whole width, so every byte crosses from west to east on Metal3 and Metal5 inside the band and
-never climbs over a strip. That is about 550 tracks on each of those layers at a 0.48 um pitch, less the Metal5
-straps. Jitter buffers 0 and 1 take the two western slots, next to the line output, and jitter buffer 2 and the TX
-buffer the eastern ones. A row of capture registers lines each strip's pin edge.
+A partition is 2,030 by 752 um of core (2,040 by 759.78 um with its margin). Its four SRAM strips (784.48 by 191.34
+um, pins along one long edge) lie in two rows along the north and south edges with their pins facing inward. The north
+row is unflipped (R0) and the south row mirrored (MX). Two strips side by side take 1,569 um of the width, which leaves
+about 460 um of full-height core for the line logic at the west end and the packet logic at the east end. Between the
+rows a band 752 - 2 x 191.34 = 369 um tall runs the whole width, so every byte crosses from west to east on Metal3
+and Metal5 inside the band and never climbs over a strip. That is about 770 tracks on each of those layers at a 0.48
+um pitch, less the Metal5 straps. Jitter buffers 0 and 1 take the two western slots, next to the line output, and
+jitter buffer 2 and the TX buffer the eastern ones. A row of capture registers lines each strip's pin edge.
+
+The plan first set the partition at 650 um tall, sized from 17,000 cells of 22 um2 with no allowance for scan. The
+first placement of the real netlist (17,656 cells, run R02 in ``runs/``) came out at 64.5% there, since scan flops,
+repair buffers and tie cells add about 26% to the synthesized area. The core was raised to 199 rows (752.2 um), which
+places at 50.1% and leaves room for the clock tree and hold repair. Raising the height rather than the width keeps
+the die near four by five and widens the band.
 
 Area
 ----
@@ -248,27 +255,32 @@ Area
 Utilization is standard-cell area over the core area less the macros, that is sign-off's ``cell_area_um2 /
 (core_area_um2 - macro_area_um2)``. Buffers, clock tree, tie and antenna cells count, fill and decap do not.
 
-================================== =======================================================
+================================== ==================================================================
 item                               figure
-================================== =======================================================
+================================== ==================================================================
 SRAM strip                         784.48 x 191.34 = 150,100 um2, four per partition 600,400
-partition core                     2,030 x 650 = 1,319,500 um2
-core less macros                   1,319,500 - 600,400 = 719,100 um2
-standard cells                     17,000 x 22 um2 = 374,000 um2
-utilization                        374,000 / 719,100 = 52.0%
-band between the rows              267 um
-die width                          20 (west strip) + 2,030 + about 300 (east column) + margins = about 2,370 um
-die height                         about 150 (north band) + 4 x 650 + 3 x 20 + margins = about 2,850 um
+partition core                     2,030.4 x 752.2 = 1,527,300 um2
+core less macros                   1,527,300 - 600,400 = 926,900 um2
+standard cells, planned            17,000 x 22 um2 = 374,000 um2
+standard cells, synthesized (R01)  17,656 cells, 368,801 um2
+standard cells, placed (R02)       21,488 cells, 464,134 um2, utilization 50.1%
+band between the rows              369 um
+top, synthesized (R01)             30,287 cells, 706,078 um2, 9,667 registers
+top, placed (R03)                  888,621 um2, 48.6% of its rows
+north band                         121.44 um (template SRAM and its keep-outs, 37 um of rows)
+east column                        540.48 um
+die                                2,610.24 x 3,228.12 um (aspect 0.81), R03
 template SRAM                      784.48 x 64.36 um in the north band
-================================== =======================================================
+================================== ==================================================================
 
-The top's 13,000 cells are planned from its register bits. Its counters are 3 paths x (2 x 32 + 9 x 16 bits) = 624
-bits for each partition and 2,496 for the chip. The path settings add 12 x 55 = 660 bits, and the top's side of the
-partition boundary registers 4 x 276 = 1,104 (78 bits on ``ing_*``, 78 on ``egr_*``, 87 on ``cfg_*`` and 33 on
-``evt_*``). With the dispatch and egress data paths and the APB crossing that is
-about 5,000 flip-flops, and with their incrementers and read multiplexers about 13,000 cells. Both cell counts are
-estimates and are re-derived from the first synthesis, whose figures the run records will carry. The locked sign-off
-limits hold planned sizes of 34,000 and 26,000 cells, twice these, so we record our counts against 17,000 and 13,000.
+The top was planned at 13,000 cells from its register bits. Its counters are 3 paths x (2 x 32 + 9 x 16 bits) = 624
+bits for each partition and 2,496 for the chip, and the path settings add 12 x 55 = 660 bits. The first synthesis
+(R01) gave 30,287 cells and 9,667 registers with the function complete: the four egress receive queues, the
+dispatcher's queue and realignment, and the top's side of every partition boundary register weigh far more than the
+plan allowed. Nothing was padded or cut. The east column was widened from 300 to 540 um and the north band set at
+121 um from that count (R03), which makes the die 2,610 by 3,228 um instead of about 2,370 by 2,850. The locked
+sign-off limits hold planned sizes of 34,000 and 26,000 cells, twice the plan's, so we record our counts against
+17,000 and 13,000.
 
 Power
 =====
