@@ -14,4 +14,9 @@ R02   428c780    cep_part  placement       +1.256   0        \-     \-       \- 
       (650 um)                                                                                   tall for 52%
 R02   this       cep_part  placement       +1.256   0        \-     \-       \-    464,134       outline kept
       (752 um)
+R03   c7f9858    cep_top   placement       -1.772   -73.0    \-     \-       \-    \-            first top floorplan; the
+      (run A)                                                                                    dispatcher's output
+                                                                                                 registers move
+R03   this       cep_top   placement       +1.091   0        \-     1,038    \-    888,621       540 um column, 121 um band
+      (run H)                                                                                    die 2,610 x 3,228 um
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
