@@ -56,7 +56,8 @@
       "+test=rx_restart",
       "+test=rx_outage",
       "+test=justification",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=rx_cases"
     ]
   },
   "spec": "doc/interface.rst",
