@@ -92,25 +92,23 @@ cts-part: $(PART_PLACED)
 	grep -H "timing at the slow corner" $(PART)/clock_tree.log
 
 # Partition: abstract for the top, outside CI
-# The views come from the placed partition with its clock tree built, on placement's wire
-# estimates, so they are estimates until the partition is routed. Each corner is written in a
-# session of its own, from constraints without the driving cells.
+# The views come from the routed partition (flow/backend_part.mk), with its wires extracted. Each
+# corner is written in a session of its own, from constraints without the driving cells, and with
+# the wire capacitance of that corner as sign-off reads it.
 VIEWS := $(PART)/views
 PART_VIEWS := $(VIEWS)/cep_part.lef $(VIEWS)/cep_part_slow.lib $(VIEWS)/cep_part_typ.lib $(VIEWS)/cep_part_fast.lib
-PART_TREE := $(PART_RESULTS)/4_1_cts.odb
-ABSTRACT = CEP_ODB=$(PART_TREE) CEP_SDC=$(VIEWS)/constraints.sdc CEP_RC=$(LAYER_PARASITICS_FILE) \
-	CEP_OUT=$(VIEWS) $(PNR) flow/abstract.tcl
+ABSTRACT = CEP_ODB=$(PART_BACK_RESULTS)/6_final.odb CEP_SDC=$(VIEWS)/constraints.sdc \
+	CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CEP_OUT=$(VIEWS) $(PNR) flow/abstract.tcl
 
-$(PART_VIEWS) &: $(PART_PLACED) flow/abstract.tcl constraints/cep_part_func.sdc
-	$(PART_FLOW) 4_1_cts
+$(PART_VIEWS) &: $(PART)/final.gds flow/abstract.tcl constraints/cep_part_func.sdc
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v '^\s*set_driving_cell' constraints/cep_part_func.sdc > $(VIEWS)/constraints.sdc
-	CEP_CORNER=slow CEP_LEF=1 CEP_LIBS='$(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB)' $(ABSTRACT) > $(VIEWS)/slow.log 2>&1 \
-	  || { tail -20 $(VIEWS)/slow.log; exit 1; }
-	CEP_CORNER=typ CEP_LIBS='$(STD_TYP_LIB) $(SRAM_512_TYP_LIB)' $(ABSTRACT) > $(VIEWS)/typ.log 2>&1 \
-	  || { tail -20 $(VIEWS)/typ.log; exit 1; }
-	CEP_CORNER=fast CEP_LIBS='$(STD_FAST_LIB) $(SRAM_512_FAST_LIB)' $(ABSTRACT) > $(VIEWS)/fast.log 2>&1 \
-	  || { tail -20 $(VIEWS)/fast.log; exit 1; }
+	CEP_CORNER=slow CEP_CAP_SCALE=1.12 CEP_LEF=1 CEP_LIBS='$(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB)' \
+	  $(ABSTRACT) > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
+	CEP_CORNER=typ CEP_CAP_SCALE=1.00 CEP_LIBS='$(STD_TYP_LIB) $(SRAM_512_TYP_LIB)' \
+	  $(ABSTRACT) > $(VIEWS)/typ.log 2>&1 || { tail -20 $(VIEWS)/typ.log; exit 1; }
+	CEP_CORNER=fast CEP_CAP_SCALE=0.88 CEP_LIBS='$(STD_FAST_LIB) $(SRAM_512_FAST_LIB)' \
+	  $(ABSTRACT) > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
 	grep -h "^abstract" $(VIEWS)/slow.log $(VIEWS)/typ.log $(VIEWS)/fast.log
 
 abstract-part: $(PART_VIEWS)
@@ -225,8 +223,7 @@ early-top: $(TOP)/synth.v
 
 # Top: floorplan to placement, on the partition's abstract
 # As for the partition, the flow takes the synthesized netlist as given and stops after detailed
-# placement. The timing of both placements reads the partition's slow view, so its figures are
-# estimates until the partition is routed.
+# placement. The timing of both placements reads the partition's slow view.
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/cep_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/cep_top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP) \
@@ -282,7 +279,8 @@ pictures-top: $(TOP_PLACED)
 ci:
 	bash scripts/ci.sh
 
-# Partition back end and sign-off checks of the project's own, outside CI
+# Back ends of both levels and the sign-off checks of the project's own, outside CI
 -include flow/backend_part.mk
+-include flow/backend_top.mk
 -include scripts/checks.mk
 -include model/model.mk

@@ -1,6 +1,7 @@
 # Abstract of a hardened partition: LEF and the timing view of one corner
-# Inputs: CEP_ODB, CEP_LIBS (one corner), CEP_SDC (without set_driving_cell), CEP_RC, CEP_CORNER,
-# CEP_OUT (folder), and CEP_LEF=1 in the one session that also writes the LEF
+# Inputs: CEP_ODB (the routed partition), CEP_LIBS (one corner), CEP_SDC (without set_driving_cell),
+# CEP_RULES (extraction rules), CEP_CAP_SCALE, CEP_CORNER, CEP_OUT (folder), and CEP_LEF=1 in the
+# one session that also writes the LEF
 
 foreach lib $::env(CEP_LIBS) {
   read_liberty $lib
@@ -11,14 +12,34 @@ set name [$block getName]
 set corner $::env(CEP_CORNER)
 set out $::env(CEP_OUT)
 
-# Timing view
-# The database holds the clock tree, so the clock is propagated and its insertion delay goes into
-# the view. The SDC leaves out the drivers, because the model would count the clock port's
-# driving cell into every arc, and the top gives its own.
+# Constraints
+# The SDC leaves out the drivers, because the model would count the clock port's driving cell into
+# every arc, and the top gives its own. It is read before the parasitics, since a load set after
+# them is timed wrongly until they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(CEP_SDC)
-source $::env(CEP_RC)
-estimate_parasitics -placement
+
+# Parasitics
+# The routed wires are extracted with the platform's rules. Sign-off reads the slow corner with 12%
+# more wire capacitance than the rules give and the fast corner with 12% less, so the extracted
+# capacitance is scaled by CEP_CAP_SCALE in the SPEF's unit before it is read back.
+extract_parasitics -ext_model_file $::env(CEP_RULES)
+set spef $out/${name}_$corner.spef
+write_spef $spef
+set handle [open $spef]
+set text [read $handle]
+close $handle
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CEP_CAP_SCALE) PF" text]} {
+  error "abstract: no '*C_UNIT 1 PF' line in $spef"
+}
+set handle [open $spef w]
+puts -nonewline $handle $text
+close $handle
+read_spef $spef
+
+# Timing view
+# The database holds the clock tree, so the clock is propagated and its insertion delay goes into
+# the view.
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib

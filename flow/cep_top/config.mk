@@ -1,6 +1,7 @@
 # cep_top on IHP SG13G2
 # The top Makefile passes CEP_ROOT (the checkout), CEP_KIT (the generated kit set-up),
-# CEP_NETLIST (the synthesized netlist) and CEP_VIEWS (the partition's abstract).
+# CEP_NETLIST (the synthesized netlist), CEP_VIEWS (the partition's abstract) and, in the back
+# end, CEP_PART_GDS (the routed partition's GDS).
 
 export DESIGN_NAME = cep_top
 export DESIGN_NICKNAME = cep_top
@@ -73,5 +74,27 @@ export PRE_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_FIRST = 16
 export SCAN_CLOCKS = clk clk clk pclk
+
+# Clock trees and repair
+# The leaves obey the library's fan-out limit of 8. The partitions' clk pins are sinks of the clk
+# tree, balanced by the insertion delay in their timing views. The template SRAM is taken off the
+# tree and tapped CEP_SRAM_LEAD ahead of the register leaves, as in the partition. Hold into the
+# SRAMs needs a margin of 0.1 ns.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export CEP_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(HOOKS)/tree_prepare.tcl
+export POST_CTS_TCL = $(HOOKS)/cts.tcl
+export CEP_SRAM_LEAD = 0.5
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+
+# Fill and stream
+# Decap cells next to signal wires break M1.b, so fill is plain filler.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(CEP_PART_GDS)
+export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 
 export SKIP_REPORT_METRICS = 1

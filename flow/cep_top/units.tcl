@@ -138,6 +138,30 @@ proc label_units {block} {
     set left $still
   }
 
-  # Cells wired to no register through small nets (ties, port buffers) are left to the placer.
+  # Ties on the template SRAM's inputs
+  # A tie cell wired to the template SRAM alone has no neighbour to take a unit from. Left to the
+  # placer, the ties on its BIST inputs stood in the free rows at the top of the column, and their
+  # 210 wires ran 600 um west through the band under the SRAM, where global routing overflowed.
+  # They join the band, which holds the SRAM's pin edge.
+  foreach name $left {
+    set inst [$block findInst $name]
+    if {![regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} continue
+    set sram_only 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach pin [$net getITerms] {
+        set other [$pin getInst]
+        if {$other ne $inst && ![string match RM_IHPSG13_1P_64x64* [[$other getMaster] getName]]} {
+          set sram_only 0
+        }
+      }
+    }
+    if {$sram_only} {
+      dict set units $name band
+    }
+  }
+
+  # Other cells wired to no register through small nets (port buffers) are left to the placer.
   return $units
 }
