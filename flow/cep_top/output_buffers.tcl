@@ -22,7 +22,7 @@ foreach port [$block getBTerms] {
       && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
 
   set stem [string map {[ _ ] ""} [$port getName]]_port
-  set buffer [odb::dbInst_create $block $master $stem]
+  set buffer [odb::dbInst_create $block $master ${stem}_buffer]
   set port_net [odb::dbNet_create $block $stem]
   $port disconnect
   $port connect $port_net
@@ -31,7 +31,7 @@ foreach port [$block getBTerms] {
   set box [$port getBBox]
   $buffer setLocation [$box xCenter] [$box yCenter]
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells $stem]
+  set_dont_touch [get_cells ${stem}_buffer]
   incr added
   puts "output buffers: [$port getName]"
 }
