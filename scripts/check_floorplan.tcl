@@ -4,9 +4,10 @@
 #
 # Partition: utilization against its target, keep-outs beside the SRAM strips, pin sides and
 # order, strip orientation by row, routing layers, and the scan chains.
-# Top: no cell but buffers and inverters on a line port's net, the partitions' order, orientation
-# and channels, the template SRAM's orientation, pin sides, routing layers, the utilization of the
-# top's own rows, and the scan chains through the partitions and the top.
+# Top: no cell but buffers and inverters on a line port's net, the outline's proportions, the
+# partitions' order, orientation and channels, the template SRAM's orientation, pin sides, routing
+# layers, the utilization of the top's own rows, and the scan chains through the partitions and the
+# top.
 
 # Each fault has a kind. A miss that the project has accepted for now stands in signoff/pending
 # as DESIGN_floorplan_KIND (CEP_PENDING), and is then reported without failing the check.
@@ -64,13 +65,17 @@ foreach port [$block getBTerms] {
     }
   }
 }
+set walker [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} continue
     set layer [[$shape getTechLayer] getName]
-    if {$layer ni $signal_layers && ![string match Via* $layer]} {
+    if {$layer ni $signal_layers} {
       fault layers "net [$net getName] is routed on $layer"
       break
     }
@@ -212,6 +217,15 @@ if {$::env(CEP_LEVEL) eq "top"} {
   }
   puts "top: $checked line ports checked"
 
+  # Outline
+  # About 4 wide by 5 tall: the width over the height must lie within 5% of 0.8.
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  puts [format "outline %.2f by %.2f um, %.3f wide per tall" [um [$die dx]] [um [$die dy]] $aspect]
+  if {abs($aspect / 0.8 - 1.0) > 0.05} {
+    fault outline [format "the outline is %.0f by %.0f um, %.2f wide per tall, not within 5%% of 4 by 5 (0.80)" \
+      [um [$die dx]] [um [$die dy]] $aspect]
+  }
+
   # Partitions and channels
   # u_part0 to u_partN-1 stand upright against the west strip, each below the one before, with
   # plain channels of at most 30 um between them: no row and no cell.
@@ -227,6 +241,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
     fault partitions "the top has no partition u_part<p>"
   }
   set strip [setting WEST_STRIP]
+  set widest 0.0
   set previous ""
   for {set index 0} {$index < $count} {incr index} {
     if {![dict exists $partitions $index]} {
@@ -249,6 +264,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
       if {$channel < 0} {
         fault partitions "[$inst getName] is not south of [$previous getName]"
       } else {
+        set widest [expr {max($widest, $channel)}]
         if {$channel > $channel_limit} {
           fault channels [format "the channel below %s is %.2f um, over the %.0f um limit" \
             [$previous getName] $channel $channel_limit]
@@ -396,10 +412,12 @@ if {$::env(CEP_LEVEL) eq "top"} {
   }
   set target [setting UTILIZATION_TARGET]
   set tolerance [setting UTILIZATION_TOLERANCE]
+  set summary [format "outline %.2f wide per tall, widest channel %.2f um" $aspect $widest]
   if {$all_rows == 0.0} {
     fault utilization "the top has no rows"
   } else {
     set utilization [expr {100.0 * $all_cells / $all_rows}]
+    append summary [format ", %.1f%% of the top's rows" $utilization]
     puts [format "utilization %.1f%% of the top's rows (%.0f um2 of cells), target %s%%" $utilization $all_cells $target]
     if {abs($utilization - $target) > $tolerance} {
       fault utilization [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $target]
@@ -505,6 +523,7 @@ if {$::env(CEP_LEVEL) eq "top"} {
   puts [format "utilization %.1f%% (%d cells, %.0f um2, over %.0f um2 of core less macros), target %s%%" \
     $utilization $cells $cell_area [expr {$core_area - $macro_area}] $target]
   puts [format "sign-off's utilisation_pct %.1f%% (cells and macros over the core)" $whole]
+  set summary [format "utilization %.1f%%, target %s%% within %s points" $utilization $target $tolerance]
   if {abs($utilization - $target) > $tolerance} {
     fault utilization [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $target]
   }
@@ -677,7 +696,7 @@ foreach key $pending {
   }
 }
 if {$failed} {
-  puts "FLOORPLAN CHECK FAILED: $failed faults"
+  puts "FLOORPLAN CHECK FAILED: $failed faults; $summary"
   exit 1
 }
-puts "FLOORPLAN CHECK PASSED[expr {[llength $faults] ? " with [llength $faults] pending faults" : ""}]"
+puts "FLOORPLAN CHECK PASSED[expr {[llength $faults] ? " with [llength $faults] pending faults" : ""}]: $summary"
