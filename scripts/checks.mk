@@ -1,4 +1,4 @@
-# Scan shift simulation and four-state reset check, outside CI
+# The project's own checks beside sign-off, outside CI
 # Included by the Makefile, whose variables these targets use.
 
 .PHONY: scan-shift-part scan-shift-top scan-shift-part-bad xcheck xcheck-part xcheck-top xcheck-part-bad \
@@ -113,3 +113,234 @@ xcheck-top-bad:
 	  && tail -n 1 $(XCHECK_BAD)/top.log | grep -q "^XCHECK FAIL"
 
 simcheck-bad: scan-shift-part-bad xcheck-part-bad xcheck-top-bad
+
+# Targets that the sign-off command does not measure
+# Each prints one last line with its figure and fails when it cannot run. Each has a bad input that
+# it must reject, in a target of its own. The files that they read are those that the sign-off
+# configurations name, and those of the back ends' work folders.
+
+.PHONY: own-checks own-checks-bad flat-timing flat-timing-placed flat-timing-bad ir-budget ir-budget-bad \
+        net-capacitance-part net-capacitance-top net-capacitance-bad stage-endpoints-part stage-endpoints-top \
+        stage-endpoints-bad floorplan-final-part floorplan-final-top floorplan-final-bad
+
+OWN := $(BUILD)/extras/checks
+OWN_PART_DEF ?= $(BUILD)/cep_part/final.def
+OWN_PART_SIGNOFF ?= $(BUILD)/signoff/cep_part
+OWN_PART_RESULTS ?= $(BUILD)/cep_part_route/results/ihp-sg13g2/cep_part/base
+OWN_TOP_DEF ?= $(BUILD)/cep_top/final.def
+OWN_TOP_SIGNOFF ?= $(BUILD)/signoff/cep_top
+OWN_TOP_RESULTS ?= $(BUILD)/cep_top_route/results/ihp-sg13g2/cep_top/base
+SRAM_64_FAST_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+OWN_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB) $(SRAM_64_SLOW_LIB)
+OWN_FAST_LIBS := $(STD_FAST_LIB) $(SRAM_512_FAST_LIB) $(SRAM_64_FAST_LIB)
+
+# Flat timing
+# The top's routed netlist with each partition's own netlist and parasitics under u_part0 to
+# u_part3, both modes, slow and fast corners, from what each level's sign-off run wrote.
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --run '$(PNR)' --part $(OWN_PART_DEF) $(OWN_PART_SIGNOFF) \
+	--instances u_part0 u_part1 u_part2 u_part3 \
+	--libs slow '$(OWN_SLOW_LIBS)' --libs fast '$(OWN_FAST_LIBS)' \
+	--mode func constraints/cep_top_func.sdc --mode shift constraints/cep_top_shift.sdc
+
+flat-timing:
+	$(FLAT_TIMING) --out $(OWN)/flat_timing --top $(OWN_TOP_DEF) $(OWN_TOP_SIGNOFF)
+
+# Until the top is routed, its placed netlist is timed with placement's wire estimates on ideal
+# clocks, beside the routed partitions. $(call placed_spef,FILE) writes those estimates.
+define placed_spef
+	test -f $(TOP)/placed.v && test -f $(TOP_RESULTS)/3_5_place_dp.odb \
+	  || { echo "FLAT TIMING NOT RUN: the top has no placed netlist ($(TOP)/placed.v)"; exit 1; }
+	mkdir -p $(dir $(1))
+	CEP_ODB=$(TOP_RESULTS)/3_5_place_dp.odb CEP_LIBS='$(TOP_LIBS) $(VIEWS)/cep_part_slow.lib' \
+	  CEP_RC=$(LAYER_PARASITICS_FILE) CEP_SPEF=$(1) $(PNR) scripts/placed_spef.tcl > $(1).log 2>&1 \
+	  || { tail -20 $(1).log; exit 1; }
+endef
+
+flat-timing-placed:
+	$(call placed_spef,$(OWN)/flat_timing_placed/top.spef)
+	$(FLAT_TIMING) --out $(OWN)/flat_timing_placed --top-netlist $(TOP)/placed.v \
+	  --top-spef $(OWN)/flat_timing_placed/top.spef
+
+# Bad input: u_part2's slow-corner wires carry ten times their capacitance, so setup must fail in
+# that partition.
+OWN_FLAT_BAD := $(OWN)/flat_timing_bad
+
+flat-timing-bad:
+	rm -rf $(OWN_FLAT_BAD)
+	$(call placed_spef,$(OWN_FLAT_BAD)/top.spef)
+	slow=$$($(PYTHON) scripts/signoff_files.py $(OWN_PART_DEF) $(OWN_PART_SIGNOFF) | awk '$$1 == "slow" { print $$2 }'); \
+	  test -n "$$slow" && $(PYTHON) scripts/spef_scale.py $$slow $(OWN_FLAT_BAD)/u_part2_slow.spef all 10
+	$(FLAT_TIMING) --out $(OWN_FLAT_BAD) --top-netlist $(TOP)/placed.v --top-spef $(OWN_FLAT_BAD)/top.spef \
+	  --override slow u_part2 $(OWN_FLAT_BAD)/u_part2_slow.spef > $(OWN_FLAT_BAD).log; status=$$?; \
+	  tail -n 1 $(OWN_FLAT_BAD).log; [ $$status -ne 0 ] \
+	  && grep -q "^flat func slow: setup WNS -" $(OWN_FLAT_BAD)/func_slow.log \
+	  && grep -q "^flat func slow: worst setup endpoint u_part2/" $(OWN_FLAT_BAD)/func_slow.log \
+	  && grep -q "^flat func fast: setup WNS [0-9]" $(OWN_FLAT_BAD)/func_fast.log \
+	  && tail -n 1 $(OWN_FLAT_BAD).log | grep -q "^FLAT TIMING FAIL: setup WNS -"
+
+# IR budget
+# The partition's and the top's static drops add on each rail, and their sum stays under 3%.
+ir-budget:
+	$(PYTHON) scripts/check_ir_budget.py 3 cep_part=$(OWN_PART_SIGNOFF)/report.json:$(OWN_PART_DEF) \
+	  cep_top=$(OWN_TOP_SIGNOFF)/report.json:$(OWN_TOP_DEF)
+
+ir-budget-bad:
+	mkdir -p $(OWN)
+	$(PYTHON) scripts/check_ir_budget.py 3 cep_part=tests/cases/ir_budget_over/cep_part.json \
+	  cep_top=tests/cases/ir_budget_over/cep_top.json > $(OWN)/ir_budget_bad.log; status=$$?; \
+	  cat $(OWN)/ir_budget_bad.log; [ $$status -ne 0 ] \
+	  && tail -n 1 $(OWN)/ir_budget_bad.log | grep -q "^IR BUDGET FAIL: VDD 3.05%, VSS 1.50%"
+
+# Net capacitance after global routing against extraction
+# $(call rc_sample,DIR,LIBS,GRT_ODB,ROUTED_ODB) writes the global-route estimate with the flow's
+# wire values and the extraction of the routed database into DIR, by flow/rc_sample.tcl.
+define rc_sample
+	test -f $(3) && test -f $(4) || { echo "NET CAPACITANCE NOT RUN: no databases $(3) and $(4)"; exit 1; }
+	[ $(3) -ot $(4) ] || { echo "NET CAPACITANCE NOT RUN: $(3) is newer than $(4)"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)
+	CEP_STEP=estimate CEP_ODB=$(3) CEP_OUT=$(1) CEP_RC=$(LAYER_PARASITICS_FILE) CEP_LIBS='$(2)' \
+	  $(PNR) flow/rc_sample.tcl > $(1)/estimate.log 2>&1 || { tail -20 $(1)/estimate.log; exit 1; }
+	CEP_STEP=extract CEP_ODB=$(4) CEP_OUT=$(1) CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CEP_LIBS='$(2)' \
+	  $(PNR) flow/rc_sample.tcl > $(1)/extract.log 2>&1 || { tail -20 $(1)/extract.log; exit 1; }
+endef
+
+net-capacitance-part:
+	$(call rc_sample,$(OWN)/net_capacitance_part,$(PART_LIBS),$(OWN_PART_RESULTS)/5_1_grt.odb,$(OWN_PART_RESULTS)/6_final.odb)
+	$(PYTHON) scripts/check_rc.py $(addprefix $(OWN)/net_capacitance_part/,estimate.spef extract.spef lengths.tsv)
+
+net-capacitance-top:
+	$(call rc_sample,$(OWN)/net_capacitance_top,$(OWN_TOP_SLOW_LIBS),$(OWN_TOP_RESULTS)/5_1_grt.odb,$(OWN_TOP_RESULTS)/6_final.odb)
+	$(PYTHON) scripts/check_rc.py $(addprefix $(OWN)/net_capacitance_top/,estimate.spef extract.spef lengths.tsv)
+
+# Bad inputs, made from the partition's extraction: the extraction compared with itself must pass,
+# 8% more capacitance on every net must fail the total, and every other net 20% over and the rest
+# 20% under must fail the share of long nets.
+OWN_RC_BAD := $(OWN)/net_capacitance_bad
+
+net-capacitance-bad:
+	$(call rc_sample,$(OWN_RC_BAD),$(PART_LIBS),$(OWN_PART_RESULTS)/5_1_grt.odb,$(OWN_PART_RESULTS)/6_final.odb)
+	$(PYTHON) scripts/spef_scale.py $(OWN_RC_BAD)/extract.spef $(OWN_RC_BAD)/total.spef all 1.08
+	$(PYTHON) scripts/spef_scale.py $(OWN_RC_BAD)/extract.spef $(OWN_RC_BAD)/spread.spef alternate 0.2
+	for case in extract total spread; do \
+	  $(PYTHON) scripts/check_rc.py $(OWN_RC_BAD)/$$case.spef $(OWN_RC_BAD)/extract.spef $(OWN_RC_BAD)/lengths.tsv \
+	    > $(OWN_RC_BAD)/$$case.log; echo "$$case: exit $$?, $$(tail -n 1 $(OWN_RC_BAD)/$$case.log)"; \
+	done
+	tail -n 1 $(OWN_RC_BAD)/extract.log | grep -q "^NET CAPACITANCE PASS: total +0.0%" \
+	  && tail -n 1 $(OWN_RC_BAD)/total.log | grep -q "^NET CAPACITANCE FAIL: total +8.0% (5% allowed), 100.0%" \
+	  && tail -n 1 $(OWN_RC_BAD)/spread.log | grep -Eq "^NET CAPACITANCE FAIL: total [-+][0-4]\.[0-9]% \(5% allowed\), 0\.0%" \
+	  && echo "net capacitance: the extraction passes against itself, 8% more fails the total, a 20% spread fails the share"
+
+# Endpoints that meet the global-route margin against sign-off
+# $(call stage_tables,DIR,LEVEL_DEF,SIGNOFF,RESULTS,SDC,SLOW_LIBS,FAST_LIBS) writes the endpoint
+# slack at global route (the flow's estimates) and at sign-off (the parasitics that the sign-off
+# run extracted from the same routed layout) by flow/stage_slack.tcl. The routed database must hold
+# the cells of the global-route database, no more and none resized (fill and antenna diodes aside),
+# so that sign-off times it as it was before any repair after routing.
+define stage_tables
+	rm -rf $(1) && mkdir -p $(1)
+	$(PYTHON) scripts/signoff_files.py $(2) $(3) > $(1)/signoff_files.txt \
+	  || { sed 's/^not run: /STAGE ENDPOINTS NOT RUN: /' $(1)/signoff_files.txt; exit 1; }
+	cmp -s $(2) $(4)/6_final.def || { echo "STAGE ENDPOINTS NOT RUN: $(2) is not $(4)/6_final.def"; exit 1; }
+	[ $(4)/5_1_grt.odb -ot $(4)/6_final.odb ] \
+	  || { echo "STAGE ENDPOINTS NOT RUN: $(4)/5_1_grt.odb is newer than the routed database"; exit 1; }
+	for stage in 5_1_grt 6_final; do \
+	  CEP_ODB=$(4)/$$stage.odb CEP_OUT=$(1)/$$stage.cells $(PNR) scripts/cell_list.tcl > $(1)/$$stage.cells.log 2>&1 \
+	    || { tail -20 $(1)/$$stage.cells.log; exit 1; }; \
+	  sort -o $(1)/$$stage.cells $(1)/$$stage.cells; \
+	done
+	cmp -s $(1)/5_1_grt.cells $(1)/6_final.cells || { echo "STAGE ENDPOINTS NOT RUN: the routed database differs \
+	  from the global-route one in $$(diff $(1)/5_1_grt.cells $(1)/6_final.cells | grep -c '^[<>]') cells"; exit 1; }
+	for stage in global_route signoff; do \
+	  odb=$(4)/5_1_grt.odb; [ $$stage = signoff ] && odb=$(4)/6_final.odb; \
+	  CEP_ODB=$$odb CEP_STAGE=$$stage CEP_OUT=$(1)/$$stage CEP_SPEF_DIR=$(3)/parasitics CEP_SDC=$(5) \
+	    CEP_RC=$(LAYER_PARASITICS_FILE) CEP_SLOW_LIBS='$(6)' CEP_FAST_LIBS='$(7)' \
+	    $(PNR) flow/stage_slack.tcl > $(1)/$$stage.log 2>&1 || { tail -20 $(1)/$$stage.log; exit 1; }; \
+	  grep "^stage " $(1)/$$stage.log; \
+	done
+endef
+
+OWN_PART_FAST_LIBS := $(STD_FAST_LIB) $(SRAM_512_FAST_LIB)
+OWN_PART_SDC := constraints/cep_part_func.sdc
+OWN_TOP_SDC := constraints/cep_top_func.sdc
+OWN_TOP_SLOW_LIBS = $(OWN_SLOW_LIBS) $(VIEWS)/cep_part_slow.lib
+OWN_TOP_FAST_LIBS = $(OWN_FAST_LIBS) $(VIEWS)/cep_part_fast.lib
+OWN_STAGE_PART = $(call stage_tables,$(1),$(OWN_PART_DEF),$(OWN_PART_SIGNOFF),$(OWN_PART_RESULTS),$(OWN_PART_SDC),$(PART_LIBS),$(OWN_PART_FAST_LIBS))
+check_endpoints = $(PYTHON) scripts/check_endpoints.py $(1)/global_route.endpoints.tsv $(2) $(SETUP_MARGIN_GRT) \
+	$(SIGNOFF_UNCERTAINTY)
+
+stage-endpoints-part:
+	$(call OWN_STAGE_PART,$(OWN)/stage_endpoints_part)
+	$(call check_endpoints,$(OWN)/stage_endpoints_part,$(OWN)/stage_endpoints_part/signoff.endpoints.tsv)
+
+stage-endpoints-top:
+	$(call stage_tables,$(OWN)/stage_endpoints_top,$(OWN_TOP_DEF),$(OWN_TOP_SIGNOFF),$(OWN_TOP_RESULTS),$(OWN_TOP_SDC),$(OWN_TOP_SLOW_LIBS),$(OWN_TOP_FAST_LIBS))
+	$(call check_endpoints,$(OWN)/stage_endpoints_top,$(OWN)/stage_endpoints_top/signoff.endpoints.tsv)
+
+# Bad input: the partition's endpoint with the largest optimism misses setup by 10 ps at sign-off.
+stage-endpoints-bad:
+	$(call OWN_STAGE_PART,$(OWN)/stage_endpoints_bad)
+	endpoint=$$($(PYTHON) scripts/endpoint_break.py $(OWN)/stage_endpoints_bad/global_route.endpoints.tsv \
+	  $(OWN)/stage_endpoints_bad/signoff.endpoints.tsv $(OWN)/stage_endpoints_bad/broken.endpoints.tsv); \
+	  $(call check_endpoints,$(OWN)/stage_endpoints_bad,$(OWN)/stage_endpoints_bad/broken.endpoints.tsv) \
+	    > $(OWN)/stage_endpoints_bad.log; status=$$?; \
+	  grep "miss\|^STAGE" $(OWN)/stage_endpoints_bad.log; [ $$status -ne 0 ] && [ -n "$$endpoint" ] \
+	  && grep -qF "setup miss $$endpoint: " $(OWN)/stage_endpoints_bad.log \
+	  && tail -n 1 $(OWN)/stage_endpoints_bad.log | grep -q "^STAGE ENDPOINTS FAIL: 1 setup and 0 hold misses"
+
+# Floorplan targets on the final databases
+# The floorplan check of CI, run on the routed layouts: the partition's utilization, and the top's
+# outline and channels.
+floorplan-final-part:
+	test -f $(OWN_PART_DEF) || { echo "FLOORPLAN CHECK NOT RUN: no routed partition $(OWN_PART_DEF)"; exit 1; }
+	mkdir -p $(OWN)
+	CEP_DEF=$(OWN_PART_DEF) CEP_CONFIG=flow/cep_part/config.mk CEP_LEVEL=part CEP_PENDING=signoff/pending \
+	  $(FLOORPLAN_CHECK) > $(OWN)/floorplan_final_part.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^read\|^generated" $(OWN)/floorplan_final_part.log; exit $$status
+
+floorplan-final-top:
+	test -f $(OWN_TOP_DEF) || { echo "FLOORPLAN CHECK NOT RUN: the top has no routed layout ($(OWN_TOP_DEF))"; exit 1; }
+	mkdir -p $(OWN)
+	CEP_DEF=$(OWN_TOP_DEF) CEP_CONFIG=flow/cep_top/config.mk CEP_LEVEL=top CEP_PENDING=signoff/pending \
+	  CEP_LEFS='$(TOP_LEFS)' $(PNR) scripts/check_floorplan.tcl > $(OWN)/floorplan_final_top.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^read\|^generated" $(OWN)/floorplan_final_top.log; exit $$status
+
+# Bad inputs: the broken top outline of tests/cases (1,100 by 800 um, a 74 um channel) and the
+# broken partition floorplan (two cells in its core).
+floorplan-final-bad:
+	mkdir -p $(OWN)
+	CEP_DEF=tests/cases/floorplan_bad_top_outline/placed.def CEP_CONFIG=tests/cases/floorplan_bad_top_outline/config.mk \
+	  CEP_LEVEL=top CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_64_LEF) tests/cases/floorplan_bad_top_outline/partition.lef' \
+	  $(PNR) scripts/check_floorplan.tcl > $(OWN)/floorplan_bad_top.log 2>&1; status=$$?; \
+	  grep "outline\|channel\|FAILED" $(OWN)/floorplan_bad_top.log; [ $$status -ne 0 ] \
+	  && grep -q "FAULT: the outline is 1100 by 800 um, 1.38 wide per tall" $(OWN)/floorplan_bad_top.log \
+	  && grep -q "FAULT: the channel below u_part0 is 74.00 um, over the 30 um limit" $(OWN)/floorplan_bad_top.log \
+	  && tail -n 1 $(OWN)/floorplan_bad_top.log | grep -q "^FLOORPLAN CHECK FAILED: .*, widest channel 74.00 um"
+	CEP_DEF=tests/cases/floorplan_bad/placed.def CEP_CONFIG=tests/cases/floorplan_bad/config.mk CEP_LEVEL=part \
+	  $(FLOORPLAN_CHECK) > $(OWN)/floorplan_bad_part.log 2>&1; status=$$?; \
+	  grep "utilization\|FAILED" $(OWN)/floorplan_bad_part.log; [ $$status -ne 0 ] \
+	  && grep -q "FAULT: utilization 0.0% is more than 3 points from 52%" $(OWN)/floorplan_bad_part.log \
+	  && tail -n 1 $(OWN)/floorplan_bad_part.log | grep -q "^FLOORPLAN CHECK FAILED: .*; utilization 0.0%"
+
+# All of them
+# Each check runs in turn whatever the others gave. A failing check that signoff/pending lists
+# under its name (dashes as underscores) is marked so, and still counts as failed.
+OWN_CHECKS := flat-timing ir-budget net-capacitance-part net-capacitance-top stage-endpoints-part \
+	stage-endpoints-top floorplan-final-part floorplan-final-top
+OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad
+
+own_run = mkdir -p $(OWN); passed=0; failed=0; \
+	for target in $(1); do \
+	  $(MAKE) --no-print-directory $$target > $(OWN)/$$target.out 2>&1; status=$$?; \
+	  key=$$(echo $$target | tr - _); \
+	  listed=$$(awk -v key=$$key '$$1 == key { print " (listed in signoff/pending)" }' signoff/pending); \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); verdict=pass; \
+	  else failed=$$((failed + 1)); verdict="FAIL$$listed"; fi; \
+	  echo "$$target: $$verdict: $$(grep -v '^make' $(OWN)/$$target.out | tail -n 1)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+own-checks:
+	@$(call own_run,$(OWN_CHECKS))
+
+own-checks-bad:
+	@$(call own_run,$(OWN_CHECKS_BAD))
