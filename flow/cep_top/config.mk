@@ -90,6 +90,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route_final.tcl
 
 # Fill and stream
 # Decap cells next to signal wires break M1.b, so fill is plain filler.
