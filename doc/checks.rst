@@ -1,6 +1,6 @@
-============================
-Titlis-CEP simulation checks
-============================
+=============================
+Titlis-CEP checks of our own
+=============================
 
 Every flip-flop of Titlis-CEP is on a scan chain, and every control output is to be 0 or a known value from the
 moment a reset acts. Two short simulations of our own check both beside the sign-off command: a shift through every
@@ -8,6 +8,11 @@ scan chain of a placed level, and a four-state run of the RTL from X. Both use t
 few seconds, run outside CI and fail when they cannot run. Each has a bad input that it must reject, with its own make
 target. Their files are ``scripts/checks.mk`` and the ``scripts/`` files it names, and their output goes to
 ``build/simcheck/``.
+
+The routed levels have targets of their own that the sign-off command does not judge: timing across the hierarchy,
+the IR budget that the two levels share, net capacitance after global routing against extraction, endpoints from
+global route to sign-off, and the outline, channels and utilization of the final layouts. Short scripts check these
+too, as described from "Flat timing" on.
 
 Scan shift simulation
 =====================
@@ -131,3 +136,167 @@ Figures are from these targets on the RTL as it stood when this page was written
 Run it with ``make xcheck`` (both levels) and ``make xcheck-part-bad`` and ``make xcheck-top-bad``, or all three bad
 cases with ``make simcheck-bad``. Each testbench ends itself with a watchdog, and the simulator is stopped after
 ``SIM_LIMIT`` seconds (600) in any case.
+
+Flat timing
+===========
+
+Each level is signed off alone, the top with the partition's timing views standing in for its four copies. The views
+leave out the partition's internal paths as the top sees them, and the top's clock tree is balanced against the
+insertion delay that the views state rather than against the partitions' real trees. Flat timing reads the whole chip
+at once: the top's routed netlist, the partition's routed netlist linked under ``u_part0`` to ``u_part3``, the top's
+own parasitics, and the partition's parasitics read once for each instance with ``read_spef -path``. Clocks are
+propagated through both trees. The constraints are the top's own (``constraints/cep_top_func.sdc`` and
+``constraints/cep_top_shift.sdc``), so every path is timed against the chip's port budgets.
+
+The netlists and parasitics are those that each level's sign-off run wrote (its ``layout/final.v`` and
+``parasitics/CORNER.spef``), so the extraction and its corner scaling are exactly sign-off's. Before it reads them,
+the script compares the run's copy of the layout with the level's ``final.def`` and stops if they differ. One session
+is run for each mode at the slow and the fast corner. The check fails on negative setup or hold slack in any of the
+four, on a partition instance without parasitics, or on a driver without parasitics other than a tie cell or an
+unread port.
+
+``make flat-timing-placed`` times the placed top instead, on placement's wire estimates and ideal clocks, beside the
+routed partitions. It was written to try the script before the top was routed, and is kept for that use.
+
+IR budget
+=========
+
+The static drops of a partition and of the top add, since a partition's rails hang from the top's grid. The plan
+shares the 3% limit out as 2.0% inside a partition and 0.9% at the top, and each level's sign-off holds it to its
+share. ``make ir-budget`` reads both levels' ``report.json`` and adds the drops of each rail (the items
+``drop/VDD`` and ``drop/VSS`` of the ``ir`` check). The sum must stay under 3% on every rail. A missing report, an
+``ir`` check that did not run, a rail that only one level has, or a run that read another layout than the level's
+``final.def`` is reported as not run. The layout is compared with the run's own copy of it, not with the input
+hashes of ``report.json``, because those are taken as the run ends and follow a layout that was replaced while the
+run went on.
+
+With the shares as they are locked, the sum can only reach 3% where a level also fails its own share. The check is
+there because the two figures are measured separately, each fed by ideal supplies at its own pins, and nothing else
+adds them.
+
+Net capacitance at global route
+===============================
+
+The flow repairs timing at global route on estimated wires, with per-layer values fitted to extraction
+(``flow/rc_fit.py``). The target is that net capacitance after global routing lies within 5% of extraction in total,
+and within 10% on 95% of the nets routed over 100 um. ``make net-capacitance-part`` and ``make net-capacitance-top``
+write the global-route estimate of a level's ``5_1_grt`` database with the flow's wire values, extract its routed
+``6_final`` database with the kit's rules (the rules that sign-off uses at the typical corner), and compare each
+routed signal net by ``scripts/check_rc.py``. The lengths come from the routed wires. A routed net without an
+extracted figure, more than 1% of the routed nets without an estimate, or a global-route database newer than the
+routed one (the work folder was routed again only in part) stops the check.
+
+Endpoints from global route to sign-off
+=======================================
+
+The stage margins are meant to be safe: every endpoint that meets its margin after global routing must also meet
+sign-off timing before any repair after routing. ``make stage-endpoints-part`` and ``make stage-endpoints-top`` time
+each endpoint twice with ``flow/stage_slack.tcl``, at global route on the flow's estimates and on the routed database
+with the parasitics that the level's sign-off run extracted from it. An endpoint meets the margin when its setup slack
+at global route is at least the margin less the uncertainty that the constraints already hold (0.35 - 0.25 =
+0.10 ns) and its hold slack is not negative. ``scripts/check_endpoints.py`` fails on any such endpoint with negative
+setup or hold slack at sign-off, and prints the largest optimism (slack at global route less slack at sign-off) and
+the margin that would cover it.
+
+The routed database must hold exactly the cells of the global-route database, with the same masters (fill and
+antenna diodes aside), so that sign-off times the layout as it was before any repair after routing. Otherwise the
+check does not run.
+
+Floorplan targets on the final layouts
+======================================
+
+The CI floorplan check (``scripts/check_floorplan.tcl``) also runs on the routed layouts: ``make
+floorplan-final-part`` on the partition's ``final.def`` for utilization against 52% (standard-cell area, fill and
+decap aside, over the core less the SRAM strips), and ``make floorplan-final-top`` on the top's for the outline and
+the channels. The outline's width over its height must lie within 5% of 0.80 (4 wide by 5 tall), and no channel
+between partitions may be wider than 30 um or hold a row or a cell. Every other floorplan rule of the CI check is
+applied to the final layouts too. The last line of the check gives the utilization, or the proportions and the widest
+channel.
+
+Running them
+============
+
+``make own-checks`` runs every check above in turn and prints one line for each, then ``N passed, N failed``. A
+failing check that ``signoff/pending`` lists under its target's name (with underscores for dashes) is marked as
+listed and still counts as failed. ``make own-checks-bad`` runs the bad inputs in the same way, and each of these
+passes only when its check rejects the input for the expected reason. The checks read the sign-off runs in
+``build/signoff/cep_part`` and ``build/signoff/cep_top``, and ``OWN_PART_SIGNOFF`` and ``OWN_TOP_SIGNOFF`` can name
+another run's folder (an ``--only timing`` or ``--only layout`` run, for instance). Their output goes to
+``build/extras/checks/``.
+
+================================= ======================================================================================
+bad input                         how it is made and what must happen
+================================= ======================================================================================
+``flat-timing-bad``               ``scripts/spef_scale.py`` gives ``u_part2``'s slow-corner parasitics ten times their
+                                  capacitance. The placed top is timed with it, and setup must fail at the slow corner
+                                  in ``func`` at an endpoint inside ``u_part2``, while the fast corner still meets setup.
+``ir-budget-bad``                 ``tests/cases/ir_budget_over``: 1.95% on VDD in the partition and 1.10% at the top,
+                                  which must fail at 3.05%.
+``net-capacitance-bad``           the partition's extraction compared with itself must pass, with 8% more capacitance
+                                  on every net it must fail the total alone, and with every other net 20% over and
+                                  the rest 20% under it must fail the share of long nets alone.
+``stage-endpoints-bad``           ``scripts/endpoint_break.py`` lowers the sign-off setup slack of the endpoint with the
+                                  largest optimism to -10 ps, and the check must name that endpoint as its only miss.
+``floorplan-final-bad``           the broken outlines of ``tests/cases/floorplan_bad_top_outline`` (1,100 by 800 um, a
+                                  74 um channel) and ``tests/cases/floorplan_bad`` (two cells in the core) must fail on
+                                  the outline, the channel and the utilization.
+================================= ======================================================================================
+
+Results
+=======
+
+The figures below were taken while the top's back end was first brought up, so the top was routed several times in
+between. Each row names the layout it was measured on by the first 12 hex digits of the SHA-256 of its
+``final.def``. The sign-off runs that the checks read were ``--only timing`` runs of the same layouts, except for the
+IR drops, which come from ``--only parasitics,power,ir`` runs.
+
+======================== ============================================================== ===================== =======
+target                   figure                                                         layout                result
+======================== ============================================================== ===================== =======
+``flat-timing``          ``func``: setup +0.861 ns (slow), hold +0.055 ns (fast).       top f77d056e54e2,     FAIL
+                         ``shift``: setup -4.947 ns (slow) and -3.291 ns (fast), TNS    partition
+                         -41.1 ns over both corners                                     0e26447960dd
+``ir-budget``            VDD 0.06% + 0.06% = 0.11%, VSS 0.06% + 0.12% = 0.18%           first routed top,     pass
+                                                                                        partition
+                                                                                        0e26447960dd
+``net-capacitance-part`` total +1.6%, 43.7% of 3,571 nets over 100 um within 10%        partition             FAIL
+                                                                                        0e26447960dd
+``net-capacitance-top``  total -17.1%, 27.6% of 9,040 nets over 100 um within 10%       top f77d056e54e2      FAIL
+``stage-endpoints-part`` 0 misses among 14,452 endpoints, largest optimism +0.665 ns    partition             pass
+                         (0.915 ns of margin would cover it)                            0e26447960dd
+``stage-endpoints-top``  0 misses among 27,039 endpoints, largest optimism +2.242 ns    top f77d056e54e2      pass
+                         (2.492 ns of margin would cover it)
+``floorplan-final-part`` utilization 52.8% (23,023 cells, 488,943 um2)                  partition             pass
+                                                                                        0e26447960dd
+``floorplan-final-top``  outline 2,610.24 by 3,228.12 um (0.81 wide per tall), three    top f77d056e54e2      pass
+                         channels of 20.00 um
+======================== ============================================================== ===================== =======
+
+Every bad input was rejected as it must be (``make own-checks-bad``: 5 passed, 0 failed).
+
+Flat timing fails in ``shift`` on the path from ``rst_n`` into ``u_apb.u_core_up.meta`` (setup) and
+``u_apb.u_core_catch`` (recovery). The shift constraints bound every path from ``clk`` to ``pclk`` by 8 ns, and
+``rst_n`` is an input on ``clk`` that the tester drives 10 ns after the mean clock arrival of about 2.1 ns, so this path
+cannot meet the bound whatever the layout. The top's own sign-off timing of an earlier layout (f6b06226a4a6) reads
+the same path at -5.001 ns, where flat timing read -4.959 ns. In ``func`` the worst setup path is the egress's own
+(``u_egress.fetch_words[2]``) and the worst hold path ends on the dispatcher's input register
+(``u_dispatch.in_data[61]``) at the fast corner.
+
+The IR figure was measured on the first routed top, which has since been replaced. The top's later layout run
+stopped in its power check on the netlist, so ``make ir-budget`` does not run on the present layouts. Both levels
+were fed with ideal supplies over all their top pins (27 TopMetal1 shapes in the partition, 42 and 43 TopMetal2
+shapes at the top), since no pads or bumps are given as sources yet, so the drops show little about the real feed.
+
+At the top the per-layer wire values, which were fitted on the partition alone, give 17% less capacitance than
+extraction. The endpoint check passes at both levels only because no endpoint comes near the margin: an endpoint of
+the top read 2.242 ns better at global route than at sign-off, where the margin is 0.35 ns. Both are listed in
+``signoff/pending``.
+
+The checks leave out:
+
+* in flat timing, a net that leaves a partition is counted at its driver inside it, so a top segment of such a net
+  without parasitics is not seen. Sign-off's own parasitics check of the top covers that.
+* in flat timing, crosstalk (coupling is read as capacitance to ground) and the typical corner.
+* dynamic drop, and any drop that the levels' sign-off runs do not report.
+* endpoints that do not meet the margin at global route. The endpoint check says nothing of them, and with every
+  endpoint well above the margin it tests the margin itself only weakly.
