@@ -19,4 +19,11 @@ R03   c7f9858    cep_top   placement       -1.772   -73.0    \-     \-       \- 
                                                                                                  registers move
 R03   this       cep_top   placement       +1.091   0        \-     1,038    \-    888,621       540 um column, 121 um band
       (run H)                                                                                    die 2,610 x 3,228 um
+R05   this       cep_top   global route    +1.64    0        +0.10  785      \-    \-            template SRAM ties join the
+      (run C)                                                                                    band (band overflow 815
+                                                                                                 to 10 on Metal3)
+R05   this       cep_top   GDS             +0.858   0        +0.064 0        \-    942,056       top's own layer
+      (run H)                                                                                    adjustments, a full route
+                                                                                                 after repair; shift mode
+                                                                                                 -4.99 on rst_n
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
