@@ -4,8 +4,10 @@ Titlis-CEP design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to
 12 are the findings of that round and rows 13 to 17 those of a second review of the plan. Each fix stands in "Titlis-CEP
-plan" or "Titlis-CEP interfaces", and no target was eased. No testbench or flow run exists yet, so every entry in the
-last column is planned.
+plan" or "Titlis-CEP interfaces", and no target was eased. The last column names the testbench runs (top bench
+``cep_top_tb`` and partition bench ``cep_part_tb``, by their ``+test`` names) and the flow runs (records R01 to R05 in
+``runs/``) that cover each row; all the runs named pass on the RTL of the commit that adds this column, unless the row
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +28,17 @@ last column is planned.
        (see row 13).
      - Top testbench, case ``pkt_out_tready`` random (30% low) and held low for 1, 100, 1,000 and 20,000 cycles
        mid-packet. Every payload matches the model or is a counted drop, the AXI outputs hold while stalled and
-       ``packet_cycles`` stays at most 71. Planned.
+       ``packet_cycles`` stays at most 71. Runs: top ``stall`` and ``workload`` (``FIGURE packet_cycles 71``),
+       partition ``egress_stall``.
    * - 2
      - With the top registering the line ports as well, a request sampled by the top at edge m reaches the partition
        at m+1, the byte loads there at m+8 and at the top's pin at m+9. That is 9 cycles, not 7.
      - serious
      - The line ports pass the top on buffers only. The partition's west-edge registers are the port registers.
      - Top testbench ``+test=workload``, ``FIGURE line_latency_cycles`` at the top's pins, and the CI floorplan
-       check finds no top register on a ``line*`` net. Planned.
+       check finds no top register on a ``line*`` net. Runs: top ``workload`` (7 on every byte), the floorplan
+       check of the placed top (``make check-floorplan-top``, R03, outside CI) and its bad input
+       (``check-floorplan-bad-top``, in CI).
    * - 3
      - Nine 32-bit counters for each of 12 paths are 3,456 scan flip-flops (about 219,000 um2), 113% of the north band
        left beside the template SRAM, and about 11,500 of the top's 13,000 cells.
@@ -42,7 +47,8 @@ last column is planned.
        event counters become 16-bit saturating. The band keeps the APB slave, the crossing, the global registers and
        the template SRAM. The top's size is re-derived from its bits at first synthesis.
      - First top synthesis, cells and area of the slices and counters against their region, and top global placement
-       density in the column and the band. Planned.
+       density in the column and the band. Runs: R01 (top 30,287 cells, 2.3 times the plan, nothing cut) and R03
+       (register slices at 52.5 to 52.7% in their fences).
    * - 4
      - A 200 um east column carried about 672 north-south wires against about 549 usable tracks on Metal2 and Metal4,
        122% before the column's own cells route.
@@ -51,7 +57,8 @@ last column is planned.
        between partitions 1 and 2 with the packet pins at the middle of the east edge. The busiest cut carries about
        460 wires against 750 tracks.
      - Top global route with partition abstracts, no Metal2 or Metal4 overflow over the column, and the CI floorplan
-       check reports the nets across each cut. Planned.
+       check reports the nets across each cut. Runs: R05 (top global route 0 overflow, Metal2 47% and Metal4 44%
+       used). The cut counts are not reported by the floorplan check; the column is 540 um after R03.
    * - 5
      - Each side of the toggle handshake was reset by its own reset. ``rst_n`` alone 10 ns after a request toggle sets
        the acknowledge equal to the request, so the write is acknowledged and never done. After an odd number of
@@ -63,7 +70,7 @@ last column is planned.
      - Top testbench, reset cases. ``rst_n`` pulse one cycle after the second write's request, an odd number of
        writes then ``rst_n`` while idle and a read-back of reset values, a write in the first ``pclk`` cycle after
        ``rst_n`` ends lands once, a ``presetn`` pulse changes no register, and a read during a long core reset ends
-       in its first access cycle with ``apb_pslverr``. Planned.
+       in its first access cycle with ``apb_pslverr``. Runs: top ``registers`` and ``resets``; ``make xcheck``.
    * - 6
      - The path expects sequence 20,000 and the far end restarts at 0. Every packet looks late and is dropped for
        1.7 s (20,000 packets of 522 bytes) or for ever, and a jump of 25,536 aliases onto a slot that is still to be
@@ -74,28 +81,30 @@ last column is planned.
        15 and 16).
      - Murphi sequence model with a small sequence number and a restart (``make model``). Top testbench, case jumps
        of -20,000, +20,000 and +32,768 on STS-1/522 and VC-4/261 and a long outage. Payload returns once the buffer
-       has run empty (up to about 650 us), plus three packets, plus start-up to the centre. Planned.
+       has run empty (up to about 650 us), plus three packets, plus start-up to the centre. Runs: ``make model``,
+       top ``seqjump``, partition ``rx_restart`` and ``rx_outage``.
    * - 7
      - For a VC-4 the generator wrote the pointer (or zero) into the second and third H1 and H2, where an AU-4
        carries the concatenation indication, so a downstream interpreter declares LOP in every frame.
      - serious
      - The generator writes the Y bytes (SS bits from ``SS_BITS``) and all-ones bytes there.
      - Top testbench, VC-4 loopback from one partition's line output into another's line input. The second
-       interpreter locks with no LOP, and the testbench checks row 3, columns 1, 2, 4 and 5. Planned.
+       interpreter locks with no LOP, and the testbench checks row 3, columns 1, 2, 4 and 5. Runs: top ``concat``,
+       partition ``rx_vc4``.
    * - 8
      - A one-frame fill average for STS-1 with 522-byte payloads ripples by up to 43.5 bytes with the packet phase,
        so a narrow window gives steady justifications at zero offset.
      - minor
      - The fill is averaged over two frames (250 us), a whole number of packets in every case.
      - Top testbench, STS-1/522 at zero far-end offset, no justification after lock for the rest of the run.
-       Planned.
+       Runs: top ``justify``, partition ``justification``.
    * - 9
      - Play-out started at half full while the manager centres on the configured point. With the centre at 1,024
        bytes the path justifies at the full rate for about 0.5 s.
      - minor
      - Play-out starts at the configured centre.
      - Top testbench, centre at one quarter and three quarters, only the justifications that the offset needs.
-       Planned.
+       Run: top ``justify``.
    * - 10
      - The stage margins stepped by 0.10 to 0.15 ns, while global route in this kit reads about 0.6 ns worse than
        after the clock tree. An endpoint meeting 0.45 ns after the tree reads -0.14 ns at global route.
@@ -103,20 +112,23 @@ last column is planned.
      - The margins are starting values. They are re-derived from the first full run as the uncertainty plus each
        stage's measured optimism, after the per-layer RC fit.
      - Partition flow run without post-route repair, per-endpoint slack after the tree, at global route and at
-       sign-off, with the derivation recorded in the run records. Planned.
+       sign-off, with the derivation recorded in the run records. Run: R04 (0.98 ns after the tree and 0.79 ns at
+       global route, against the planned 0.45 and 0.35).
    * - 11
      - 17,000 cells of 22 um2 in a 2,100 by 650 um partition less its macros give 48.9%, not 52%. Sign-off's own
        utilization (cells and macros over the core) reads 71% for the same layout.
      - minor
      - The partition is 2,030 by 650 um, and utilization is defined as ``cell_area_um2 / (core_area_um2 -
        macro_area_um2)`` and measured by the project's script.
-     - CI floorplan check, which prints both figures on the placed partition. Planned.
+     - CI floorplan check, which prints both figures on the placed partition: 50.1% and 69.7% (R02). The
+       partition was raised to 752 um to reach the target.
    * - 12
      - The plan said that bytes cross the band on all five routing layers, but only Metal3 and Metal5 run west to
        east. No failing case followed.
      - minor
      - Wording corrected.
-     - Partition global route, congestion on Metal3 and Metal5 in the band. Planned.
+     - Partition global route, congestion on Metal3 and Metal5 in the band. Run: R04 (0 overflow, Metal3 the
+       fullest at 41%).
    * - 13
      - STS-1 with 522-byte payloads. Ten words of a packet have gone out when ``pkt_out_tready`` falls for 90 us.
        The other half fills after 83 us, and the drop rule discards the older packet although it is partly sent.
@@ -124,7 +136,8 @@ last column is planned.
      - Once the first word of a packet has been read for sending, the packet is sent to its end. The newly filled
        packet is dropped and counted instead, and its sequence number stays used.
      - Top testbench, this case. The started packet completes, ``TX_DROPPED`` counts one, and the far end sees one
-       missing sequence number. Planned.
+       missing sequence number. Runs: top ``stall`` (held low for 20,000 cycles mid-packet), partition
+       ``egress_stall``.
    * - 14
      - ``presetn`` falls just before a ``clk`` edge while the core side samples a write's strobe, address and data.
        The asynchronous change reaches running core registers and can corrupt them.
@@ -133,7 +146,8 @@ last column is planned.
        toggle's reset edge could count as a request. The held address and data are not reset.
      - Top testbench, ``presetn`` falling at stepped phases around the ``clk`` edge that samples a write. The write
        is done whole or not at all and no other register changes. Sign-off clock-domain crossing check on the top.
-       Planned.
+       Runs: top ``resets`` and ``registers``. No simulation shows the asynchronous hazard itself, and the top's
+       crossings check has not yet passed a whole sign-off run.
    * - 15
      - STS-1, 522 bytes, buffer 4,096 bytes (7.85 packets). While the start of packet N plays, N+7 arrives early,
        ends at byte 4,176 and overwrites 80 unplayed bytes of N. With 261 bytes the same happens with N+15, and on a
@@ -142,7 +156,8 @@ last column is planned.
      - A packet is accepted only if its last byte lies less than one buffer depth ahead of play-out. Otherwise it is
        dropped and counted as an overrun.
      - Top testbench, sequence case with N+7 (STS-1/522), N+15 (STS-1/261) and N+23 (VC-4/522). Each is dropped
-       and counted in ``OVERRUN`` and N plays intact. Murphi sequence model. Planned.
+       and counted in ``OVERRUN`` and N plays intact. Murphi sequence model. Runs: top ``order``, partition
+       ``rx_order`` and ``rx_cases``, ``make model``.
    * - 16
      - Playing 110 with 110 to 113 held, packets 100, 101 and 102 arrive late back to back. Three in a row outside
        the window flush a healthy path.
@@ -151,7 +166,8 @@ last column is planned.
        three packets were outside the window. The late ones are dropped and counted. Row 6 now expects payload back
        after the buffer has run empty plus three packets plus start-up.
      - Top testbench, this case. ``RX_LATE`` counts three, ``RX_RESYNC`` stays 0 and the payload is unbroken.
-       Murphi sequence model. Planned.
+       Murphi sequence model. Runs: top ``order`` and ``seqjump``, partition ``rx_restart`` and ``rx_cases``,
+       ``make model``.
    * - 17
      - On a 522-byte path a packet ends after 200 bytes. It was accepted, so the other 322 bytes of its place, 650 us
        old, reached the line.
@@ -159,4 +175,5 @@ last column is planned.
      - At most the configured payload size is written, and the packet is marked received only when its end confirms
        exactly that length. Otherwise its place is concealed and counted as lost.
      - Top testbench, sequence case with short (200-byte) and long (530-byte) payloads. The place plays as ``0xFF``,
-       ``RX_LOST`` counts it and ``RX_PACKETS`` does not. Planned.
+       ``RX_LOST`` counts it and ``RX_PACKETS`` does not. Runs: top ``order``, partition ``rx_order`` and
+       ``rx_cases``.
