@@ -81,3 +81,18 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, their chains and the clock gates' test enables are put in after synthesis"
+
+[[coverage.exclude]]
+module = "cep_line_out"
+text = ["default: row_base = 10'd0;"]
+reason = "the output row counter counts 0 to 8 and returns to 0 after row 8 or on a frame marker, so no input gives it another value"
+
+[[coverage.exclude]]
+module = "cep_buffer_mgr"
+text = ["path_index = (int'(path) < CEP_PATHS) ? int'(path) : 0;"]
+reason = "the line side decodes a path as the column modulo 3, and with CEP_PATHS = 3 every such path exists, so the guard's fallback serves only builds with fewer paths"
+
+[[coverage.exclude]]
+module = "cep_buffer_mgr"
+text = ["state[k] <= j1_known[k] ? ST_ALIGN : ST_FILL;"]
+reason = "the drain is entered only from play, a path plays only with a known J1, and only a restart of the stream clears it, which also leaves the drain; so the drain always ends with the J1 known"
