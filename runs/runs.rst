@@ -19,6 +19,12 @@ R03   c7f9858    cep_top   placement       -1.772   -73.0    \-     \-       \- 
                                                                                                  registers move
 R03   this       cep_top   placement       +1.091   0        \-     1,038    \-    888,621       540 um column, 121 um band
       (run H)                                                                                    die 2,610 x 3,228 um
+R04   3f82ba3    cep_part  sign-off        +1.642   0        +0.032 0        0     487,566       scan inputs buffered;
+      (run 1)                                                                                    lane-0 keep allowed
+R04   34b9170    cep_part  sign-off        +1.587   0        +0.010 0        0     488,892       tree 5 to 6 deep, strips
+      (run 2)                                                                                    0.5 ns early
+R04   8b6863c    cep_part  sign-off        +1.633   0        +0.030 0        0     488,943       SIGNOFF PASS; margins
+      (run 3)                                                                                    0.98 / 0.92 measured
 R05   this       cep_top   global route    +1.64    0        +0.10  785      \-    \-            template SRAM ties join the
       (run C)                                                                                    band (band overflow 815
                                                                                                  to 10 on Metal3)
