@@ -284,3 +284,8 @@ ci:
 -include flow/backend_top.mk
 -include scripts/checks.mk
 -include model/model.mk
+
+# Whole sign-off of both levels from a clean checkout, outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Whole sign-off from a clean checkout: both levels to GDS, the sign-off command on each level,
+# then the project's own checks. Every step runs, and the summary line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Partition to GDS and its sign-off
+step "cep_part to GDS" make --no-print-directory THREADS="$THREADS" route-part
+step "cep_part sign-off" make --no-print-directory THREADS="$THREADS" signoff-part
+
+# Top on the routed partition's views, to GDS, and its sign-off
+step "cep_top to GDS" make --no-print-directory THREADS="$THREADS" route-top
+step "cep_top sign-off" make --no-print-directory THREADS="$THREADS" signoff-top
+
+# The project's own checks
+step "scan shift" make --no-print-directory THREADS="$THREADS" scan-shift-part
+step "reset check" make --no-print-directory THREADS="$THREADS" xcheck
+step "own checks" make --no-print-directory THREADS="$THREADS" own-checks
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
