@@ -12,12 +12,12 @@ R01   428c780    both      synthesis       -0.07    0        \-     \-       \- 
                                                                                    706,078 top   cells against 13,000
 R02   428c780    cep_part  placement       +1.256   0        \-     \-       \-    464,192       core raised to 752 um
       (650 um)                                                                                   tall for 52%
-R02   this       cep_part  placement       +1.256   0        \-     \-       \-    464,134       outline kept
+R02   191f637    cep_part  placement       +1.256   0        \-     \-       \-    464,134       outline kept
       (752 um)
 R03   c7f9858    cep_top   placement       -1.772   -73.0    \-     \-       \-    \-            first top floorplan; the
       (run A)                                                                                    dispatcher's output
                                                                                                  registers move
-R03   this       cep_top   placement       +1.091   0        \-     1,038    \-    888,621       540 um column, 121 um band
+R03   33c722f    cep_top   placement       +1.091   0        \-     1,038    \-    888,621       540 um column, 121 um band
       (run H)                                                                                    die 2,610 x 3,228 um
 R04   3f82ba3    cep_part  sign-off        +1.642   0        +0.032 0        0     487,566       scan inputs buffered;
       (run 1)                                                                                    lane-0 keep allowed
@@ -25,10 +25,10 @@ R04   34b9170    cep_part  sign-off        +1.587   0        +0.010 0        0  
       (run 2)                                                                                    0.5 ns early
 R04   8b6863c    cep_part  sign-off        +1.633   0        +0.030 0        0     488,943       SIGNOFF PASS; margins
       (run 3)                                                                                    0.98 / 0.92 measured
-R05   this       cep_top   global route    +1.64    0        +0.10  785      \-    \-            template SRAM ties join the
+R05   925fc55    cep_top   global route    +1.64    0        +0.10  785      \-    \-            template SRAM ties join the
       (run C)                                                                                    band (band overflow 815
                                                                                                  to 10 on Metal3)
-R05   this       cep_top   GDS             +0.858   0        +0.064 0        \-    942,056       top's own layer
+R05   b9b79f7    cep_top   GDS             +0.858   0        +0.064 0        \-    942,056       top's own layer
       (run H)                                                                                    adjustments, a full route
                                                                                                  after repair; shift mode
                                                                                                  -4.99 on rst_n
