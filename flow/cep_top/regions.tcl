@@ -100,11 +100,36 @@ proc rows_for {area width} {
 set middle_north [[dict get $partitions [expr {$count / 2 - 1}]] getBBox]
 set middle_south [[dict get $partitions [expr {$count / 2}]] getBBox]
 set middle [expr {([$middle_north yMin] + [$middle_south yMax]) / 2}]
-set gap [rows_for [dict get $area core] $column_width]
+set gap [rows_for [expr {[dict get $area core] + [dict get $area dispatch]}] $column_width]
 set north_edge [expr {$middle + $gap / 2}]
 set south_edge [expr {$middle - $gap / 2}]
 puts [format "regions: shared gap (%.1f, %.1f) to (%.1f, %.1f) for %.0f um2 of cells" \
-  [microns $column_x0] [microns $south_edge] [microns $column_x1] [microns $north_edge] [dict get $area core]]
+  [microns $column_x0] [microns $south_edge] [microns $column_x1] [microns $north_edge] \
+  [expr {[dict get $area core] + [dict get $area dispatch]}]]
+
+# Dispatcher's output registers
+# They feed all four partitions from the same realignment logic, so they stay in the gap, but at
+# its east end. Placed freely they lined the column's west edge, and their buses then climbed past
+# the next partition's pins, where global routing came up a track or two short in every run. From
+# the east end they cross the open column and turn west at their own partition.
+# The gap's rows are split at the fence, so that the rows west of it count as free rows for the
+# cells that repair adds (detail_place.tcl).
+set width [expr {ceil([dict get $area dispatch] / $::target / [microns $gap] / 0.48) * 0.48}]
+set dispatch_x0 [expr {$column_x1 - [units $width]}]
+fence $block dispatch [list $dispatch_x0 $south_edge $column_x1 $north_edge] [dict get $cells dispatch]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $south_edge || [$box yMin] >= $north_edge} continue
+  if {[$box xMin] >= $dispatch_x0 || [$box xMax] <= $dispatch_x0} continue
+  set site [$row getSite]
+  set step [$site getWidth]
+  set split [expr {[$box xMin] + (($dispatch_x0 - [$box xMin]) / $step) * $step}]
+  odb::dbRow_create $block "[$row getName]_west" $site [$box xMin] [$box yMin] [$row getOrient] HORIZONTAL \
+    [expr {($split - [$box xMin]) / $step}] $step
+  odb::dbRow_create $block "[$row getName]_east" $site $split [$box yMin] [$row getOrient] HORIZONTAL \
+    [expr {([$box xMax] - $split) / $step}] $step
+  odb::dbRow_destroy $row
+}
 for {set part [expr {$count / 2 - 1}]} {$part >= 0} {incr part -1} {
   set height [rows_for [dict get $area slice$part] $column_width]
   set top [expr {$north_edge + $height}]

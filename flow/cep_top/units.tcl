@@ -48,6 +48,9 @@ proc register_unit {name parts widths} {
       return slice[expr {$bit * $parts / [dict get $widths $unit.$base]}]
     }
   }
+  if {[regexp {^u_dispatch\.ing_} $name]} {
+    return dispatch
+  }
   if {[regexp {^(u_dispatch|u_egress)\.} $name]} {
     return core
   }
