@@ -35,3 +35,33 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, their chains and the clock gates' test enables are put in after synthesis"
+
+[[coverage.exclude]]
+module = "cep_line_out"
+text = ["default: row_base = 10'd0;"]
+reason = "the output row counter counts 0 to 8 and returns to 0 after row 8 or on a frame marker, so no input gives it another value"
+
+[[coverage.exclude]]
+module = "cep_buffer_mgr"
+text = ["path_index = (int'(path) < CEP_PATHS) ? int'(path) : 0;"]
+reason = "the line side decodes a path as the column modulo 3, and with CEP_PATHS = 3 every such path exists, so the guard's fallback serves only builds with fewer paths"
+
+[[coverage.exclude]]
+module = "cep_buffer_mgr"
+text = ["state[k] <= j1_known[k] ? ST_ALIGN : ST_FILL;"]
+reason = "the drain is entered only from play, a path plays only with a known J1, and only a restart of the stream clears it, which also leaves the drain; so the drain always ends with the J1 known"
+
+[[coverage.exclude]]
+module = "cep_depacketizer"
+text = ["path_index = (int'(path) < CEP_PATHS) ? int'(path) : 0;"]
+reason = "the dispatcher sends partition p only path q mod P of a matching path q, so a partition never sees a path number it lacks (the partition's own runs send one and cover the fallback there)"
+
+[[coverage.exclude]]
+module = "cep_egress"
+text = ["if (32'(head_path[part]) < CEP_PATHS) begin"]
+reason = "a partition's packetizer sends only its own paths 0 to CEP_PATHS - 1, so the egress never looks up a path number beyond them"
+
+[[coverage.exclude]]
+module = "cep_dispatch"
+text = ["if (header_word && head_last) begin"]
+reason = "a packet that ends within the whole words of its transport header ends before word 5, so the dispatcher's decision sees its exact length and drops it as too short; such a packet never reaches the send side"
