@@ -410,8 +410,11 @@ Known risks
 Freeze and change control
 =========================
 
-RTL freeze has not been declared yet. Until then the RTL, constraints and flow change freely, and each change that
-alters the architecture (a unit, a size in ``cep_pkg``, a clock, a budget or the floorplan) is reviewed like the plan
-before it lands. At freeze the outline joins the locked limits and coverage counts from then on. After freeze a change
+The RTL is frozen at commit 9b184f0. By then both testbenches passed on it, coverage stood at 100% of lines and
+branches on the partition's runs and at 98.9% of lines and 97.0% of branches on the top's (against a bar of 90%), and
+the partition's whole sign-off had passed on its layout. From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit, and coverage runs in CI. Each change that alters the architecture (a
+unit, a size in ``cep_pkg``, a clock, a budget or the floorplan) is reviewed like the plan before it lands. The outline
+(2,610 by 3,228 um) is to join the locked limits. After freeze a change
 is made as an ECO: the frozen RTL and scripts stay as they are, and the ECO is a script on the frozen database with its
 own sign-off configuration under the same limits.

@@ -28,11 +28,11 @@ step() {
 # Reference model
 step "reference model self-test" python3 model/cep_ref.py --self-test
 
-# Lock, design and benches at both levels, and mutants on the partition's fast bench
+# Lock, design, benches and coverage at both levels, and mutants on the partition's fast bench
 step "sign-off function, cep_part" \
-  signoff run signoff/cep_part.toml --only lock,design,bench,mutants --out "$OUT/signoff/cep_part"
+  signoff run signoff/cep_part.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff/cep_part"
 step "sign-off function, cep_top" \
-  signoff run signoff/cep_top.toml --only lock,design,bench --out "$OUT/signoff/cep_top"
+  signoff run signoff/cep_top.toml --only lock,design,bench,coverage --out "$OUT/signoff/cep_top"
 
 # Partition through placement, its checks, equivalence and early sign-off
 step "partition flow and checks" make --no-print-directory THREADS="$THREADS" ci-part
