@@ -24,7 +24,8 @@ TOP_PLACE_HOOKS := $(addprefix flow/cep_top/,config.mk floorplan.tcl partition_c
 	$(addprefix flow/cep_part/,scan_swap.tcl tracks.tcl fastroute.tcl) constraints/cep_top_func.sdc
 TOP_TREE_HOOKS := $(addprefix flow/cep_top/,tree_prepare.tcl cts.tcl sram_clock.tcl output_buffers.tcl) \
 	flow/cep_part/port_buffers.tcl tools/backend_top.mk
-TOP_GRT_HOOKS := $(addprefix flow/cep_top/,global_route.tcl fastroute.tcl antennas.tcl global_route_final.tcl)
+TOP_GRT_HOOKS := $(addprefix flow/cep_top/,global_route.tcl fastroute.tcl antennas.tcl global_route_final.tcl \
+	scan_enable.tcl)
 
 # Outputs that sign-off reads (signoff/cep_top.toml)
 TOP_FINAL_DEF := $(TOP)/final.def
