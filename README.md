@@ -60,12 +60,11 @@ The project needs the tools named in `tools/README.rst`, the IHP SG13G2 kit in `
 
     make ci
 
-which runs the reference model's self-test, `signoff run --only lock,design,bench` for both levels (with mutants on
-the partition's bench), the partition
-through global and detailed placement with its checks (unmatched constraints, unconstrained endpoints, macros,
-supplies, floorplan and scan targets, and their bad inputs), an equivalence proof of the placed partition against the
-RTL, and `signoff run --early` on the placed partition and on the top's netlist. It takes about five minutes on 8
-threads. Other targets:
+which runs the reference model's self-test, `signoff run --only lock,design,bench,coverage` for both levels (with
+mutants on the partition's bench), the partition through global and detailed placement with its checks (unmatched
+constraints, unconstrained endpoints, macros, supplies, floorplan and scan targets, and their bad inputs), an
+equivalence proof of the placed partition against the RTL, and `signoff run --early` on the placed partition and on
+the top's netlist. It took 18 minutes on 8 threads from a clean checkout with an empty home folder. Other targets:
 
 | target | what it does |
 |---|---|
