@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-.PHONY: all kit synth-part place-part cts-part rc-fit-part ci-part ci-checks-part eqcheck-part early-part \
+.PHONY: all kit synth-part place-part cts-part rc-fit-part ci-part ci-checks-part equivalence-part early-part \
         check-floorplan bad-inputs check-floorplan-bad check-floorplan-bad-top check-floorplan-bad-top-outline check-ci-bad \
         pictures-part synth-top early-top abstract-part place-top ci-checks-top check-floorplan-top pictures-top
 
@@ -151,15 +151,15 @@ check-floorplan: $(PART_PLACED)
 	  $(FLOORPLAN_CHECK) > $(PART)/floorplan_check.log 2>&1; status=$$?; \
 	  grep -v "^\[INFO\|^read\|^generated" $(PART)/floorplan_check.log; exit $$status
 
-PART_EQ := $(REAL_BUILD)/cep_part/eqcheck
+PART_EQ := $(REAL_BUILD)/cep_part/equivalence
 
-eqcheck-part: $(PART_PLACED)
+equivalence-part: $(PART_PLACED)
 	$(call equivalence,cep_part,$(PART_EQ),$(PART)/placed_eq.v,$(PART_LIBS),$(PART_RTL),clk,$(PART)/synth/stages $(PART)/synth/hints)
 
 early-part: $(PART_PLACED)
 	signoff run signoff/cep_part.toml --early $(PART_PLACED) --out $(BUILD)/signoff-early/cep_part
 
-ci-part: place-part ci-checks-part check-floorplan eqcheck-part early-part bad-inputs
+ci-part: place-part ci-checks-part check-floorplan equivalence-part early-part bad-inputs
 
 bad-inputs: check-floorplan-bad check-floorplan-bad-top check-floorplan-bad-top-outline check-ci-bad
 
