@@ -94,6 +94,7 @@ stages-top: $(TOP_FINAL_GDS)
 	  CEP_OUT=$(TOP_STAGES)/signoff $(TOP_STAGE_SLACK) > $(TOP_STAGES)/signoff.log 2>&1 \
 	  || { tail -20 $(TOP_STAGES)/signoff.log; exit 1; }
 	grep -h "^stage " $(TOP_STAGES)/tree.log $(TOP_STAGES)/global_route.log $(TOP_STAGES)/signoff.log
+	$(PYTHON) flow/stage_margins.py $(SIGNOFF_UNCERTAINTY) $(TOP_STAGES) | tee $(TOP_STAGES)/margins.txt
 
 # Picture of the routed top
 pictures-route-top: $(TOP_FINAL_GDS)

@@ -32,4 +32,10 @@ R05   b9b79f7    cep_top   GDS             +0.858   0        +0.064 0        \- 
       (run H)                                                                                    adjustments, a full route
                                                                                                  after repair; shift mode
                                                                                                  -4.99 on rst_n
+R05   0e1cc01    cep_top   sign-off        +1.242   0        +0.040 0        0     946,226       dispatcher's registers at
+      (run K)                                                                                    the gap's east end, Metal3
+                                                                                                 at 0.20, scan enable tree;
+                                                                                                 SIGNOFF FAIL on structure,
+                                                                                                 crossings, gatesim,
+                                                                                                 mutants, record
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
