@@ -172,8 +172,10 @@ bits, which the word-addressed registers never read, and the 127 crossings of th
 to ``crossings/unlisted.toml``). ``gatesim`` fails in every run at 4 ns, before the testbench asserts reset, on the
 partition RTL's assertion of one jitter buffer read at a time (``cep_jitter_buffer.sv:79``), because the top
 simulates its partitions as RTL from random and all-ones states. ``mutants`` catches 60% of all mutants (85% asked)
-and 55% of the control mutants (70% asked). ``record`` had no row for the top yet. Each stands in
-``signoff/pending``.
+and 55% of the control mutants (70% asked). Each stands in ``signoff/pending``.
+``record`` had no row for the top. The row was then written by ``signoff run --only
+size,placement,routing,power,timing --record`` on the same layout, whose figures equal the whole run's, and
+``record`` itself has not been run against it since.
 
 ``make stages-top`` compares each endpoint's setup slack at the slow corner after the tree and at global route with
 sign-off's. The worst endpoint at sign-off, ``u_dispatch.target_header[2]``, read 1.96 ns better at global route,
