@@ -181,7 +181,8 @@ size,placement,routing,power,timing --record`` on the same layout, whose figures
 sign-off's. The worst endpoint at sign-off, ``u_dispatch.target_header[2]``, read 1.96 ns better at global route,
 and the dispatcher's and egress's endpoints lead the list. The margins derived from this run are 1.33 ns after the
 tree and 2.21 ns at global route, against the planned 0.45 and 0.35 ns. With 1.24 ns of slack at sign-off every
-endpoint meets, so no repair decision of this run rests on them.
+endpoint meets, so an endpoint that meets its margin at global route also meets sign-off here, but only because
+none comes near its margin.
 
 Open
 ----
