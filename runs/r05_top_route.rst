@@ -13,8 +13,9 @@ Partition views
 The views now come from the routed partition (``make abstract-part``). Its wires are extracted with the platform's
 rules and each corner's timing view is written in a session of its own, with the wire capacitance that sign-off
 uses at that corner (1.12 times the rules' at the slow corner, 0.88 at the fast). The LEF keeps the outline, pins
-and obstructions of the placement abstract of R03 and adds every pin's antenna areas. The partition was routed once
-more by make after its router options file changed, and the views and everything below come from that route.
+and obstructions of the placement abstract of R03 and adds every pin's antenna areas. The partition was synthesized
+and routed again while this run went on, and the views and everything below come from that route, the one that
+the partition's passing sign-off read.
 
 ====== ============================ ============================ ==================================
 corner ``max_clock_tree_path``, R03 ``max_clock_tree_path``, R05 ``min_clock_tree_path``, R05
