@@ -30,6 +30,43 @@ sdc = ["constraints/cep_top_shift.sdc"]
 name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM Liberty's max_capacitance on A_DOUT is 6.4e-14 in pF, which no load meets; the SDC holds these pins to the 64 fF that the delay tables reach"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words and bits 1:0 of the APB address are ignored (\"Titlis-CEP interfaces\", Top-level ports), so synthesis removes them"
+
+# Clock-domain crossings
+# Both resets are caught in both domains. In shift mode no crossing is searched, because test_mode
+# makes each domain's catch take that domain's own reset.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.*", "u_apb_reset.*", "u_apb.u_core_catch.*", "u_apb.u_apb_catch.*"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each domain (\"Titlis-CEP interfaces\", Clocks and resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+modes = ["func"]
+reason = "each partition catches rst_n in its own reset synchronizer, which the partition's own crossings check judges as a reset scheme; the abstract hides it here"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.u_core_up.q"]
+reason = "APB request and acknowledge toggles, and the APB side's view of the core reset, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_strb"]
+reason = "the held access is loaded only while the request toggle is idle and is taken into the core domain once the synchronized request toggles, so it is stable for at least two clk cycles before it is sampled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.result_rdata", "u_apb.result_error"]
+reason = "the result is written before the acknowledge toggles and read by the APB side only once the synchronized acknowledge matches the request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
