@@ -17,7 +17,7 @@ MODEL_DEFINES := FUNCTIONAL
 # $(call scan_chains,ODB,DIR,CHAINS,CLOCKS,RESETS,STITCH_LOG,BLOCK_CHAINS) writes the level's netlist,
 # its chains and the testbench's wrapper into DIR. STITCH_LOG and BLOCK_CHAINS may be empty.
 define scan_chains
-	test -f $(1) || { echo "SCAN SHIFT NOT RUN: no placed database $(1)"; exit 1; }
+	test -f $(1) || { echo "SCAN SHIFT NOT RUN: no database $(1)"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)
 	CEP_ODB=$(1) CEP_OUT=$(2) CEP_CHAINS=$(3) CEP_CLOCKS='$(4)' CEP_RESETS='$(5)' \
 	  $(if $(6),CEP_STITCH_LOG=$(6)) $(if $(7),CEP_BLOCK_CHAINS='$(7)') \
@@ -30,11 +30,13 @@ endef
 scan_shift = $(call simulate,scan_shift_tb,$(MODEL_DEFINES),$(CELL_MODELS) $(SRAM_MODELS) $(2) $(1)/scan_dut.v \
 	scripts/scan_shift_tb.sv -f $(1)/plusargs.f,$(3))
 
+# The chains are traced in the routed databases, so that every buffer that repair put into them
+# is simulated.
 SCAN_PART := $(SIMCHECK)/scan_part
-SCAN_PART_ODB ?= $(PART_RESULTS)/3_5_place_dp.odb
-SCAN_PART_STITCH_LOG ?= $(PART)/logs/ihp-sg13g2/cep_part/base/3_3_place_gp.log
+SCAN_PART_ODB ?= $(PART_BACK_RESULTS)/6_final.odb
+SCAN_PART_STITCH_LOG ?= $(PART_BACK)/logs/ihp-sg13g2/cep_part/base/3_3_place_gp.log
 
-$(SCAN_PART)/chains.txt: $(PART_PLACED) scripts/scan_chains.tcl
+$(SCAN_PART)/chains.txt: $(PART_FINAL_GDS) scripts/scan_chains.tcl
 	$(call scan_chains,$(SCAN_PART_ODB),$(SCAN_PART),4,clk,rst_n,$(SCAN_PART_STITCH_LOG),)
 
 scan-shift-part: $(SCAN_PART)/chains.txt
@@ -45,10 +47,10 @@ scan-shift-part: $(SCAN_PART)/chains.txt
 # The top's chains run through the partitions, so its netlist is simulated with the partition's, and
 # each partition's chain counts with the length found for it above.
 SCAN_TOP := $(SIMCHECK)/scan_top
-SCAN_TOP_ODB ?= $(TOP)/results/ihp-sg13g2/cep_top/base/3_5_place_dp.odb
-SCAN_TOP_STITCH_LOG ?= $(TOP)/logs/ihp-sg13g2/cep_top/base/3_3_place_gp.log
+SCAN_TOP_ODB ?= $(TOP_BACK_RESULTS)/6_final.odb
+SCAN_TOP_STITCH_LOG ?= $(TOP_BACK)/logs/ihp-sg13g2/cep_top/base/3_3_place_gp.log
 
-scan-shift-top: $(SCAN_PART)/chains.txt
+scan-shift-top: $(SCAN_PART)/chains.txt $(TOP_FINAL_GDS)
 	$(call scan_chains,$(SCAN_TOP_ODB),$(SCAN_TOP),20,clk pclk,rst_n presetn,$(wildcard $(SCAN_TOP_STITCH_LOG)),\
 	  $(SCAN_PART)/chains.txt)
 	$(call scan_shift,$(SCAN_TOP),$(SCAN_PART)/netlist.v $(SCAN_TOP)/netlist.v,$(SCAN_TOP)/shift.log); status=$$?; \

@@ -47,11 +47,13 @@ foreach inst [$block getInsts] {
 # Buffers and inverters that repair put into a chain are passed, and inverters counted.
 set problems {}
 set chains {}
+set own_lengths {}
 set order {}
 foreach port [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]] {
   if {![regexp {^scan_out\[([0-9]+)\]$} $port -> index]} continue
   set net [[$block findBTerm $port] getNet]
   set length 0
+  set own 0
   set inverted 0
   set steps {}
   set start ""
@@ -80,6 +82,7 @@ foreach port [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]
       }
       dict set flops [$inst getName] 1
       incr length
+      incr own
       set data [$inst findITerm SCD]
       set net [$data getNet]
       set steps [linsert $steps 0 [list flop [$inst getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]]
@@ -107,25 +110,29 @@ foreach port [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]
     lappend problems "chain $index runs from '$start', not from scan_in\[$index\]"
   }
   dict set chains $index [list $length $inverted]
+  dict set own_lengths $index $own
   dict set order $index $steps
 }
 
 # Stitch report
+# The stitch step counts the level's own flops, so a chain that runs only through hardened blocks
+# is not in its log.
 if {[info exists ::env(CEP_STITCH_LOG)]} {
   set handle [open $::env(CEP_STITCH_LOG)]
   set stitched 0
   foreach line [split [read $handle] \n] {
-    if {![regexp {^scan stitch: chain ([0-9]+) holds ([0-9]+) flops} $line -> index length]} continue
+    if {![regexp {^scan stitch: chain ([0-9]+) (?:on \S+ )?holds ([0-9]+) flops} $line -> index length]} continue
     incr stitched
     if {![dict exists $chains $index]} {
       lappend problems "the stitch step made chain $index, which the database lacks"
-    } elseif {[lindex [dict get $chains $index] 0] != $length} {
-      lappend problems "chain $index holds [lindex [dict get $chains $index] 0] flops, the stitch step reported $length"
+    } elseif {[dict get $own_lengths $index] != $length} {
+      lappend problems "chain $index holds [dict get $own_lengths $index] flops of its own, the stitch step reported $length"
     }
   }
   close $handle
-  if {$stitched != [dict size $chains]} {
-    lappend problems "the stitch step reported $stitched chains, the database has [dict size $chains]"
+  set expected [llength [lsearch -all -not [dict values $own_lengths] 0]]
+  if {$stitched != $expected} {
+    lappend problems "the stitch step reported $stitched chains, the database has $expected with flops of its own"
   }
 }
 

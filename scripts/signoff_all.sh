@@ -33,7 +33,8 @@ step "cep_top to GDS" make --no-print-directory THREADS="$THREADS" route-top
 step "cep_top sign-off" make --no-print-directory THREADS="$THREADS" signoff-top
 
 # The project's own checks
-step "scan shift" make --no-print-directory THREADS="$THREADS" scan-shift-part
+step "scan shift, partition" make --no-print-directory THREADS="$THREADS" scan-shift-part
+step "scan shift, top" make --no-print-directory THREADS="$THREADS" scan-shift-top
 step "reset check" make --no-print-directory THREADS="$THREADS" xcheck
 step "own checks" make --no-print-directory THREADS="$THREADS" own-checks
 
