@@ -358,6 +358,11 @@ optimism against sign-off. The aim is that every endpoint that meets its margin 
 sign-off timing before any post-route repair. The per-layer RC is fitted to extraction first, so that net capacitance
 after global routing lies within 5% of extraction in total and within 10% on 95% of the nets over 100 um.
 
+The partition's three routed runs of R04 gave a largest optimism of 0.73 ns after the tree and 0.67 ns at global
+route, so the margins are now 0.98 ns after the tree and 0.92 ns at global route. Placement's optimism was not
+measured, and placement takes the tree's 0.98 ns. Both levels had more than 1.5 ns of setup slack at every stage in
+those runs, so the larger margins leave their repairs with little more to do.
+
 Verification plan
 =================
 
