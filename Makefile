@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-.PHONY: all kit synth-part place-part cts-part rc-fit-part ci-part ci-checks-part equivalence-part early-part \
+.PHONY: all kit synth-part place-part cts-part rc-fit ci-part ci-checks-part equivalence-part early-part \
         check-floorplan bad-inputs check-floorplan-bad check-floorplan-bad-top check-floorplan-bad-top-outline check-ci-bad \
         pictures-part synth-top early-top abstract-part place-top ci-checks-top check-floorplan-top pictures-top
 
@@ -113,27 +113,68 @@ $(PART_VIEWS) &: $(PART)/final.gds flow/abstract.tcl constraints/cep_part_func.s
 
 abstract-part: $(PART_VIEWS)
 
-# Partition: per-layer RC fitted to extraction, outside CI
-# The partition is routed, its global-route estimate and its extraction are compared with the
-# platform's values, the fit is written to flow/rc_fitted.tcl, and the comparison is made again
-# with the fitted values.
-RC_SAMPLE := $(PART)/rc_sample
-RC_SAMPLE_RUN = CEP_LIBS='$(PART_LIBS)' $(PNR) flow/rc_sample.tcl
+# Per-layer RC fitted to extraction, outside CI
+# Both levels are sampled from their routed work folders, and the capacitance per layer is fitted
+# on the global-route estimate's own lengths by layer (flow/rc_fit.py). Both levels are then
+# estimated again with the fitted values. The target builds no layout. Its figures are printed
+# for the record and not held to the targets, which net-capacitance-part and -top check.
+RC_FIT := $(BUILD)/rc_fit
+RC_FIT_LEVELS := cep_part cep_top
+rc_fit_libs = $(if $(filter cep_part,$(1)),$(PART_LIBS),$(OWN_TOP_SLOW_LIBS))
+rc_fit_results = $(if $(filter cep_part,$(1)),$(PART_BACK_RESULTS),$(TOP_BACK_RESULTS))
 
-rc-fit-part: $(PART_PLACED)
-	$(PART_FLOW) 5_2_route
-	rm -rf $(RC_SAMPLE) && mkdir -p $(RC_SAMPLE)/fitted
-	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(RC_SAMPLE)/platform
-	CEP_STEP=estimate CEP_ODB=$(PART_RESULTS)/5_1_grt.odb CEP_OUT=$(RC_SAMPLE) CEP_RC=$(RC_SAMPLE)/platform/rc.tcl \
-	  $(RC_SAMPLE_RUN) > $(RC_SAMPLE)/estimate.log 2>&1
-	CEP_STEP=extract CEP_ODB=$(PART_RESULTS)/5_2_route.odb CEP_OUT=$(RC_SAMPLE) \
-	  CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(RC_SAMPLE_RUN) > $(RC_SAMPLE)/extract.log 2>&1
-	$(PYTHON) flow/rc_fit.py $(RC_SAMPLE) $(RC_SAMPLE)/platform/rc.tcl $(FITTED_RC)
-	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(RC_SAMPLE)/fitted $(FITTED_RC)
-	cp $(RC_SAMPLE)/extract.spef $(RC_SAMPLE)/lengths.tsv $(RC_SAMPLE)/fitted/
-	CEP_STEP=estimate CEP_ODB=$(PART_RESULTS)/5_1_grt.odb CEP_OUT=$(RC_SAMPLE)/fitted CEP_RC=$(RC_SAMPLE)/fitted/rc.tcl \
-	  $(RC_SAMPLE_RUN) > $(RC_SAMPLE)/fitted/estimate.log 2>&1
-	$(PYTHON) flow/rc_fit.py --compare $(RC_SAMPLE)/fitted
+rc-fit:
+	for file in $(foreach level,$(RC_FIT_LEVELS),$(call rc_fit_results,$(level))/5_1_grt.odb \
+	  $(call rc_fit_results,$(level))/6_final.odb $(call rc_fit_libs,$(level))) $(LAYER_PARASITICS_FILE); do \
+	  test -f $$file || { echo "RC FIT NOT RUN: no $$file"; exit 1; }; \
+	done
+	$(foreach level,$(RC_FIT_LEVELS),[ $(call rc_fit_results,$(level))/5_1_grt.odb -ot $(call rc_fit_results,$(level))/6_final.odb ] \
+	  || { echo "RC FIT NOT RUN: 5_1_grt.odb of $(level) is newer than its 6_final.odb"; exit 1; };)
+	rm -rf $(RC_FIT)
+
+# Samples
+	$(foreach level,$(RC_FIT_LEVELS),$(call rc_fit_sample,$(level),$(call rc_fit_libs,$(level)),$(call rc_fit_results,$(level))))
+
+# Fit
+	$(PYTHON) flow/rc_fit.py $(LAYER_PARASITICS_FILE) $(FITTED_RC) 'make rc-fit' \
+	  $(foreach level,$(RC_FIT_LEVELS),$(level)=$(RC_FIT)/$(level))
+	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(RC_FIT)/kit $(FITTED_RC)
+
+# Estimates with the fitted values
+	$(foreach level,$(RC_FIT_LEVELS),$(call rc_fit_compare,$(level),$(call rc_fit_libs,$(level)),$(call rc_fit_results,$(level))))
+
+# $(call rc_fit_sample,LEVEL,LIBS,RESULTS) writes the estimate with the present values, the unit
+# estimates and the extraction of one level into $(RC_FIT)/LEVEL.
+define rc_fit_sample
+	mkdir -p $(RC_FIT)/$(1)/present
+	CEP_STEP=estimate CEP_ODB=$(3)/5_1_grt.odb CEP_OUT=$(RC_FIT)/$(1)/present CEP_RC=$(LAYER_PARASITICS_FILE) \
+	  CEP_LIBS='$(2)' $(PNR) flow/rc_sample.tcl > $(RC_FIT)/$(1)/present.log 2>&1 \
+	  || { tail -20 $(RC_FIT)/$(1)/present.log; exit 1; }
+	CEP_STEP=unit CEP_ODB=$(3)/5_1_grt.odb CEP_OUT=$(RC_FIT)/$(1) CEP_RC=$(LAYER_PARASITICS_FILE) \
+	  CEP_LIBS='$(2)' $(PNR) flow/rc_sample.tcl > $(RC_FIT)/$(1)/unit.log 2>&1 \
+	  || { tail -20 $(RC_FIT)/$(1)/unit.log; exit 1; }
+	CEP_STEP=extract CEP_ODB=$(3)/6_final.odb CEP_OUT=$(RC_FIT)/$(1) CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  CEP_LIBS='$(2)' $(PNR) flow/rc_sample.tcl > $(RC_FIT)/$(1)/extract.log 2>&1 \
+	  || { tail -20 $(RC_FIT)/$(1)/extract.log; exit 1; }
+
+endef
+
+# $(call rc_fit_compare,LEVEL,LIBS,RESULTS) estimates one level with the fitted values and prints
+# scripts/check_rc.py's figures for the present and the fitted values. A FAIL is a figure here,
+# but a comparison that did not run stops the target.
+define rc_fit_compare
+	mkdir -p $(RC_FIT)/$(1)/fitted
+	CEP_STEP=estimate CEP_ODB=$(3)/5_1_grt.odb CEP_OUT=$(RC_FIT)/$(1)/fitted CEP_RC=$(RC_FIT)/kit/rc.tcl \
+	  CEP_LIBS='$(2)' $(PNR) flow/rc_sample.tcl > $(RC_FIT)/$(1)/fitted.log 2>&1 \
+	  || { tail -20 $(RC_FIT)/$(1)/fitted.log; exit 1; }
+	for values in present fitted; do \
+	  $(PYTHON) scripts/check_rc.py $(RC_FIT)/$(1)/$$values/estimate.spef $(RC_FIT)/$(1)/extract.spef \
+	    $(RC_FIT)/$(1)/lengths.tsv > $(RC_FIT)/$(1)/$$values/check.log; \
+	  echo "== $(1), $$values values"; cat $(RC_FIT)/$(1)/$$values/check.log; \
+	  tail -n 1 $(RC_FIT)/$(1)/$$values/check.log | grep -qE "^NET CAPACITANCE (PASS|FAIL):" || exit 1; \
+	done
+
+endef
 
 # Partition: checks that CI holds the placed design to
 ci-checks-part: $(PART_PLACED)

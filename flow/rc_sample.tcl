@@ -1,7 +1,8 @@
-# Wire parasitics of one routed partition, for the fit of the per-layer RC to extraction
-# Inputs: CEP_STEP (estimate or extract), CEP_ODB, CEP_LIBS, CEP_OUT (folder), and
-# CEP_RC for the estimate or CEP_RULES (extraction rules) for the extraction.
-# The estimate step reads the global routes, the extraction step the detailed routes, and it
+# Wire parasitics of one routed level, for the net capacitance check and the fit of the
+# per-layer RC to extraction
+# Inputs: CEP_STEP (estimate, unit or extract), CEP_ODB, CEP_LIBS, CEP_OUT (folder), and
+# CEP_RC for the estimates or CEP_RULES (extraction rules) for the extraction.
+# The estimate steps read the global routes, the extraction step the detailed routes, and it
 # also writes each signal net's routed length by layer and its via count.
 
 foreach lib $::env(CEP_LIBS) {
@@ -13,6 +14,23 @@ set out $::env(CEP_OUT)
 if {$::env(CEP_STEP) eq "estimate"} {
   source $::env(CEP_RC)
   estimate_parasitics -global_routing -spef_file $out/estimate.spef
+  exit
+}
+
+# Unit estimates
+# One layer is set to 1 fF/um and the others to almost nothing, so that each net's total in
+# unit_LAYER.spef is its estimated length on that layer in um. The vias carry no capacitance
+# in the flow's values, and the fit relies on that.
+if {$::env(CEP_STEP) eq "unit"} {
+  source $::env(CEP_RC)
+  set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+  foreach layer $layers {
+    foreach other $layers {
+      set capacitance [expr {$other eq $layer ? 1.0E-03 : 1.0E-10}]
+      set_layer_rc -layer $other -resistance 4.4E-04 -capacitance $capacitance
+    }
+    estimate_parasitics -global_routing -spef_file $out/unit_$layer.spef
+  }
   exit
 }
 
