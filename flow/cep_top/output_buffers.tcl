@@ -31,6 +31,12 @@ foreach port [$block getBTerms] {
   set box [$port getBBox]
   $buffer setLocation [$box xCenter] [$box yCenter]
   $buffer setPlacementStatus PLACED
+
+  # A net that still bears the port's name would be written as the port's own bit in the
+  # netlist, where it shorts the buffer's input to its output. It gets a name of its own.
+  if {[$net getName] eq [$port getName]} {
+    $net rename [string map {[ _ ] ""} [$port getName]]_source
+  }
   set_dont_touch [get_cells ${stem}_buffer]
   incr added
   puts "output buffers: [$port getName]"
