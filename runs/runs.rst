@@ -38,4 +38,12 @@ R05   0e1cc01    cep_top   sign-off        +1.242   0        +0.040 0        0  
                                                                                                  SIGNOFF FAIL on structure,
                                                                                                  crossings, gatesim,
                                                                                                  mutants, record
+R06   364f9fc    cep_part  sign-off        +1.601   0        +0.056 0        0     489,619       SIGNOFF PASS from a clean
+                                                                                                 checkout; margins 0.98 /
+                                                                                                 0.92, wire capacitance
+                                                                                                 refitted on both levels
+R06   f30c3f1    cep_top   sign-off        +1.581   0        +0.052 0        0     947,295       29 passed, record failed
+                                                                                                 on moved figures; pclk
+                                                                                                 root split, port net
+                                                                                                 renamed
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
