@@ -18,10 +18,11 @@ Scan shift simulation
 =====================
 
 A partition holds four chains on ``clk``, chains 0 to 3 at its own scan ports, stitched by location after global
-placement. The check reads the placed database of the flow (``3_5_place_dp``), writes its netlist and traces each
+placement. The check reads the routed database of the back end (``6_final``), writes its netlist and traces each
 chain from its ``scan_out`` port back through the scan data pins, buffers and inverters to its ``scan_in`` port. The
 trace must reach ``scan_in`` of the same index, find every scan flip-flop on exactly one chain, find as many chains
-as the level is built with, and agree with the chain lengths that the stitch step printed in its log. It writes the
+as the level is built with, and agree with the lengths that the stitch step printed in its log, which counts only
+the level's own flops (a chain of the top that runs only through partitions is not in it). It writes the
 lengths, the order of each chain and a wrapper that ties every functional input of the level to 0.
 
 The netlist then runs from X with the kit's cell models and without specify blocks. ``scan_en`` and ``test_mode`` are
@@ -58,21 +59,20 @@ passes the middle flop by and is one flop short. The target passes only if the s
 message for chain 1 and passes the other three chains.
 
 The top's chains 0 to 15 run through the partitions, 16 to 18 through the top on ``clk`` and 19 on ``pclk``.
-``make scan-shift-top`` reads the top's placed database (``SCAN_TOP_ODB``) and counts each passage through a
+``make scan-shift-top`` reads the top's routed database (``SCAN_TOP_ODB``) and counts each passage through a
 partition with the length found for that partition chain above, so its simulation loads the partition's netlist
-with the top's. Both clocks are driven from one 25 MHz clock. The target is written as a second call of the same
-steps and fails with ``SCAN SHIFT NOT RUN`` until the top has a placed database with 20 stitched chains. Its tracing
-through a hardened block has been tried only on a small netlist written for the purpose outside the repository,
-with one partition and two chains.
+with the top's. Both clocks are driven from one 25 MHz clock, so the lockup between ``clk`` and ``pclk`` chains is
+not exercised (no chain mixes the two clocks). The broken-chain case is run on the partition only, since the top's
+target calls the same steps.
 
 The check leaves out:
 
 * the state that the reset bypass gives each flop, since the first L bits out are not compared.
 * capture, which runs with ``scan_en`` at 0, and every delay, which static timing in the ``shift`` mode covers.
-* the netlist after routing. The target reads the placed database, and ``SCAN_PART_ODB`` can name another.
+* the placed netlist. ``SCAN_PART_ODB`` and ``SCAN_TOP_ODB`` can name another database.
 
-Run it from the checkout with ``make scan-shift-part`` and ``make scan-shift-part-bad``. The first builds the placed
-partition when it is out of date.
+Run it from the checkout with ``make scan-shift-part``, ``make scan-shift-top`` and ``make scan-shift-part-bad``.
+They build the routed levels when those are out of date.
 
 Four-state reset check
 ======================
@@ -186,6 +186,21 @@ routed signal net by ``scripts/check_rc.py``. The lengths come from the routed w
 extracted figure, more than 1% of the routed nets without an estimate, or a global-route database newer than the
 routed one (the work folder was routed again only in part) stops the check.
 
+The per-layer values come from ``make rc-fit``. It samples both routed levels, estimates each from its global routes
+with 1 fF/um on one layer at a time to get every net's estimated length on each layer, and fits the capacitance of
+Metal2 to Metal5 by least squares on the relative error of the nets over 100 um of both levels. Resistance and
+Metal1 keep the platform's values. The fit is made on the global-route lengths because those are what the flow
+prices. An earlier fit on the routed lengths of the partition alone left the top 15.9% low in total.
+
+The total can be met this way, but the share of nets within 10% cannot. The estimate is ground capacitance only,
+while half or more of an extracted net's capacitance is coupling to its neighbours (51% on the partition and 60% on
+the top of runs R04 and R05). Coupling per routed micron spreads from 0.022 to 0.148 fF/um between the 5th and 95th
+percentiles of the partition's nets, and the global routes say little about it: adding a term for the guides'
+demand over each net narrowed the spread of the error by about 2%. Fitted on those two layouts, per-layer values
+reached about 50 to 55% of the long nets within 10%, and even the routed lengths with a via and a pin term reached
+54 to 61%. Only with each net's extracted coupling known did the share pass 80%. So the 95% target needs an estimate
+that models coupling, and it stays open in ``signoff/pending``.
+
 Endpoints from global route to sign-off
 =======================================
 
@@ -245,52 +260,43 @@ bad input                         how it is made and what must happen
 Results
 =======
 
-The figures below were taken while the top's back end was first brought up, so the top was routed several times in
-between. Each row names the layout it was measured on by the first 12 hex digits of the SHA-256 of its
-``final.def``. The sign-off runs that the checks read were ``--only timing`` runs of the same layouts, except for the
-IR drops, which come from ``--only parasitics,power,ir`` runs.
+The figures below come from the layouts of run R06, rebuilt from a clean checkout, and from the whole sign-off runs
+of those layouts, which the checks read. The layouts are named by the first 12 hex digits of the SHA-256 of their
+``final.def``: partition adbd0a8e3336, top b8c921b3e1d8.
 
-======================== ============================================================== ===================== =======
-target                   figure                                                         layout                result
-======================== ============================================================== ===================== =======
-``flat-timing``          ``func``: setup +0.861 ns (slow), hold +0.055 ns (fast).       top f77d056e54e2,     FAIL
-                         ``shift``: setup -4.947 ns (slow) and -3.291 ns (fast), TNS    partition
-                         -41.1 ns over both corners                                     0e26447960dd
-``ir-budget``            VDD 0.06% + 0.06% = 0.11%, VSS 0.06% + 0.12% = 0.18%           first routed top,     pass
-                                                                                        partition
-                                                                                        0e26447960dd
-``net-capacitance-part`` total +1.6%, 43.7% of 3,571 nets over 100 um within 10%        partition             FAIL
-                                                                                        0e26447960dd
-``net-capacitance-top``  total -17.1%, 27.6% of 9,040 nets over 100 um within 10%       top f77d056e54e2      FAIL
-``stage-endpoints-part`` 0 misses among 14,452 endpoints, largest optimism +0.665 ns    partition             pass
-                         (0.915 ns of margin would cover it)                            0e26447960dd
-``stage-endpoints-top``  0 misses among 27,039 endpoints, largest optimism +2.242 ns    top f77d056e54e2      pass
-                         (2.492 ns of margin would cover it)
-``floorplan-final-part`` utilization 52.8% (23,023 cells, 488,943 um2)                  partition             pass
-                                                                                        0e26447960dd
-``floorplan-final-top``  outline 2,610.24 by 3,228.12 um (0.81 wide per tall), three    top f77d056e54e2      pass
-                         channels of 20.00 um
-======================== ============================================================== ===================== =======
+======================== ========================================================================================= =======
+target                   figure                                                                                    result
+======================== ========================================================================================= =======
+``flat-timing``          ``func``: setup +0.995 ns (slow), hold +0.056 ns (fast). ``shift``: setup +5.577 ns        pass
+                         (slow), hold +0.052 ns (fast)
+``ir-budget``            VDD 0.05% + 0.06% = 0.11%, VSS 0.06% + 0.11% = 0.17%                                       pass
+``net-capacitance-part`` total -4.2%, 46.0% of 3,607 nets over 100 um within 10%                                   FAIL
+``net-capacitance-top``  total -2.9%, 56.6% of 9,232 nets over 100 um within 10%                                   FAIL
+``stage-endpoints-part`` 0 misses among 14,452 endpoints, largest optimism +1.274 ns (1.524 ns of margin would      pass
+                         cover it)
+``stage-endpoints-top``  0 misses among 27,041 endpoints, largest optimism +1.044 ns (1.294 ns would cover it)      pass
+``floorplan-final-part`` utilization 52.8% (23,057 cells, 489,619 um2)                                             pass
+``floorplan-final-top``  outline 0.81 wide per tall, three channels of 20.00 um, 51.9% of the top's rows           pass
+``scan-shift-part``      4 chains, 4,808 flops                                                                     pass
+``scan-shift-top``       20 chains, 28,899 flops                                                                   pass
+======================== ========================================================================================= =======
 
-Every bad input was rejected as it must be (``make own-checks-bad``: 5 passed, 0 failed).
+Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``). ``flat-timing-bad`` reads the
+top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make place-top`` had been run there, and then
+passed. The broken scan chain was rejected by ``make scan-shift-part-bad``.
 
-Flat timing fails in ``shift`` on the path from ``rst_n`` into ``u_apb.u_core_up.meta`` (setup) and
-``u_apb.u_core_catch`` (recovery). The shift constraints bound every path from ``clk`` to ``pclk`` by 8 ns, and
-``rst_n`` is an input on ``clk`` that the tester drives 10 ns after the mean clock arrival of about 2.1 ns, so this path
-cannot meet the bound whatever the layout. The top's own sign-off timing of an earlier layout (f6b06226a4a6) reads
-the same path at -5.001 ns, where flat timing read -4.959 ns. In ``func`` the worst setup path is the egress's own
-(``u_egress.fetch_words[2]``) and the worst hold path ends on the dispatcher's input register
-(``u_dispatch.in_data[61]``) at the fast corner.
+In ``func`` the worst setup path in flat timing is the removal of ``rst_n`` at a partition's reset synchronizer, and
+the worst hold at the fast corner ends on a jitter buffer SRAM's data input. In ``shift`` the worst hold is the
+removal of ``presetn`` at ``u_apb_reset`` (+0.052 ns at the fast corner), the same figure as the top's own sign-off.
 
-The IR figure was measured on the first routed top, which has since been replaced. The top's later layout run
-stopped in its power check on the netlist, so ``make ir-budget`` does not run on the present layouts. Both levels
-were fed with ideal supplies over all their top pins (27 TopMetal1 shapes in the partition, 42 and 43 TopMetal2
-shapes at the top), since no pads or bumps are given as sources yet, so the drops show little about the real feed.
+Both levels are fed with ideal supplies over all their top pins (TopMetal1 in the partition, TopMetal2 at the top),
+since no pads or bumps are given as sources yet, so the drops show little about the real feed.
 
-At the top the per-layer wire values, which were fitted on the partition alone, give 17% less capacitance than
-extraction. The endpoint check passes at both levels only because no endpoint comes near the margin: an endpoint of
-the top read 2.242 ns better at global route than at sign-off, where the margin is 0.35 ns. Both are listed in
-``signoff/pending``.
+Net capacitance misses its share at both levels for the reason given above. The totals lie within 5% on these
+layouts, which the fit never saw. The endpoint check passes at both levels, but its margin is not what makes it pass:
+with the refitted wire values the largest optimism at global route is 1.274 ns in the partition, more than the
+0.67 ns that the margin of 0.92 ns allows for, and every endpoint still meets sign-off because none has less than
+1.6 ns of slack there.
 
 The checks leave out:
 

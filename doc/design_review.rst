@@ -5,7 +5,7 @@ Titlis-CEP design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to
 12 are the findings of that round and rows 13 to 17 those of a second review of the plan. Each fix stands in "Titlis-CEP
 plan" or "Titlis-CEP interfaces", and no target was eased. The last column names the testbench runs (top bench
-``cep_top_tb`` and partition bench ``cep_part_tb``, by their ``+test`` names) and the flow runs (records R01 to R05 in
+``cep_top_tb`` and partition bench ``cep_part_tb``, by their ``+test`` names) and the flow runs (records R01 to R06 in
 ``runs/``) that cover each row; all the runs named pass on the RTL of the commit that adds this column, unless the row
 says otherwise.
 
@@ -146,8 +146,9 @@ says otherwise.
        toggle's reset edge could count as a request. The held address and data are not reset.
      - Top testbench, ``presetn`` falling at stepped phases around the ``clk`` edge that samples a write. The write
        is done whole or not at all and no other register changes. Sign-off clock-domain crossing check on the top.
-       Runs: top ``resets`` and ``registers``. No simulation shows the asynchronous hazard itself, and the top's
-       crossings check has not yet passed a whole sign-off run.
+       Runs: top ``resets`` and ``registers``, and the top's crossings check (R06), which finds each reset caught
+       by a two-stage synchronizer in both domains and the held access qualified by the synchronized request. No
+       simulation shows the asynchronous hazard itself.
    * - 15
      - STS-1, 522 bytes, buffer 4,096 bytes (7.85 packets). While the start of packet N plays, N+7 arrives early,
        ends at byte 4,176 and overwrites 80 unplayed bytes of N. With 261 bytes the same happens with N+15, and on a

@@ -118,17 +118,23 @@ chains     clock        where
 19         ``pclk``     top
 ========== ============ ==================================
 
-Chains never mix clocks. The chain lengths will come with the stitched netlist, and ``scan_out`` reads 0 until the
-chains are stitched.
+Chains never mix clocks. In the layout of run R06 every partition chain holds 1,202 flops, chains 16 and 17 hold
+3,190, chain 18 holds 3,192 and chain 19 holds 95. A chain through partition p is the partition's chain alone, since
+the top adds no flop to it.
 
 The SRAMs are not on the chains, and their BIST ports are tied off inside the wrappers. The chip cannot reach them
 with a memory BIST through this block.
 
-Not yet delivered
-=================
+Delivery
+========
 
-* Every layout view (GDS, netlists, LEF, Liberty, SPEF) and the SDC files.
-* Synthesis, layout and sign-off of either level, and the run records that carry their figures.
-* The testbench, the reference model and the scan chains.
-* The measured die size, cell counts, insertion delay, chain lengths and power.
-* RTL freeze, which has not been declared.
+``make signoff`` builds every view from the repository (GDS, netlists, LEF and the partition's Liberty for three
+corners, SPEF, and the SDC files under ``constraints/``). The views are not kept in the repository. Run R06 gives the
+figures: a die of 2,610 by 3,228 um, 30,298 cells at the top's synthesis and 17,751 in each partition, 92.2 mW at the
+typical corner on the workload, and a partition clock insertion of 0.56 to 1.12 ns at the slow corner (0.25 to 0.48
+ns at the fast). The RTL is frozen at commit 9b184f0.
+
+Not yet delivered:
+
+* pads, bumps or a package model, so the supply drop is measured from ideal sources at the straps.
+* a test program. The chains are proved by a shift simulation, not by ATPG patterns.
