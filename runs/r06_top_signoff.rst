@@ -196,12 +196,34 @@ is 46% and 57%, against the 95% asked.
 
 The routed top and partition of this run are ``cep_top_routed.png`` and ``cep_part_routed.png``.
 
+Second rebuild
+--------------
+
+With the figures recorded, ``make signoff`` ran once more, uninterrupted, in a fresh clone of commit 64d56ae placed
+beside the project's home, so that ``lock`` was compared too. Both levels came out with the same ``final.def`` as the
+first rebuild (SHA-256 adbd0a8e3336 for the partition, b8c921b3e1d8 for the top)::
+
+  --- cep_part to GDS: pass (247 s)
+  SIGNOFF PASS cep_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+  --- cep_part sign-off: pass (2261 s)
+  --- cep_top to GDS: pass (155 s)
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS cep_top: 31 passed; not applicable: frozen, rebuilt, faults
+  --- cep_top sign-off: pass (3944 s)
+  --- scan shift, partition: pass (3 s)
+  --- scan shift, top: pass (13 s)
+  --- reset check: pass (1 s)
+  --- own checks: FAIL (57 s)
+  7 passed, 1 failed
+
+The own checks fail on net capacitance alone, at both levels, with the figures of the table above; every other
+figure equals the first rebuild's. The whole run took 1 hour 52 minutes on 8 threads.
+
 Not done or not checked
 -----------------------
 
-- The rebuild was not one uninterrupted ``make signoff``: the top's steps were run again by hand after the fix of
-  the tree stage. The partition's part of it was not repeated.
-- The stricter antenna deck of the tool notes was not run on this GDS.
+- The stricter antenna deck of the tool notes was started on this top GDS and had not finished rule ``Ant.i`` after
+  more than an hour, so it gave no result.
 - The survivors of the top's mutants listed above have no check.
 - Net capacitance misses its share of 95% at both levels (``signoff/pending``).
 - With the refitted wire values the largest optimism at global route is 1.274 ns in the partition and 1.044 ns at the

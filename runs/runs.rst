@@ -46,4 +46,7 @@ R06   f30c3f1    cep_top   sign-off        +1.581   0        +0.052 0        0  
                                                                                                  on moved figures; pclk
                                                                                                  root split, port net
                                                                                                  renamed
+R06   64d56ae    both      sign-off        +1.581   0        +0.052 0        0     \-            SIGNOFF PASS at both
+      (second                                                                                    levels, one make signoff
+      rebuild)                                                                                   from a clean checkout
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
