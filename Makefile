@@ -18,8 +18,9 @@ all: place-part
 # Kit set-up
 KIT := $(BUILD)/kit
 FITTED_RC := flow/rc_fitted.tcl
-$(KIT)/kit.mk: flow/kit_setup.tcl $(wildcard $(FITTED_RC))
-	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(KIT) $(FITTED_RC)
+MEASURED_MARGINS := flow/stage_margins.tcl
+$(KIT)/kit.mk: flow/kit_setup.tcl $(wildcard $(FITTED_RC)) $(wildcard $(MEASURED_MARGINS))
+	tclsh flow/kit_setup.tcl $(PLATFORM_DIR) $(KIT) $(FITTED_RC) $(MEASURED_MARGINS)
 include $(KIT)/kit.mk
 kit: $(KIT)/kit.mk
 

@@ -3,7 +3,7 @@
 
 include tools/backend_top.mk
 
-.PHONY: place-back-top tree-top grt-top route-top stages-top pictures-route-top signoff-top signoff-group-top
+.PHONY: place-back-top tree-top grt-top route-top stages-top stage-margins pictures-route-top signoff-top signoff-group-top
 
 # Work folder
 # As for the partition, the back end runs the flow in a folder of its own, from a copy of the
@@ -95,6 +95,13 @@ stages-top: $(TOP_FINAL_GDS)
 	  || { tail -20 $(TOP_STAGES)/signoff.log; exit 1; }
 	grep -h "^stage " $(TOP_STAGES)/tree.log $(TOP_STAGES)/global_route.log $(TOP_STAGES)/signoff.log
 	$(PYTHON) flow/stage_margins.py $(SIGNOFF_UNCERTAINTY) $(TOP_STAGES) | tee $(TOP_STAGES)/margins.txt
+
+# Stage margins of both levels
+# The endpoint tables of both levels give each stage's largest optimism against sign-off, and the
+# kit set-up takes the margins from the file written here. Every layout then changes with them.
+stage-margins: stages-part stages-top
+	$(PYTHON) flow/stage_margins.py $(SIGNOFF_UNCERTAINTY) $(PART_STAGES) $(TOP_STAGES) --tcl $(MEASURED_MARGINS) \
+	  | tee $(BUILD)/stage_margins.txt
 
 # Picture of the routed top
 pictures-route-top: $(TOP_FINAL_GDS)

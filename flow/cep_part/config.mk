@@ -69,6 +69,13 @@ export PRE_CTS_TCL = $(HOOKS)/sram_detach.tcl
 export POST_CTS_TCL = $(HOOKS)/cts.tcl
 export CEP_SRAM_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.1
+
+# Slew of repaired nets
+# Design repair holds every net to a quarter of the library's 2.5 ns transition limit. With the
+# full limit, weak buffers were left on long nets, whose delay then moved by 0.2 to 0.35 ns a stage
+# between the global-route estimate and extraction (run R11).
+export SLEW_MARGIN = 75
+
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/repair.tcl
 
 # Fill

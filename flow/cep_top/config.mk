@@ -88,6 +88,12 @@ export POST_CTS_TCL = $(HOOKS)/cts.tcl
 export CEP_SRAM_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.1
 
+# Slew of repaired nets
+# Design repair holds every net to a quarter of the library's 2.5 ns transition limit. With the
+# full limit, weak buffers were left on long nets, whose delay then moved by 0.2 to 0.35 ns a stage
+# between the global-route estimate and extraction (run R11).
+export SLEW_MARGIN = 75
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route_final.tcl
