@@ -325,6 +325,7 @@ ci:
 -include flow/backend_top.mk
 -include scripts/checks.mk
 -include model/model.mk
+-include flow/handoff.mk
 
 # Whole sign-off of both levels from a clean checkout, outside CI
 .PHONY: signoff

@@ -1,0 +1,50 @@
+# Port timing of a level's Liberty view, placed alone in a wrapper under the hand-off SDC
+# Inputs: CEP_LIBS (cells of the corner, for the drivers), CEP_VIEW (the level's Liberty), CEP_WRAPPER
+# (Verilog), CEP_TOP (wrapper module), CEP_SDC, CEP_INPUTS and CEP_OUTPUTS (ports), CEP_CLOCKS (clock
+# ports), CEP_TABLE (output)
+
+foreach lib $::env(CEP_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(CEP_VIEW)
+read_verilog $::env(CEP_WRAPPER)
+link_design $::env(CEP_TOP)
+read_sdc $::env(CEP_SDC)
+set_propagated_clock [all_clocks]
+
+set table [open $::env(CEP_TABLE) w]
+puts $table "kind\tport\tside\tvalue_ns"
+
+# Slack from or to each port
+# A port with no path in the view is written as such and fails the comparison.
+foreach {kind ports} [list input $::env(CEP_INPUTS) output $::env(CEP_OUTPUTS)] {
+  foreach port $ports {
+    foreach side {max min} {
+      if {$kind eq "input"} {
+        set ends [find_timing_paths -from [get_ports $port] -path_delay $side]
+      } else {
+        set ends [find_timing_paths -to [get_ports $port] -path_delay $side]
+      }
+      set value none
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if {$value eq "none" || $slack < $value} {
+          set value $slack
+        }
+      }
+      puts $table "$kind\t$port\t$side\t$value"
+    }
+  }
+}
+
+# Clock pins
+# The driver's delay and the slew at the block's clock pin, at which the view's clock tree paths
+# are read.
+foreach port $::env(CEP_CLOCKS) {
+  set pin [get_ports $port]
+  foreach property {arrival_max_rise arrival_min_rise slew_max_rise slew_min_rise} {
+    puts $table "clock\t$port\t$property\t[get_property $pin $property]"
+  }
+}
+close $table
+puts "handoff model: [file tail $::env(CEP_VIEW)] timed under [file tail $::env(CEP_SDC)]"
