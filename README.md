@@ -77,6 +77,7 @@ the top's netlist. It took 15 minutes on 8 threads from a clean checkout with an
 | `make own-checks` | flat timing, IR budget, net capacitance, stage endpoints and the final floorplans (`doc/checks.rst`) |
 | `make scan-shift-part`, `make scan-shift-top`, `make xcheck` | scan shift through every chain of each level; four-state reset check of both levels |
 | `make rc-fit` | per-layer wire capacitance fitted to the extraction of both routed levels (`flow/rc_fitted.tcl`) |
+| `make handoff` | hand-off views of both levels from the signed-off layouts, with a manifest and a comparison against sign-off ("Titlis-CEP integration notes"); `make handoff-bad` shows its checks failing on bad inputs |
 | `make model` | the receive ordering models (needs `apt-get install rumur`; outside CI) |
 
 ## Open items
