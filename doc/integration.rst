@@ -130,8 +130,8 @@ synchronizers inside the block, so the chip can release them at any time and on 
 
 * While ``rst_n`` is low, ``pkt_in_tready``, ``pkt_out_tvalid`` and every ``line<p>_out_*`` are 0, and every APB access
   completes in its first access cycle with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0.
-* While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. No core register, counter or packet
-  changes.
+* While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. No core register, counter or
+  packet changes.
 * The APB side sees the core out of reset within 6 ``pclk`` cycles of ``rst_n`` rising. An access that starts before
   then completes with ``apb_pslverr`` = 1, so software should poll ``ID`` (0x000, reads 0x43455001) until it reads
   without an error before it writes any setting.
@@ -193,8 +193,8 @@ The partition's budgets follow from the top's: 3.8 ns on ``line_*`` (the top's b
 on every port in ``shift``. Both resets in ``func`` also carry an 8.0 ns bound with no hold check, as do the two
 clock domains' crossings.
 
-The block's own SDC finds the mean arrival in the layout when it is read. The hand-off SDC writes it as a number instead,
-from the register nearest the mean at each corner (hand-off, on the R06 layouts):
+The block's own SDC finds the mean arrival in the layout when it is read. The hand-off SDC writes it as a number
+instead, from the register nearest the mean at each corner (hand-off, on the R06 layouts):
 
 ======== ===== =========== =========== ===========
 level    clock slow        typical     fast
@@ -212,11 +212,10 @@ Views
 =====
 
 ``make handoff`` builds every view into ``build/handoff/cep_top/`` and ``build/handoff/cep_part/``, and the views are
-never committed. It reads each level's ``final.def`` and ``final.gds``,
-the files that sign-off reads, so a later stage that rewrites them feeds the views too (``HANDOFF_PART_DEF``,
-``HANDOFF_TOP_DEF`` and the GDS variables name other files). It refuses to run when the sign-off run in ``build/signoff/``
-did not read that DEF. On the R06 layouts it took 2 minutes 4 seconds with ``THREADS=2`` (hand-off, 93e6a64), and two runs gave the same
-figures.
+never committed. It reads each level's ``final.def`` and ``final.gds``, the files that sign-off reads, so a later stage
+that rewrites them feeds the views too (``HANDOFF_PART_DEF``, ``HANDOFF_TOP_DEF`` and the GDS variables name other
+files). It refuses to run when the sign-off run in ``build/signoff/`` did not read that DEF. On the R06 layouts it took
+2 minutes 4 seconds with ``THREADS=2`` (hand-off, 93e6a64), and two runs gave the same figures.
 
 ========================== ========================================================= ===========================
 file                       contents                                                  corners or modes
@@ -277,13 +276,13 @@ figure (slow corner, ns)                     view       sign-off   level      di
 ============================================ ========== ========== ========== ==========
 
 All 63 judged figures of the partition and 66 of the top are within these bounds at the three corners. The minimum
-insertion delay is shown but not judged, for the reason given under "Clocks". Inputs on ``clk`` agree within 28
-ps, and ``apb_psel`` is 53 ps pessimistic at the slow corner. Outputs are up to 0.16 ns (partition) and 0.22 ns (top) pessimistic, at both setup and hold. Sign-off counts the
-budget from a reference register and credits the clock path that the launching register shares with it, which a view
-with a numeric budget cannot do. The whole tables are ``comparison_cep_part.txt`` and ``comparison_cep_top.txt``.
-``make handoff-bad`` shows the SDC writer refusing a budget it cannot resolve, the comparison failing when the slow
-view's timing stands in for the fast one and stopping when a figure is missing, and the manifest failing on an empty
-view.
+insertion delay is shown but not judged, for the reason given under "Clocks". Inputs on ``clk`` agree within 28 ps, and
+``apb_psel`` is 53 ps pessimistic at the slow corner. Outputs are up to 0.16 ns (partition) and 0.22 ns (top)
+pessimistic, at both setup and hold. Sign-off counts the budget from a reference register and credits the clock path
+that the launching register shares with it, which a view with a numeric budget cannot do. The whole tables are
+``comparison_cep_part.txt`` and ``comparison_cep_top.txt``. ``make handoff-bad`` shows the SDC writer refusing a budget
+it cannot resolve, the comparison failing when the slow view's timing stands in for the fast one and stopping when a
+figure is missing, and the manifest failing on an empty view.
 
 Open items
 ==========
