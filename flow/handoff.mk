@@ -64,7 +64,7 @@ HANDOFF_TOP_OUTPUTS := line0_out_data[0] pkt_out_tdata[0] pkt_in_tready apb_prda
 
 # $(call handoff_level,LEVEL,DEF,LEFS,LIBS,OBSTRUCT,CLOCKS,INPUTS,OUTPUTS) writes the level's
 # timing views, SPEF, netlists and LEF, its SDC of both modes at each corner, and times each view
-# alone under the functional SDC of its corner.
+# alone and the layout under the functional SDC of its corner.
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	grep -v '^\s*set_driving_cell' constraints/$(1)_func.sdc > $(HANDOFF_WORK)/$(1)/model_constraints.sdc
@@ -105,6 +105,14 @@ define handoff_level
 	  $(PNR) flow/handoff_model.tcl > $(HANDOFF_WORK)/$(1)/model_$(corner).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/model_$(corner).log; exit 1; })
 
+# The layout under the same SDC, which separates the view's own error from the numeric budgets'
+	$(foreach corner,$(HANDOFF_CORNERS),
+	CEP_LIBS='$(call $(4),$(corner))' CEP_LEFS='$(3)' CEP_DEF=$(2) CEP_SPEF=$(HANDOFF)/$(1)/$(1)_$(corner).spef \
+	  CEP_SDC=$(HANDOFF)/$(1)/$(1)_func_$(corner).sdc CEP_INPUTS='$(7)' CEP_OUTPUTS='$(8)' CEP_CLOCKS='$(6)' \
+	  CEP_TABLE=$(HANDOFF_WORK)/$(1)/layout_$(corner).tsv \
+	  $(PNR) flow/handoff_model.tcl > $(HANDOFF_WORK)/$(1)/layout_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/layout_$(corner).log; exit 1; })
+
 endef
 
 handoff:
@@ -144,9 +152,9 @@ handoff:
 	exit $$status
 
 # Bad inputs
-# The SDC writer must refuse a budget that it cannot resolve. The comparison must call the fast
-# view optimistic when the slow view's timing stands in for it (the trap of several corners in one
-# session), and must stop when a figure is missing. The manifest must fail on an empty view.
+# The SDC writer must refuse a budget that it cannot resolve. The comparison must find the fast
+# view off its layout when the slow view's timing stands in for it (the trap of several corners in
+# one session), and must stop when a figure is missing. The manifest must fail on an empty view.
 HANDOFF_BAD := $(BUILD)/handoff_bad
 
 handoff-bad:
@@ -160,8 +168,8 @@ handoff-bad:
 	cp -r $(HANDOFF_WORK)/cep_part $(HANDOFF_BAD)/corner && cp $(HANDOFF_BAD)/corner/model_slow.tsv $(HANDOFF_BAD)/corner/model_fast.tsv
 	$(PYTHON) scripts/handoff_compare.py cep_part $(HANDOFF_PART_SIGNOFF) $(HANDOFF_BAD)/corner $(HANDOFF)/cep_part clk \
 	  '$(HANDOFF_PART_INPUTS)' '$(HANDOFF_PART_OUTPUTS)' \
-	  $(HANDOFF_BAD)/corner.txt > $(HANDOFF_BAD)/corner.log; status=$$?; grep "^fast.*hold.*optimistic" $(HANDOFF_BAD)/corner.log | head -3; \
-	  tail -n 1 $(HANDOFF_BAD)/corner.log; [ $$status -eq 1 ] && grep -q "^fast   line_in_data\[0\] hold slack .* optimistic" \
+	  $(HANDOFF_BAD)/corner.txt > $(HANDOFF_BAD)/corner.log; status=$$?; grep "^fast.*hold.*view off" $(HANDOFF_BAD)/corner.log | head -3; \
+	  tail -n 1 $(HANDOFF_BAD)/corner.log; [ $$status -eq 1 ] && grep -q "^fast   line_in_data\[0\] hold slack .* view off" \
 	  $(HANDOFF_BAD)/corner.log && tail -n 1 $(HANDOFF_BAD)/corner.log | grep -q "^HANDOFF COMPARISON FAIL cep_part"
 	cp -r $(HANDOFF_WORK)/cep_part $(HANDOFF_BAD)/missing && grep -v "ing_ready" $(HANDOFF_WORK)/cep_part/model_typ.tsv \
 	  > $(HANDOFF_BAD)/missing/model_typ.tsv

@@ -1,15 +1,24 @@
-# Port timing of a level's Liberty view, placed alone in a wrapper under the hand-off SDC
-# Inputs: CEP_LIBS (cells of the corner, for the drivers), CEP_VIEW (the level's Liberty), CEP_WRAPPER
-# (Verilog), CEP_TOP (wrapper module), CEP_SDC, CEP_INPUTS and CEP_OUTPUTS (ports), CEP_CLOCKS (clock
-# ports), CEP_TABLE (output)
+# Port timing under the hand-off SDC, of a level's Liberty view alone in a wrapper or of its layout
+# Inputs: CEP_LIBS (the corner's cells, and macros for the layout), CEP_SDC, CEP_INPUTS and CEP_OUTPUTS
+# (ports), CEP_CLOCKS (clock ports), CEP_TABLE (output), and either CEP_VIEW (the Liberty), CEP_WRAPPER
+# (Verilog) and CEP_TOP (wrapper module), or CEP_LEFS, CEP_DEF and CEP_SPEF
 
 foreach lib $::env(CEP_LIBS) {
   read_liberty $lib
 }
-read_liberty $::env(CEP_VIEW)
-read_verilog $::env(CEP_WRAPPER)
-link_design $::env(CEP_TOP)
-read_sdc $::env(CEP_SDC)
+if {[info exists ::env(CEP_VIEW)]} {
+  read_liberty $::env(CEP_VIEW)
+  read_verilog $::env(CEP_WRAPPER)
+  link_design $::env(CEP_TOP)
+  read_sdc $::env(CEP_SDC)
+} else {
+  foreach lef $::env(CEP_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CEP_DEF)
+  read_spef $::env(CEP_SPEF)
+  read_sdc $::env(CEP_SDC)
+}
 set_propagated_clock [all_clocks]
 
 set table [open $::env(CEP_TABLE) w]
@@ -47,4 +56,4 @@ foreach port $::env(CEP_CLOCKS) {
   }
 }
 close $table
-puts "handoff model: [file tail $::env(CEP_VIEW)] timed under [file tail $::env(CEP_SDC)]"
+puts "handoff ports: timed under [file tail $::env(CEP_SDC)]"

@@ -3,15 +3,17 @@
 
 usage: handoff_compare.py LEVEL SIGNOFF_DIR WORK_DIR VIEW_DIR CLOCKS INPUTS OUTPUTS OUT
 
-Port slack comes from each view timed alone under the hand-off SDC (WORK_DIR/model_CORNER.tsv)
-and from sign-off's own timing of the flat layout (SIGNOFF_DIR/timing/func/CORNER/sta.tsv).
+Port slack comes from each view timed alone under the hand-off SDC (WORK_DIR/model_CORNER.tsv),
+from the layout timed under the same SDC (WORK_DIR/layout_CORNER.tsv) and from sign-off's own
+timing of the layout (SIGNOFF_DIR/timing/func/CORNER/sta.tsv).
 Clock insertion is the view's clock tree paths, read at the slew of the clock driver, plus the
 driver's delay, against the latency of sign-off's register sinks. A figure that either side
 lacks stops the comparison.
 
-A view may be more pessimistic than sign-off, since its numeric budgets get no credit for the
-clock path that the launching or capturing register shares with the reference register. It
-fails when it is optimistic by more than OPTIMISM_NS, or off by more than SPREAD_NS.
+The view must match the layout under the same SDC within VIEW_NS. Both may be more pessimistic
+than sign-off, since the numeric budgets get no credit for the clock path that the launching or
+capturing register shares with the reference register, but the view fails when it is optimistic
+against sign-off by more than OPTIMISM_NS, or off by more than SPREAD_NS.
 """
 import bisect
 import csv
@@ -20,6 +22,7 @@ import re
 import sys
 
 CORNERS = [("slow", "slow_1p08V_125C"), ("typ", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C")]
+VIEW_NS = 0.03
 OPTIMISM_NS = 0.03
 SPREAD_NS = 0.25
 INSERTION_NS = 0.1
@@ -137,14 +140,17 @@ def main():
         slacks, sinks = signoff_facts(sta_path)
         model_path = f"{work_dir}/model_{corner}.tsv"
         model = model_table(model_path)
+        layout_path = f"{work_dir}/layout_{corner}.tsv"
+        layout = model_table(layout_path)
         lib_path = f"{view_dir}/{level}_{corner}.lib"
 
         for (kind, port), side in ((port, side) for port in ports for side in ("max", "min")):
             view = number(model, (kind, port, side), model_path)
+            flat = number(layout, (kind, port, side), layout_path)
             signed = signoff_port(slacks, kind, port, side, sta_path)
             check = {("input", "max"): "setup", ("input", "min"): "hold",
                      ("output", "max"): "output setup", ("output", "min"): "output hold"}[(kind, side)]
-            rows.append((corner, f"{port} {check} slack", view, signed, "slack"))
+            rows.append((corner, f"{port} {check} slack", view, flat, signed, "slack"))
 
         for clock in clocks:
             if clock not in sinks:
@@ -156,27 +162,35 @@ def main():
                 driver = number(model, ("clock", clock, f"arrival_{side}_rise"), model_path)
                 slew = number(model, ("clock", clock, f"slew_{side}_rise"), model_path)
                 view = driver + interpolate(*paths[side], slew)
-                rows.append((corner, f"{clock} insertion, {side}", view, pick(sinks[clock]), kind))
+                rows.append((corner, f"{clock} insertion, {side}", view, None, pick(sinks[clock]), kind))
 
-    def verdict(view, signed, kind):
+    def verdict(view, flat, signed, kind):
         if kind == "shown":
             return "  not judged"
         if kind == "insertion":
             return "  over" if abs(view - signed) > INSERTION_NS else ""
+        if abs(view - flat) > VIEW_NS:
+            return "  view off"
         if view - signed > OPTIMISM_NS:
             return "  optimistic"
         return "  over" if abs(view - signed) > SPREAD_NS else ""
 
-    judged = [row for row in rows if row[4] != "shown"]
-    failed = [row for row in judged if verdict(*row[2:5])]
-    lines = [f"{level}: Liberty views timed alone under the hand-off SDC against sign-off ({signoff_dir}, func)",
-             f"slack: the view fails {OPTIMISM_NS} ns optimistic or {SPREAD_NS} ns off; insertion: {INSERTION_NS} ns off",
-             f"{'corner':6} {'figure':42} {'view':>8} {'sign-off':>9} {'diff':>7}"]
-    for corner, figure, view, signed, kind in rows:
-        lines.append(f"{corner:6} {figure:42} {view:8.3f} {signed:9.3f} {view - signed:+7.3f}{verdict(view, signed, kind)}")
-    worst = max((row[3] - row[2] for row in judged if row[4] == "slack"), default=0.0)
+    judged = [row for row in rows if row[5] != "shown"]
+    failed = [row for row in judged if verdict(*row[2:6])]
+    lines = [f"{level}: Liberty views timed alone under the hand-off SDC against the layout under the same SDC "
+             f"and against sign-off ({signoff_dir}, func)",
+             f"slack: the view fails {VIEW_NS} ns off the layout, {OPTIMISM_NS} ns optimistic or {SPREAD_NS} ns off "
+             f"sign-off; insertion: {INSERTION_NS} ns off sign-off",
+             f"{'corner':6} {'figure':42} {'view':>8} {'layout':>8} {'sign-off':>9} {'view-so':>8}"]
+    for corner, figure, view, flat, signed, kind in rows:
+        shown = f"{flat:8.3f}" if flat is not None else f"{'-':>8}"
+        lines.append(f"{corner:6} {figure:42} {view:8.3f} {shown} {signed:9.3f} {view - signed:+8.3f}"
+                     f"{verdict(view, flat, signed, kind)}")
+    worst = max((row[4] - row[2] for row in judged if row[5] == "slack"), default=0.0)
+    apart = max((abs(row[2] - row[3]) for row in judged if row[5] == "slack"), default=0.0)
     lines.append(f"HANDOFF COMPARISON {'FAIL' if failed else 'PASS'} {level}: {len(judged) - len(failed)} of "
-                 f"{len(judged)} figures within bounds, view up to {worst:.3f} ns pessimistic in slack")
+                 f"{len(judged)} figures within bounds, view within {apart:.3f} ns of the layout and up to "
+                 f"{worst:.3f} ns pessimistic against sign-off")
     over = failed
     text = "\n".join(lines) + "\n"
     open(out_path, "w").write(text)
