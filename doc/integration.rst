@@ -253,33 +253,38 @@ outputs their diffusion area.
 Comparison with sign-off
 ------------------------
 
-The comparison times each Liberty view alone under the hand-off SDC of its corner and sets its port slack against
-sign-off's timing of the flat layout, for five inputs and five outputs of each level, and the view's insertion delay
-against sign-off's registers. It stops when a figure is missing on either side and fails when a view is more than 0.03
-ns optimistic, more than 0.25 ns off, or off by more than 0.1 ns in insertion delay. These bounds were set after the
-first comparison, from the cause of the differences below. Hand-off, 93e6a64, on the R06 layouts:
+The comparison times each Liberty view alone under the hand-off SDC of its corner, and the layout under the same SDC,
+and sets both against sign-off's timing of the layout, for five inputs and five outputs of each level. It also sets the
+view's insertion delay against sign-off's registers. It stops when a figure is missing on any side. It fails when a
+view's slack is more than 0.03 ns off the layout's under the same SDC, more than 0.03 ns optimistic or 0.25 ns off
+against sign-off, or when its insertion delay is more than 0.1 ns off. These bounds were set after the first comparison,
+from the causes of the differences below. Hand-off, 93e6a64 with the layout column added, on the R06 layouts:
 
-============================================ ========== ========== ========== ==========
-figure (slow corner, ns)                     view       sign-off   level      difference
-============================================ ========== ========== ========== ==========
-``line_in_data[0]`` setup slack              3.774      3.753      part       +0.021
-``line_in_data[0]`` hold slack               0.424      0.449      part       -0.025
-``line_out_data[1]`` output setup slack      3.819      3.963      part       -0.144
-``line_out_data[1]`` output hold slack       0.458      0.549      part       -0.091
-``clk`` insertion, latest register           1.167      1.204      part       -0.036
-``pkt_in_tdata[0]`` setup slack              3.245      3.232      top        +0.013
-``pkt_in_tdata[0]`` hold slack               0.324      0.339      top        -0.015
-``pkt_out_tdata[0]`` output setup slack      3.157      3.367      top        -0.211
-``pkt_out_tdata[0]`` output hold slack       0.450      0.622      top        -0.172
-``apb_psel`` setup slack                     7.554      7.606      top        -0.053
-``clk`` insertion, latest register           1.893      1.944      top        -0.051
-============================================ ========== ========== ========== ==========
+========================================= ====== ========= ========= ========= =========
+figure (slow corner, ns)                  level  view      layout    sign-off  view less
+                                                                               sign-off
+========================================= ====== ========= ========= ========= =========
+``line_in_data[0]`` setup slack           part   3.774     3.750     3.753     +0.021
+``line_in_data[0]`` hold slack            part   0.424     0.451     0.449     -0.025
+``line_out_data[1]`` output setup slack   part   3.819     3.847     3.963     -0.144
+``line_out_data[1]`` output hold slack    part   0.458     0.433     0.549     -0.091
+``clk`` insertion, latest register        part   1.167     \-        1.204     -0.036
+``pkt_in_tdata[0]`` setup slack           top    3.245     3.229     3.232     +0.013
+``pkt_in_tdata[0]`` hold slack            top    0.324     0.341     0.339     -0.015
+``pkt_out_tdata[0]`` output setup slack   top    3.157     3.179     3.367     -0.211
+``pkt_out_tdata[0]`` output hold slack    top    0.450     0.433     0.622     -0.172
+``apb_psel`` setup slack                  top    7.554     7.568     7.606     -0.053
+``clk`` insertion, latest register        top    1.893     \-        1.944     -0.051
+========================================= ====== ========= ========= ========= =========
 
 All 63 judged figures of the partition and 66 of the top are within these bounds at the three corners. The minimum
-insertion delay is shown but not judged, for the reason given under "Clocks". Inputs on ``clk`` agree within 28 ps, and
-``apb_psel`` is 53 ps pessimistic at the slow corner. Outputs are up to 0.16 ns (partition) and 0.22 ns (top)
-pessimistic, at both setup and hold. Sign-off counts the budget from a reference register and credits the clock path
-that the launching register shares with it, which a view with a numeric budget cannot do. The whole tables are
+insertion delay is shown but not judged, for the reason given under "Clocks". Each view is within 28 ps of its layout
+under the same SDC, slightly optimistic in setup and pessimistic in hold on the inputs. The layout under the hand-off SDC
+agrees with sign-off within 7 ps on the inputs on ``clk``, but is up to 0.21 ns (top) and 0.13 ns (partition)
+pessimistic on the outputs, at both setup and hold, and 38 ps on ``apb_psel``. Sign-off counts each budget from a
+reference register and credits the clock path that the launching register shares with it, which a numeric budget
+cannot do. So the outputs' pessimism lies in the numeric budgets of the stand-alone SDC, not in the views, and the
+chip's timing of the block's outputs errs on the safe side by that much. The whole tables are
 ``comparison_cep_part.txt`` and ``comparison_cep_top.txt``. ``make handoff-bad`` shows the SDC writer refusing a budget
 it cannot resolve, the comparison failing when the slow view's timing stands in for the fast one and stopping when a
 figure is missing, and the manifest failing on an empty view.
