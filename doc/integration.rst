@@ -10,7 +10,7 @@ packet ports, the APB registers, the counters and the 64 x 64 template SRAM. The
 
 Unless a table says otherwise, every figure here comes from run R06, whose layouts were built from a clean checkout of
 commit 64d56ae (``final.def`` SHA-256 ``adbd0a8e3336...`` for the partition and ``b8c921b3e1d8...`` for the top), and
-from that run's sign-off of each level. Figures marked "hand-off" were measured by ``make handoff`` at commit 93e6a64 on
+from that run's sign-off of each level. Figures marked "hand-off" were measured by ``make handoff`` at commit 8a3271f on
 those same layouts. The final run will replace both.
 
 Outline and pins
@@ -215,7 +215,7 @@ Views
 never committed. It reads each level's ``final.def`` and ``final.gds``, the files that sign-off reads, so a later stage
 that rewrites them feeds the views too (``HANDOFF_PART_DEF``, ``HANDOFF_TOP_DEF`` and the GDS variables name other
 files). It refuses to run when the sign-off run in ``build/signoff/`` did not read that DEF. On the R06 layouts it took
-2 minutes 4 seconds with ``THREADS=2`` (hand-off, 93e6a64), and two runs gave the same figures.
+2 minutes 18 seconds with ``THREADS=2`` (hand-off, 8a3271f), and repeated runs gave the same figures.
 
 ========================== ========================================================= ===========================
 file                       contents                                                  corners or modes
@@ -258,7 +258,7 @@ and sets both against sign-off's timing of the layout, for five inputs and five 
 view's insertion delay against sign-off's registers. It stops when a figure is missing on any side. It fails when a
 view's slack is more than 0.03 ns off the layout's under the same SDC, more than 0.03 ns optimistic or 0.25 ns off
 against sign-off, or when its insertion delay is more than 0.1 ns off. These bounds were set after the first comparison,
-from the causes of the differences below. Hand-off, 93e6a64 with the layout column added, on the R06 layouts:
+from the causes of the differences below. Hand-off, 8a3271f, on the R06 layouts:
 
 ========================================= ====== ========= ========= ========= =========
 figure (slow corner, ns)                  level  view      layout    sign-off  view less
@@ -279,15 +279,15 @@ figure (slow corner, ns)                  level  view      layout    sign-off  v
 
 All 63 judged figures of the partition and 66 of the top are within these bounds at the three corners. The minimum
 insertion delay is shown but not judged, for the reason given under "Clocks". Each view is within 28 ps of its layout
-under the same SDC, slightly optimistic in setup and pessimistic in hold on the inputs. The layout under the hand-off SDC
-agrees with sign-off within 7 ps on the inputs on ``clk``, but is up to 0.21 ns (top) and 0.13 ns (partition)
+under the same SDC, slightly optimistic in setup and pessimistic in hold on the inputs. The layout under the hand-off
+SDC agrees with sign-off within 7 ps on the inputs on ``clk``, but is up to 0.21 ns (top) and 0.13 ns (partition)
 pessimistic on the outputs, at both setup and hold, and 38 ps on ``apb_psel``. Sign-off counts each budget from a
-reference register and credits the clock path that the launching register shares with it, which a numeric budget
-cannot do. So the outputs' pessimism lies in the numeric budgets of the stand-alone SDC, not in the views, and the
-chip's timing of the block's outputs errs on the safe side by that much. The whole tables are
-``comparison_cep_part.txt`` and ``comparison_cep_top.txt``. ``make handoff-bad`` shows the SDC writer refusing a budget
-it cannot resolve, the comparison failing when the slow view's timing stands in for the fast one and stopping when a
-figure is missing, and the manifest failing on an empty view.
+reference register and credits the clock path that the launching register shares with it, which a numeric budget cannot
+do. So the outputs' pessimism lies in the numeric budgets of the stand-alone SDC, not in the views, and the chip's
+timing of the block's outputs errs on the safe side by that much. The whole tables are ``comparison_cep_part.txt`` and
+``comparison_cep_top.txt``. ``make handoff-bad`` shows the SDC writer refusing a budget it cannot resolve, the
+comparison failing when the slow view's timing stands in for the fast one and stopping when a figure is missing, and the
+manifest failing on an empty view.
 
 Open items
 ==========
