@@ -50,11 +50,10 @@ block. TopMetal2 holds the supply straps, which are the block's supply pins, and
 over the block either. The partition's LEF blocks Metal1 to Metal5 only, because all of its TopMetal1 shapes are supply
 pins.
 
-The top's core, and so every cell, stands 4.8 um inside the block's east and west edges and 3.78 um inside its north
-and south edges.
-We suggest the chip keeps its own cells 4.8 um from the east and west edges and 10 um from the north and south edges,
-the halo that the top keeps around its own macros (``MACRO_HALO_X`` and ``MACRO_HALO_Y`` in the top's flow settings).
-This halo was not checked at chip level, since no chip layout exists.
+The top's core, and so every cell, stands 4.8 um inside the block's east and west edges and 3.78 um inside its north and
+south edges. We suggest the chip keeps its own cells 4.8 um from the east and west edges and 10 um from the north and
+south edges, the halo that the top keeps around its own macros (``MACRO_HALO_X`` and ``MACRO_HALO_Y`` in the top's flow
+settings). This halo was not checked at chip level, since no chip layout exists.
 
 Power
 =====
