@@ -93,12 +93,12 @@ cts-part: $(PART_PLACED)
 	grep -H "timing at the slow corner" $(PART)/clock_tree.log
 
 # Partition: abstract for the top, outside CI
-# The views come from the routed partition (flow/backend_part.mk), with its wires extracted. Each
+# The views come from the routed partition's final DEF (flow/backend_part.mk), with its wires extracted. Each
 # corner is written in a session of its own, from constraints without the driving cells, and with
 # the wire capacitance of that corner as sign-off reads it.
 VIEWS := $(PART)/views
 PART_VIEWS := $(VIEWS)/cep_part.lef $(VIEWS)/cep_part_slow.lib $(VIEWS)/cep_part_typ.lib $(VIEWS)/cep_part_fast.lib
-ABSTRACT = CEP_ODB=$(PART_BACK_RESULTS)/6_final.odb CEP_SDC=$(VIEWS)/constraints.sdc \
+ABSTRACT = CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)' CEP_DEF=$(PART)/final.def CEP_SDC=$(VIEWS)/constraints.sdc \
 	CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CEP_OUT=$(VIEWS) $(PNR) flow/abstract.tcl
 
 $(PART_VIEWS) &: $(PART)/final.gds flow/abstract.tcl constraints/cep_part_func.sdc

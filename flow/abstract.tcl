@@ -1,12 +1,18 @@
 # Abstract of a hardened partition: LEF and the timing view of one corner
-# Inputs: CEP_ODB (the routed partition), CEP_LIBS (one corner), CEP_SDC (without set_driving_cell),
-# CEP_RULES (extraction rules), CEP_CAP_SCALE, CEP_CORNER, CEP_OUT (folder), and CEP_LEF=1 in the
-# one session that also writes the LEF
+# Inputs: CEP_LEFS and CEP_DEF (the routed partition as sign-off reads it), CEP_LIBS (one corner),
+# CEP_SDC (without set_driving_cell), CEP_RULES (extraction rules), CEP_CAP_SCALE, CEP_CORNER,
+# CEP_OUT (folder), and CEP_LEF=1 in the one session that also writes the LEF
 
+# Layout
+# The partition is read from the DEF that sign-off reads. Extracted from the flow's database, its
+# clock paths came out 40 to 56 ps shorter, and the top was balanced against an early partition.
+foreach lef $::env(CEP_LEFS) {
+  read_lef $lef
+}
 foreach lib $::env(CEP_LIBS) {
   read_liberty $lib
 }
-read_db $::env(CEP_ODB)
+read_def $::env(CEP_DEF)
 set block [ord::get_db_block]
 set name [$block getName]
 set corner $::env(CEP_CORNER)
