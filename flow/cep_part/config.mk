@@ -71,6 +71,13 @@ export CEP_SRAM_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/repair.tcl
 
+# Spacing of long nets
+# Nets over CEP_SPACED_UM of global route are routed at twice the spacing. The guides come out
+# about 5% shorter than the routed wire, so the threshold sits below the 100 um of the net
+# capacitance target.
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route_final.tcl
+export CEP_SPACED_UM = 90
+
 # Fill
 # Decap cells next to signal wires break M1.b, so fill is plain filler.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
