@@ -92,9 +92,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route_final.tcl
 
-# Spacing of long nets, as in the partition
-export CEP_SPACED_UM = 90
-
 # Fill and stream
 # Decap cells next to signal wires break M1.b, so fill is plain filler.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
