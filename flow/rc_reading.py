@@ -93,6 +93,8 @@ def main():
 
     print(f"{sample.name}: {len(nets)} nets over {LONG_UM:.0f} um")
     print(f"  flow's estimate: {within(error):.1f}% within 10%, total {flow.sum() / extracted.sum() - 1:+.1%}")
+    print(f"  values refitted on the guide lengths: {within(fit(guide, extracted) / extracted - 1):.1f}%, total "
+          f"{fit(guide, extracted).sum() / extracted.sum() - 1:+.1%}")
     print(f"  same values on the routed lengths: {within(per_um_error):.1f}%")
     print(f"  values refitted on the routed lengths: {within(fit(route, extracted) / extracted - 1):.1f}%")
     print(f"  routed lengths, refitted, with a via term: "
