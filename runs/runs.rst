@@ -49,4 +49,12 @@ R06   f30c3f1    cep_top   sign-off        +1.581   0        +0.052 0        0  
 R06   64d56ae    both      sign-off        +1.581   0        +0.052 0        0     \-            SIGNOFF PASS at both
       (second                                                                                    levels, one make signoff
       rebuild)                                                                                   from a clean checkout
+R08   bb19dd0    cep_part  GDS, slack      +1.599   0        +0.028 2        \-    \-            long nets at twice the
+                                                                                                 spacing: 70.0% of long
+                                                                                                 nets within 10% (46.0%)
+R08   1470f76    cep_top   GDS, slack      +1.137   0        +0.070 3        \-    \-            the same at the top: rule
+                                                                                                 given up by the router,
+                                                                                                 30.9%; taken out again
+R08   b4ed3ee    cep_top   GDS, slack      +1.312   0        +0.054 0        \-    \-            top without the rule on
+                                                                                                 the new views: 53.9%
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
