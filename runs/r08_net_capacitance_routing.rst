@@ -109,7 +109,7 @@ it.
 Partition
 ---------
 
-Global routing spaced 3,424 nets and ended with 2 tracks of overflow and the tightest area at 89%, as in R06. To
+Global routing spaced 3,424 nets and ended with 2 tracks of overflow (R06: none), the tightest area at 89%. To
 make room it put tracks between the standard ones on the upper layers, and its wire rose from 1.91 to 2.20 m.
 Detailed routing ended with 0 violations. It kept the rule on nearly all of the spaced wire (537 nets fell back to
 the default rule near their pins, over 9.3 mm in all), but it took 690 s on 4 threads where R06 took 3 s on 8.
@@ -188,9 +188,9 @@ rule was timed from a copy of ``signoff/cep_top.toml`` that names its files, out
 the worst setup path is R06's (``rst_n`` to ``partition_antenna_1226/A``), 0.44 ns worse with the rule and 0.27 ns
 worse without it, and the recovery of ``rst_n`` at ``u_core_reset`` moved with it. These are paths of the top alone.
 The top laid out in the same way at 4 threads on R06's partition views came out with exactly R06's ``final.def``
-(b8c921b3e1d8), so the thread count plays no part. The new views, whose clock arrives 16 to 22 ps later at the slow
-corner, gave a different placement and tree, and with them the top lost 0.27 ns of setup and 2.7 points of the
-share.
+(b8c921b3e1d8) and R06's slack (+1.581 and +0.052 ns), so the thread count plays no part. The new views, whose clock
+arrives 16 to 22 ps later at the slow corner, gave a different placement and tree, and with them the top lost 0.27
+ns of setup and 2.7 points of the share.
 
 What limits it
 --------------
