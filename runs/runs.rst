@@ -49,6 +49,10 @@ R06   f30c3f1    cep_top   sign-off        +1.581   0        +0.052 0        0  
 R06   64d56ae    both      sign-off        +1.581   0        +0.052 0        0     \-            SIGNOFF PASS at both
       (second                                                                                    levels, one make signoff
       rebuild)                                                                                   from a clean checkout
+R07   05ba00b    both      slack and       +1.581   0        +0.052 0        \-    \-            estimate with coupling at
+                           electrical                                                            global route, layouts as
+                                                                                                 R06: 48.4% and 57.2%
+                                                                                                 within 10%; not adopted
 R08   bb19dd0    cep_part  GDS, slack      +1.599   0        +0.028 2        \-    \-            long nets at twice the
                                                                                                  spacing: 70.0% of long
                                                                                                  nets within 10% (46.0%)
