@@ -97,7 +97,7 @@ cts-part: $(PART_PLACED)
 # the wire capacitance of that corner as sign-off reads it.
 VIEWS := $(PART)/views
 PART_VIEWS := $(VIEWS)/cep_part.lef $(VIEWS)/cep_part_slow.lib $(VIEWS)/cep_part_typ.lib $(VIEWS)/cep_part_fast.lib
-ABSTRACT = CEP_ODB=$(PART_BACK_RESULTS)/6_final.odb CEP_SDC=$(VIEWS)/constraints.sdc \
+ABSTRACT = CEP_ODB=$(PART_ECO_RESULTS)/6_final.odb CEP_SDC=$(VIEWS)/constraints.sdc \
 	CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CEP_OUT=$(VIEWS) $(PNR) flow/abstract.tcl
 
 $(PART_VIEWS) &: $(PART)/final.gds flow/abstract.tcl constraints/cep_part_func.sdc

@@ -25,15 +25,13 @@ PART_FINAL_GDS := $(PART)/final.gds
 # Floorplan to GDS
 # The final step's GDS carries pin shapes on the drawing and pin datatypes of every metal, as the
 # layer map gives them, and their names on the text datatype.
-$(PART_FINAL_GDS): $(PART_NETLIST) $(wildcard flow/cep_part/*) constraints/cep_part_func.sdc \
+$(PART_BACK_RESULTS)/6_final.gds: $(PART_NETLIST) $(wildcard flow/cep_part/*) constraints/cep_part_func.sdc \
                    tools/backend.mk
 	rm -rf $(PART_BACK)/results $(PART_BACK)/logs $(PART_BACK)/reports $(PART_BACK)/objects
 	mkdir -p $(PART_BACK_RESULTS)
 	cp $(PART_NETLIST) $(PART_BACK_RESULTS)/1_2_yosys.v
 	cp constraints/cep_part_func.sdc $(PART_BACK_RESULTS)/1_2_yosys.sdc
 	$(PART_BACK_FLOW) $(PART_BACK_RESULTS)/6_final.gds
-	cp $(PART_BACK_RESULTS)/6_final.def $(PART_FINAL_DEF)
-	cp $(PART_BACK_RESULTS)/6_final.gds $@
 
 route-part: $(PART_FINAL_GDS)
 	grep -h "SRAM clock taps\|CTS-0901\|CTS-0102" $(PART_BACK_LOGS)/4_1_cts.log
@@ -59,6 +57,7 @@ stages-part: $(PART_FINAL_GDS)
 	test "$$(sha256sum < $(PART_FINAL_DEF) | cut -d' ' -f1)" = "$$($(PYTHON) -c 'import json, sys; \
 	  print(json.load(open(sys.argv[1]))["inputs"]["build/cep_part/final.def"])' $(PART_SIGNOFF)/report.json)" \
 	  || { echo "the last sign-off run in $(PART_SIGNOFF) did not read this layout: run signoff-part first"; exit 1; }
+	$(call eco_unchanged,$(PART_ECO_RESULTS),STAGE SLACK)
 	CEP_ODB=$(PART_BACK_RESULTS)/6_final.odb CEP_STAGE=signoff CEP_SPEF_DIR=$(PART_SIGNOFF)/parasitics \
 	  CEP_OUT=$(PART_STAGES)/signoff $(PART_STAGE_SLACK) > $(PART_STAGES)/signoff.log 2>&1 \
 	  || { tail -20 $(PART_STAGES)/signoff.log; exit 1; }

@@ -55,10 +55,8 @@ $(TOP_BACK_RESULTS)/5_route.odb: $(TOP_BACK_RESULTS)/5_1_grt.odb
 # Final database and GDS
 # The stream merges the template SRAM's and the routed partition's GDS, and the layer map puts every
 # pin shape on the drawing and the pin datatype of its metal, with its name on the text datatype.
-$(TOP_FINAL_GDS): $(TOP_BACK_RESULTS)/5_route.odb $(PART_FINAL_GDS)
+$(TOP_BACK_RESULTS)/6_final.gds: $(TOP_BACK_RESULTS)/5_route.odb $(PART_FINAL_GDS)
 	$(TOP_BACK_FLOW) do-finish do-gds
-	cp $(TOP_BACK_RESULTS)/6_final.def $(TOP_FINAL_DEF)
-	cp $(TOP_BACK_RESULTS)/6_final.gds $@
 
 place-back-top: $(TOP_BACK_RESULTS)/3_place.odb
 	grep -h "antennas\|regions:\|macro placement:" $(TOP_BACK_LOGS)/2_*.log | head -20
@@ -90,6 +88,7 @@ stages-top: $(TOP_FINAL_GDS)
 	test "$$(sha256sum < $(TOP_FINAL_DEF) | cut -d' ' -f1)" = "$$($(PYTHON) -c 'import json, sys; \
 	  print(json.load(open(sys.argv[1]))["inputs"]["build/cep_top/final.def"])' $(TOP_SIGNOFF)/report.json)" \
 	  || { echo "the last sign-off run in $(TOP_SIGNOFF) did not read this layout: run signoff-top first"; exit 1; }
+	$(call eco_unchanged,$(TOP_ECO_RESULTS),STAGE SLACK)
 	CEP_ODB=$(TOP_BACK_RESULTS)/6_final.odb CEP_STAGE=signoff CEP_SPEF_DIR=$(TOP_SIGNOFF)/parasitics \
 	  CEP_OUT=$(TOP_STAGES)/signoff $(TOP_STAGE_SLACK) > $(TOP_STAGES)/signoff.log 2>&1 \
 	  || { tail -20 $(TOP_STAGES)/signoff.log; exit 1; }
@@ -111,3 +110,6 @@ signoff-top: $(TOP_FINAL_GDS)
 
 signoff-group-top: $(TOP_FINAL_GDS)
 	signoff run signoff/cep_top.toml --only $(GROUP) --out $(TOP_SIGNOFF)-$(GROUP)
+
+# Post-route ECO stage of both levels
+include flow/eco.mk

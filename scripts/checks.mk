@@ -33,7 +33,7 @@ scan_shift = $(call simulate,scan_shift_tb,$(MODEL_DEFINES),$(CELL_MODELS) $(SRA
 # The chains are traced in the routed databases, so that every buffer that repair put into them
 # is simulated.
 SCAN_PART := $(SIMCHECK)/scan_part
-SCAN_PART_ODB ?= $(PART_BACK_RESULTS)/6_final.odb
+SCAN_PART_ODB ?= $(PART_ECO_RESULTS)/6_final.odb
 SCAN_PART_STITCH_LOG ?= $(PART_BACK)/logs/ihp-sg13g2/cep_part/base/3_3_place_gp.log
 
 $(SCAN_PART)/chains.txt: $(PART_FINAL_GDS) scripts/scan_chains.tcl
@@ -47,7 +47,7 @@ scan-shift-part: $(SCAN_PART)/chains.txt
 # The top's chains run through the partitions, so its netlist is simulated with the partition's, and
 # each partition's chain counts with the length found for it above.
 SCAN_TOP := $(SIMCHECK)/scan_top
-SCAN_TOP_ODB ?= $(TOP_BACK_RESULTS)/6_final.odb
+SCAN_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 SCAN_TOP_STITCH_LOG ?= $(TOP_BACK)/logs/ihp-sg13g2/cep_top/base/3_3_place_gp.log
 
 scan-shift-top: $(SCAN_PART)/chains.txt $(TOP_FINAL_GDS)
@@ -242,6 +242,7 @@ define stage_tables
 	rm -rf $(1) && mkdir -p $(1)
 	$(PYTHON) scripts/signoff_files.py $(2) $(3) > $(1)/signoff_files.txt \
 	  || { sed 's/^not run: /STAGE ENDPOINTS NOT RUN: /' $(1)/signoff_files.txt; exit 1; }
+	$(call eco_unchanged,$(patsubst %/base,%/eco,$(4)),STAGE ENDPOINTS)
 	cmp -s $(2) $(4)/6_final.def || { echo "STAGE ENDPOINTS NOT RUN: $(2) is not $(4)/6_final.def"; exit 1; }
 	[ $(4)/5_1_grt.odb -ot $(4)/6_final.odb ] \
 	  || { echo "STAGE ENDPOINTS NOT RUN: $(4)/5_1_grt.odb is newer than the routed database"; exit 1; }
@@ -328,7 +329,8 @@ floorplan-final-bad:
 # under its name (dashes as underscores) is marked so, and still counts as failed.
 OWN_CHECKS := flat-timing ir-budget net-capacitance-part net-capacitance-top stage-endpoints-part \
 	stage-endpoints-top floorplan-final-part floorplan-final-top
-OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad
+OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad \
+	eco-stage-bad
 
 own_run = mkdir -p $(OWN); passed=0; failed=0; \
 	for target in $(1); do \
