@@ -215,7 +215,9 @@ the margin that would cover it.
 
 The routed database must hold exactly the cells of the global-route database, with the same masters (fill and
 antenna diodes aside), so that sign-off times the layout as it was before any repair after routing. Otherwise the
-check does not run.
+check does not run. The post-route ECO stage ("Titlis-CEP plan", section "Repair after routing") never writes the
+routed database, but once it has changed a layout, sign-off times the repaired one. The check then reports itself as
+not run and names the stage's record. Where the stage changed nothing it says so and goes on.
 
 Floorplan targets on the final layouts
 ======================================
@@ -255,6 +257,12 @@ bad input                         how it is made and what must happen
 ``floorplan-final-bad``           the broken outlines of ``tests/cases/floorplan_bad_top_outline`` (1,100 by 800 um, a
                                   74 um channel) and ``tests/cases/floorplan_bad`` (two cells in the core) must fail on
                                   the outline, the channel and the utilization.
+``eco-stage-bad``                 ``scripts/eco_break.tcl`` takes the 150 delay cells in front of the SRAMs' data
+                                  inputs out of a copy of the routed partition, makes eight buffers of its worst setup
+                                  path delay cells and removes one fan-out buffer, then routes the copy again. The ECO
+                                  stage must read setup, hold and fan-out misses in ``func``, mend each with changes of
+                                  its own in the table, route with no violation, pass its final check in both modes and
+                                  stream a GDS, and the endpoint check must refuse the result as not run.
 ================================= ======================================================================================
 
 Results
@@ -281,7 +289,32 @@ target                   figure                                                 
 ``scan-shift-top``       20 chains, 28,899 flops                                                                   pass
 ======================== ========================================================================================= =======
 
-Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``). ``flat-timing-bad`` reads the
+Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``). ``eco-stage-bad`` was added
+later and run at commit 07665d3 on the same layouts, where it passed in about a minute on two threads. The broken copy read setup
+-1.619 ns at the slow corner, hold -0.288 ns (slow) and -0.126 ns (fast) and one pin over the fan-out limit of 8
+(15 loads). One round of 274 changes mended it:
+
+============================= ======= ===============================================================
+change                        cells   reason in the table
+============================= ======= ===============================================================
+hold buffers added            231     hold
+cells resized for hold        33      hold
+delay cells made buffers      3       setup
+buffer added                  1       fan-out
+cells resized or added        6       electrical, on nets with no pin over a limit
+============================= ======= ===============================================================
+
+After it the stage read setup +0.479 ns (slow), hold +0.267 ns (slow) and +0.080 ns (fast), no pin over a limit and
+no router or antenna violation, and ``shift`` needed nothing. ``signoff run --only slack,electrical,routing,antenna``
+on a copy of the partition's configuration that names this layout passed all four (setup +0.532 ns, hold +0.071 ns).
+The other checks of sign-off were not run on it.
+
+The same break was made once by hand on a copy of the routed top, whose 12 delay cells in front of the template
+SRAM went, with four buffers of its worst setup path and one fan-out buffer. It is no make target. The stage read
+setup -1.869 ns (slow), hold -0.041 ns (fast), one slew and one fan-out pin over their limits, and mended them with 93
+changes in one round and no router or antenna violation. With the final checks and the stream, which merges the
+partition's GDS, it took 90 s on two threads. The four sign-off checks above passed on that layout too, with setup
++0.446 ns where the stage had read +0.528 ns, and hold +0.052 ns (``shift``, fast corner). ``flat-timing-bad`` reads the
 top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make place-top`` had been run there, and then
 passed. The broken scan chain was rejected by ``make scan-shift-part-bad``.
 

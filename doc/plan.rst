@@ -363,6 +363,41 @@ route, so the margins are now 0.98 ns after the tree and 0.92 ns at global route
 measured, and placement takes the tree's 0.98 ns. Both levels had more than 1.5 ns of setup slack at every stage in
 those runs, so the larger margins leave their repairs with little more to do.
 
+Repair after routing
+--------------------
+
+Each level's route ends with an ECO stage (``flow/eco.tcl``, run from ``flow/eco.mk``) before its final DEF and GDS
+are written. It extracts the routed wires as sign-off does, with 12% more capacitance at the slow corner and 12% less
+at the fast one, times each mode (``func``, then ``shift``) at both corners with that corner's libraries, and repairs
+slew, capacitance, fan-out, setup and hold only where the layout misses. New and resized cells are placed with every
+other cell locked, their nets are routed again incrementally, and the layout is extracted and timed once more. After
+at most three such rounds the layout must meet timing and every limit with no router or antenna violation, or the
+build stops. A changed layout is checked again in both modes and then streamed as usual.
+
+A layout that needs nothing is left alone, so its final DEF and GDS are copies of the routed ones. The stage writes
+its own database in a results folder ``eco`` beside the routed one (``base``), with a record (``eco.txt``) of what it
+read and did, and for each mode it changed a table of changes, one row for each cell added, resized or removed, with
+its net and the reason. The routed ``6_final.odb`` is never written, because the stage margins above are judged on
+the layout before any repair after routing. Once the stage has changed a layout, sign-off times the repaired one, so
+the endpoint check reports itself as not run rather than compare the wrong layout.
+
+This extraction read slightly more slack than sign-off on the layouts of R06: up to 93 ps of setup (top, ``func``,
+slow corner) and 13 ps of hold (partition, ``func``, fast corner). A setup slack under 0.10 ns or a hold slack under
+0.02 ns therefore counts as a miss, and repair aims at 0.15 ns and 0.05 ns. At commit 07665d3 the stage read the
+layouts of R06 as follows and changed nothing.
+
+========= ====== ====================== ======================= ===== ======
+level     mode   setup, slow and fast   hold, slow and fast     limits time
+========= ====== ====================== ======================= ===== ======
+cep_part  func   +1.603, +3.788 ns      +0.229, +0.069 ns       met   14 s
+cep_part  shift  +23.982, +27.522 ns    +0.229, +0.069 ns       met
+cep_top   func   +1.674, +3.247 ns      +0.248, +0.058 ns       met   27 s
+cep_top   shift  +5.560, +7.034 ns      +0.200, +0.051 ns       met
+========= ====== ====================== ======================= ===== ======
+
+The times are for the whole stage of a level on two threads. ``make eco-stage-bad`` runs the stage on a broken copy
+of the routed partition ("Titlis-CEP checks of our own", section "Running them").
+
 Verification plan
 =================
 
@@ -423,3 +458,53 @@ unit, a size in ``cep_pkg``, a clock, a budget or the floorplan) is reviewed lik
 (2,610 by 3,228 um) is to join the locked limits. After freeze a change
 is made as an ECO: the frozen RTL and scripts stay as they are, and the ECO is a script on the frozen database with its
 own sign-off configuration under the same limits.
+
+Changes after freeze
+====================
+
+A change asked for after freeze, whether a timing fix or a change of function, is made as an ECO on the signed-off
+layout. The frozen RTL and the flow's scripts stay exactly as they are, and everything that the ECO needs lives in a
+folder of its own, ``eco/NAME/``:
+
+=================== ==================================================================================================
+file                contents
+=================== ==================================================================================================
+``request.rst``     the reason (a report, a review finding or a failing test), the level, the frozen commit and the
+                    SHA-256 of the frozen routed database that the ECO starts from
+``rtl.patch``       for a change of function only: a unified diff against the frozen RTL
+``eco.tcl``         the script that edits the frozen database
+``signoff.toml``    the ECO's own sign-off configuration
+=================== ==================================================================================================
+
+The patch is never applied to ``rtl/``. It is applied with ``patch -p1`` to a copy of the checkout at the frozen commit
+under ``build/eco/NAME/``, and that copy is synthesized as usual. Synthesis cannot compute a patch for the layout, so
+``eco.tcl`` copies the fan-in cones of the changed registers from the new netlist into the database (register names
+match, gate and net names do not), removes the gates that no longer drive anything and names every new cell
+``eco_NAME_*``. A timing fix needs no patch, and its script makes the edit directly, for example a buffer or a
+resize on one path.
+
+The script always reads a copy of the frozen database, the ECO stage's ``6_final.odb`` of the signed-off build, and
+never the database of a new run of the flow. After the edit it places and routes incrementally with the procedures of
+the post-route stage (``flow/eco_route.tcl``), so that only the new and resized cells move and only their nets are
+routed again, and then runs the stage itself (``flow/eco.tcl``) in both modes to mend any timing or limit that the edit
+broke. The result is streamed as a flow variant of its own and is named in the ECO's configuration.
+
+The configuration includes the level's locked limits file, so the ECO is held to the same limits as the level, and
+adds nothing that loosens them. Its ``files`` name the ECO's DEF and GDS and, for a change of function, the patched
+copy's netlist, and its ``design`` names the patched copy's design description, so that the equivalence and RTL
+checks compare against the patched design. A ``[frozen]`` table names the frozen layout's DEF as the start and lists
+what must not change. For the partition a timing fix would be given
+
+::
+
+  [frozen]
+  start = "build/eco/NAME/frozen.def"
+  keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+  except = ["eco_NAME_*"]
+  reason = "the cells that the ECO adds, named by its script"
+
+Cells that the stage's repair adds keep the names that repair gives them. Its table of changes lists them, and they
+go under ``except`` too. A change of function drops ``logic`` from ``keep``, and a metal-only change on spare cells keeps ``base_layers``
+instead of ``placement``, with the masks that must stay under ``layers``. The whole sign-off is then run on the ECO's
+configuration. The stage endpoint check does not apply to an ECO's layout, since that is no longer the layout before
+repair after routing, and the check reports itself as not run. No ECO has been made yet.
