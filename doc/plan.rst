@@ -398,6 +398,14 @@ cep_top   shift  +5.560, +7.034 ns      +0.200, +0.051 ns       met
 The times are for the whole stage of a level on two threads. ``make eco-stage-bad`` runs the stage on a broken copy
 of the routed partition ("Titlis-CEP checks of our own", section "Running them").
 
+The stage leaves out:
+
+* the typical corner, which sign-off also times, and crosstalk, since coupling is read as capacitance to ground.
+* why it reads the top's setup 93 ps higher than sign-off. The guards were measured on the two layouts of R06 only,
+  and a repair that ends just above the setup guard could still miss at sign-off by the difference.
+* a changed top in a make target. Only the partition's bad input is one, and the top's changed path was run once by
+  hand.
+
 Verification plan
 =================
 
