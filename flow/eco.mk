@@ -15,13 +15,12 @@ ECO_TOP_FAST_LIBS = $(PART_FAST_LIBS) $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2
 	$(VIEWS)/cep_part_fast.lib
 
 # Guards and margins
-# On the layouts of R06 this extraction read up to 93 ps more setup slack (top, func, slow corner)
-# and 13 ps more hold slack (partition, func, fast corner) than sign-off did, so a slack under the
-# guard already counts as a miss. Repair then aims past the guard, because a repaired net is priced
-# on estimated wires until the next extraction.
-ECO_SETUP_GUARD := 0.10
+# On the layouts of R06 this reading gave up to 4 ps more setup slack and 12 ps more hold slack than
+# sign-off did, so a slack under 20 ps already counts as a miss. Repair then aims at 50 ps, because
+# a repaired net is priced on estimated wires until the next extraction.
+ECO_SETUP_GUARD := 0.02
 ECO_HOLD_GUARD := 0.02
-ECO_SETUP_MARGIN := 0.15
+ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.05
 
 # $(call eco_run,LEVEL,ODB,MODE,SLOW_LIBS,FAST_LIBS,OUT) runs flow/eco.tcl on ODB in MODE. The
@@ -30,7 +29,7 @@ ECO_HOLD_MARGIN := 0.05
 eco_run = CEP_ODB=$(2) CEP_MODE=$(3) CEP_SDC=constraints/$(1)_$(3).sdc CEP_SLOW_LIBS='$(4)' CEP_FAST_LIBS='$(5)' \
 	CEP_MACRO_PINS="$$(sed -n 's/^set_max_capacitance \([0-9.]*\) \[get_pins \([^ ]*\)\]$$/\2 \1/p' \
 	  constraints/$(1)_$(3).sdc)" \
-	CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CEP_RC=$(LAYER_PARASITICS_FILE) \
+	CEP_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CEP_RC=$(LAYER_PARASITICS_FILE) CEP_TECH_LEF=$(TECH_LEF) \
 	CEP_FASTROUTE=flow/cep_part/fastroute.tcl CEP_FILL_CELLS='$(shell sed -n 's/^export FILL_CELLS = //p' flow/$(1)/config.mk)' \
 	CEP_SETUP_GUARD=$(ECO_SETUP_GUARD) CEP_HOLD_GUARD=$(ECO_HOLD_GUARD) CEP_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	CEP_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CEP_OUT=$(6) \

@@ -8,8 +8,6 @@ foreach lib $::env(CEP_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(CEP_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CEP_SDC)
 source $::env(CEP_RC)
 source [file join [file dirname [info script]] eco_route.tcl]
 
@@ -17,6 +15,29 @@ set mode $::env(CEP_MODE)
 set out $::env(CEP_OUT)
 set check_only [expr {[info exists ::env(CEP_CHECK_ONLY)] && $::env(CEP_CHECK_ONLY)}]
 file mkdir $out
+
+# Via resistance
+# The platform's wire values leave a tenth of the kit's resistance on each cut layer in the
+# database. Sign-off extracts with the kit's own, so the technology LEF's values are put back.
+set handle [open $::env(CEP_TECH_LEF)]
+set layer ""
+set cut 0
+set restored 0
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    set cut 0
+    incr restored
+  }
+}
+close $handle
+if {!$restored} {
+  error "eco: no cut layer resistance in $::env(CEP_TECH_LEF)"
+}
 
 # Parasitics of both corners
 # As sign-off reads them: the routed wires extracted with the platform's rules, with 12% more
@@ -37,7 +58,12 @@ proc read_parasitics {stem} {
     puts -nonewline $handle $scaled
     close $handle
     read_spef -corner $corner $stem.$corner.spef
-    file delete $stem.$corner.spef
+  }
+}
+
+proc read_again {stem} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stem.$corner.spef
   }
 }
 
@@ -118,13 +144,20 @@ proc limit_violators {} {
 }
 
 # Reading before any change
+# The constraints are read on extracted wires, as sign-off reads them, because their port budgets
+# count from the mean clock arrival that the wires give. Their loads then need the parasitics read
+# again.
 set start [clock seconds]
 read_parasitics $out/$mode
+set ::clock_tree_built 1
+read_sdc $::env(CEP_SDC)
+read_again $out/$mode
 set before_state [timing_state]
 puts "eco $mode: read [timing_text $before_state]"
 
 if {[timing_clean $before_state]} {
   set verdict [expr {$check_only ? "final check passed" : "no change"}]
+  file delete $out/$mode.slow.spef $out/$mode.fast.spef
   puts "eco $mode: $verdict; [timing_text $before_state]; [expr {[clock seconds] - $start}] s"
   exit 0
 }
@@ -232,5 +265,6 @@ if {![timing_clean $state] || $violations != 0 || $antennas != 0} {
   error "eco $mode: ECO FAILED, $summary"
 }
 
+file delete $out/$mode.slow.spef $out/$mode.fast.spef
 write_db $out/$mode.odb
 puts "eco $mode: changed, $summary; [expr {[clock seconds] - $start}] s"
