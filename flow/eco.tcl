@@ -18,24 +18,26 @@ file mkdir $out
 
 # Via resistance
 # The platform's wire values leave a tenth of the kit's resistance on each cut layer in the
-# database. Sign-off extracts with the kit's own, so the technology LEF's values are put back.
+# database. Sign-off extracts with the kit's own, so the technology LEF's values are used here, and
+# the database's are put back before it is written.
 set handle [open $::env(CEP_TECH_LEF)]
 set layer ""
 set cut 0
-set restored 0
+set database_vias {}
 foreach line [split [read $handle] \n] {
   if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
     set cut 0
   } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
     set cut 1
   } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    dict set database_vias $layer [$tech_layer getResistance]
+    $tech_layer setResistance $ohms
     set cut 0
-    incr restored
   }
 }
 close $handle
-if {!$restored} {
+if {![dict size $database_vias]} {
   error "eco: no cut layer resistance in $::env(CEP_TECH_LEF)"
 }
 
@@ -266,5 +268,8 @@ if {![timing_clean $state] || $violations != 0 || $antennas != 0} {
 }
 
 file delete $out/$mode.slow.spef $out/$mode.fast.spef
+dict for {layer ohms} $database_vias {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 write_db $out/$mode.odb
 puts "eco $mode: changed, $summary; [expr {[clock seconds] - $start}] s"
