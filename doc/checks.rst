@@ -289,34 +289,37 @@ target                   figure                                                 
 ``scan-shift-top``       20 chains, 28,899 flops                                                                   pass
 ======================== ========================================================================================= =======
 
-Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``). ``eco-stage-bad`` was added
-later and run at commit 07665d3 on the same layouts, where it passed in about a minute on two threads. The broken copy read setup
--1.619 ns at the slow corner, hold -0.288 ns (slow) and -0.126 ns (fast) and one pin over the fan-out limit of 8
-(15 loads). One round of 274 changes mended it:
+Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``). ``flat-timing-bad`` reads the
+top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make place-top`` had been run there, and then
+passed. The broken scan chain was rejected by ``make scan-shift-part-bad``.
+
+``eco-stage-bad`` was added later and run at commit 9bd98b9 on the same layouts, where it passed in about a minute
+on two threads. The broken copy read setup -1.639 ns at the slow corner, hold -0.289 ns (slow) and -0.127 ns (fast),
+and one pin over the fan-out limit of 8 (15 loads). One round of 285 changes mended it:
 
 ============================= ======= ===============================================================
 change                        cells   reason in the table
 ============================= ======= ===============================================================
-hold buffers added            231     hold
-cells resized for hold        33      hold
+hold buffers added            236     hold
+cells resized for hold        39      hold
 delay cells made buffers      3       setup
 buffer added                  1       fan-out
 cells resized or added        6       electrical, on nets with no pin over a limit
 ============================= ======= ===============================================================
 
-After it the stage read setup +0.479 ns (slow), hold +0.267 ns (slow) and +0.080 ns (fast), no pin over a limit and
+After it the stage read setup +0.454 ns (slow), hold +0.269 ns (slow) and +0.071 ns (fast), no pin over a limit and
 no router or antenna violation, and ``shift`` needed nothing. ``signoff run --only slack,electrical,routing,antenna``
-on a copy of the partition's configuration that names this layout passed all four (setup +0.532 ns, hold +0.071 ns).
-The other checks of sign-off were not run on it.
+on a copy of the partition's configuration that names this layout passed all four, with setup +0.524 ns where the
+stage had read +0.454 ns, and hold +0.067 ns where it had read +0.071 ns. The other checks of sign-off were not run
+on it.
 
 The same break was made once by hand on a copy of the routed top, whose 12 delay cells in front of the template
 SRAM went, with four buffers of its worst setup path and one fan-out buffer. It is no make target. The stage read
-setup -1.869 ns (slow), hold -0.041 ns (fast), one slew and one fan-out pin over their limits, and mended them with 93
-changes in one round and no router or antenna violation. With the final checks and the stream, which merges the
-partition's GDS, it took 90 s on two threads. The four sign-off checks above passed on that layout too, with setup
-+0.446 ns where the stage had read +0.528 ns, and hold +0.052 ns (``shift``, fast corner). ``flat-timing-bad`` reads the
-top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make place-top`` had been run there, and then
-passed. The broken scan chain was rejected by ``make scan-shift-part-bad``.
+setup -1.949 ns (slow), hold -0.037 ns (fast), one slew and one fan-out pin over their limits, and mended them with
+145 changes in one round and no router or antenna violation. With the final checks and the stream, which merges the
+partition's GDS, it took 113 s on two threads. The four sign-off checks above passed on that layout too, with setup
++0.446 ns where the stage had read +0.447 ns, and hold +0.081 ns in ``func`` at the fast corner where it had read
++0.084 ns.
 
 In ``func`` the worst setup path in flat timing is the removal of ``rst_n`` at a partition's reset synchronizer, and
 the worst hold at the fast corner ends on a jitter buffer SRAM's data input. In ``shift`` the worst hold is the

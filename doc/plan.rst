@@ -367,12 +367,13 @@ Repair after routing
 --------------------
 
 Each level's route ends with an ECO stage (``flow/eco.tcl``, run from ``flow/eco.mk``) before its final DEF and GDS
-are written. It extracts the routed wires as sign-off does, with 12% more capacitance at the slow corner and 12% less
-at the fast one, times each mode (``func``, then ``shift``) at both corners with that corner's libraries, and repairs
-slew, capacitance, fan-out, setup and hold only where the layout misses. New and resized cells are placed with every
-other cell locked, their nets are routed again incrementally, and the layout is extracted and timed once more. After
-at most three such rounds the layout must meet timing and every limit with no router or antenna violation, or the
-build stops. A changed layout is checked again in both modes and then streamed as usual.
+are written. It extracts the routed wires as sign-off does, with the kit's via resistance, 12% more capacitance at
+the slow corner and 12% less at the fast one. Then it times each mode (``func``, then ``shift``) at both corners with
+that corner's libraries, and repairs slew, capacitance, fan-out, setup and hold only where the layout misses. New and
+resized cells are placed with every other cell locked, their nets are routed again incrementally, and the layout is
+extracted and timed once more. After at most three such rounds the layout must meet timing and every limit with no
+router or antenna violation, or the build stops. A changed layout is checked again in both modes and then streamed
+as usual.
 
 A layout that needs nothing is left alone, so its final DEF and GDS are copies of the routed ones. The stage writes
 its own database in a results folder ``eco`` beside the routed one (``base``), with a record (``eco.txt``) of what it
@@ -381,18 +382,19 @@ its net and the reason. The routed ``6_final.odb`` is never written, because the
 the layout before any repair after routing. Once the stage has changed a layout, sign-off times the repaired one, so
 the endpoint check reports itself as not run rather than compare the wrong layout.
 
-This extraction read slightly more slack than sign-off on the layouts of R06: up to 93 ps of setup (top, ``func``,
-slow corner) and 13 ps of hold (partition, ``func``, fast corner). A setup slack under 0.10 ns or a hold slack under
-0.02 ns therefore counts as a miss, and repair aims at 0.15 ns and 0.05 ns. At commit 07665d3 the stage read the
-layouts of R06 as follows and changed nothing.
+The databases carry the platform's via resistance, a tenth of the kit's (2 ohm against 20 ohm on Via1 to Via4).
+Extracted with it, the top's worst setup path, ``rst_n`` to the partitions, read 93 ps better than sign-off. With the
+kit's values the stage read at most 4 ps more setup slack and 12 ps more hold slack than sign-off on the layouts of
+R06, in both modes at both corners. A slack under 0.02 ns therefore counts as a miss, and repair aims at 0.05 ns. At
+commit 9bd98b9 the stage read those layouts as follows and changed nothing.
 
 ========= ====== ====================== ======================= ===== ======
 level     mode   setup, slow and fast   hold, slow and fast     limits time
 ========= ====== ====================== ======================= ===== ======
-cep_part  func   +1.603, +3.788 ns      +0.229, +0.069 ns       met   14 s
-cep_part  shift  +23.982, +27.522 ns    +0.229, +0.069 ns       met
-cep_top   func   +1.674, +3.247 ns      +0.248, +0.058 ns       met   27 s
-cep_top   shift  +5.560, +7.034 ns      +0.200, +0.051 ns       met
+cep_part  func   +1.605, +3.740 ns      +0.230, +0.060 ns       met   12 s
+cep_part  shift  +23.965, +27.512 ns    +0.230, +0.060 ns       met
+cep_top   func   +1.583, +3.183 ns      +0.253, +0.061 ns       met   27 s
+cep_top   shift  +5.557, +7.031 ns      +0.199, +0.051 ns       met
 ========= ====== ====================== ======================= ===== ======
 
 The times are for the whole stage of a level on two threads. ``make eco-stage-bad`` runs the stage on a broken copy
@@ -401,10 +403,14 @@ of the routed partition ("Titlis-CEP checks of our own", section "Running them")
 The stage leaves out:
 
 * the typical corner, which sign-off also times, and crosstalk, since coupling is read as capacitance to ground.
-* why it reads the top's setup 93 ps higher than sign-off. The guards were measured on the two layouts of R06 only,
-  and a repair that ends just above the setup guard could still miss at sign-off by the difference.
+* any layout but the two of R06 in setting its guard. A repair that ends just above 0.02 ns could still miss at
+  sign-off by a larger difference elsewhere.
 * a changed top in a make target. Only the partition's bad input is one, and the top's changed path was run once by
   hand.
+
+The partition's timing views (``flow/abstract.tcl``) are still extracted with the databases' via resistance. On the
+partition's own paths that moved this stage's reading by less than 10 ps, but the views were not made again with the
+kit's values.
 
 Verification plan
 =================
