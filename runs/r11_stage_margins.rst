@@ -86,8 +86,7 @@ sign-off       \-                           \-                            0.25 n
 
 Each margin is the sign-off uncertainty plus the larger level's optimism, rounded up to 10 ps. Placement runs on
 ideal clocks, so its optimism against sign-off says little, and it takes the tree's margin as before. The top's
-tree-stage optimism rose from 0.57 to 0.92 ns on the new views, where placement's estimate of the long dispatcher
-nets sits 0.3 to 0.9 ns above their extracted delay.
+tree-stage optimism rose from 0.57 to 0.92 ns on these layouts. Its endpoints were not read path by path.
 
 The margins are tested only weakly. At global route the tightest endpoints of that build had +1.568 ns (partition)
 and +1.360 ns (top) of slack beyond the constraints, 0.74 and 0.54 ns above what the margin of 1.07 ns asks (0.82 ns
