@@ -228,6 +228,42 @@ between partitions may be wider than 30 um or hold a row or a cell. Every other 
 applied to the final layouts too. The last line of the check gives the utilization, or the proportions and the widest
 channel.
 
+Strict antenna deck
+===================
+
+Sign-off judges antennas with the router's own check on the routed database, by the technology LEF's rules, and sees
+a partition or an SRAM only through its LEF. The kit's KLayout antenna deck reads the GDS, but it gives a net the
+protected limits (20,000 for metal, 500 for vias) as soon as any source or drain diffusion is on it, even a driver
+that only a higher metal joins. A gate whose lower metal is etched with no path to a diode is then passed. This can
+happen at the top on nets that cross a partition's edge, where neither router sees the whole net.
+
+``make antenna-strict-part`` and ``make antenna-strict-top`` run a stricter copy of the kit's deck on each level's
+final GDS. ``scripts/antenna_strict.py`` writes the copy at run time from the kit's ``antenna.drc``, with three
+changes: every net gets the unprotected limits (Ant.b, 200 for the cumulative metal ratio, and Ant.d, 20 for vias),
+the ratio of a layer counts only while no diode of over 0.16 um2 has joined the net through that layer or a lower
+one, and gates with a ratio of a quarter of the limit or more are written out with their ratios, for the record. A
+ratio of up to 220 on metal (22 on vias) may stand, as the sign-off command's notes on closing with ihp-sg13g2 allow
+for this copy. Every marker of the rules without a ratio (Ant.a, Ant.c, Ant.g, Ant.h and Ant.i) fails.
+
+The partition is checked alone from ``build/cep_part/final.gds``, so its input nets are seen without their drivers.
+The top is checked merged: each macro that ``signoff/cep_top.toml`` names (the partition and both SRAMs) has the
+content of its cell in the top's ``final.gds`` replaced by its own GDS, the partition's ``final.gds`` and the kit's
+SRAM GDS. This takes the layout as sign-off reads it, and also avoids the flow's stream, which draws the subcells
+that both SRAMs share twice.
+
+The check prints one line for each rule with its markers, the worst ratio and the place of the worst gate (in the
+coordinates of the cell that holds it), then ``ANTENNA STRICT PASS`` or ``FAIL`` with the number of gates over the
+allowance and the worst metal and via ratios of the level. A missing GDS or deck, a kit deck that no longer holds
+the lines that the copy changes, a KLayout run that fails or takes over ``ANTENNA_LIMIT`` seconds (7,200), and a
+report without every rule give ``ANTENNA STRICT NOT RUN`` and fail. The report and the copy are in
+``build/extras/checks/antenna_strict_part`` and ``_top``.
+
+The bad input is written by ``tests/cases/antenna_wire.py`` from the kit's cell layouts. An inverter drives a second
+one 400 um away over Metal2, which meets the driver only through a Metal3 jumper, so the gate's Metal2 ratio is about
+490 with no diode below Metal3. Beside it, the same net has an ``sg13g2_antennanp`` joined to the Metal2 wire next to
+the gate. ``make antenna-strict-bad`` requires the kit's deck to pass both nets and the copy to fail exactly the two
+gates of the first.
+
 Running them
 ============
 
@@ -255,6 +291,8 @@ bad input                         how it is made and what must happen
 ``floorplan-final-bad``           the broken outlines of ``tests/cases/floorplan_bad_top_outline`` (1,100 by 800 um, a
                                   74 um channel) and ``tests/cases/floorplan_bad`` (two cells in the core) must fail on
                                   the outline, the channel and the utilization.
+``antenna-strict-bad``            the wire of ``tests/cases/antenna_wire.py`` (above): the kit's deck must pass it, and
+                                  the strict copy must fail the two gates of the net without a diode at a ratio of 491.
 ================================= ======================================================================================
 
 Results

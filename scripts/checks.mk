@@ -123,7 +123,8 @@ simcheck-bad: scan-shift-part-bad xcheck-part-bad xcheck-top-bad
 
 .PHONY: own-checks own-checks-bad flat-timing flat-timing-placed flat-timing-bad ir-budget ir-budget-bad \
         net-capacitance-part net-capacitance-top net-capacitance-bad stage-endpoints-part stage-endpoints-top \
-        stage-endpoints-bad floorplan-final-part floorplan-final-top floorplan-final-bad
+        stage-endpoints-bad floorplan-final-part floorplan-final-top floorplan-final-bad antenna-strict-part \
+        antenna-strict-top antenna-strict-bad
 
 OWN := $(BUILD)/extras/checks
 OWN_PART_DEF ?= $(BUILD)/cep_part/final.def
@@ -323,12 +324,54 @@ floorplan-final-bad:
 	  && grep -q "FAULT: utilization 0.0% is more than 3 points from 52%" $(OWN)/floorplan_bad_part.log \
 	  && tail -n 1 $(OWN)/floorplan_bad_part.log | grep -q "^FLOORPLAN CHECK FAILED: .*; utilization 0.0%"
 
+# Strict antenna deck
+# The kit's antenna deck takes a net as protected when any diffusion is on it, even a driver that
+# only a higher metal joins, and the top's router sees a partition only through its abstract. So
+# both final GDS also get a copy of the deck, made at run time, in which each layer's ratio counts
+# until a diode has joined the net. The top is checked merged with the partition's and the SRAMs'
+# own GDS, as its sign-off configuration names them.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_LIMIT ?= 7200
+OWN_PART_GDS ?= $(BUILD)/cep_part/final.gds
+OWN_TOP_GDS ?= $(BUILD)/cep_top/final.gds
+ANTENNA_STRICT = $(PYTHON) scripts/antenna_strict.py --threads $(THREADS) --limit $(ANTENNA_LIMIT) --deck $(ANTENNA_DECK)
+
+antenna-strict-part:
+	$(ANTENNA_STRICT) $(OWN_PART_GDS) cep_part $(OWN)/antenna_strict_part
+
+antenna-strict-top:
+	$(ANTENNA_STRICT) --config signoff/cep_top.toml $(OWN_TOP_GDS) cep_top $(OWN)/antenna_strict_top
+
+# Bad inputs: a 400 um Metal2 wire into an inverter's gate, whose driver joins it only on Metal3,
+# beside the same net with a diode on Metal2, and a diode cell without its NWell. The kit's deck
+# must pass the wires, and the copy must fail the first net's two gates alone and the diode's Ant.i.
+OWN_ANTENNA_BAD := $(OWN)/antenna_strict_bad
+
+antenna-strict-bad:
+	rm -rf $(OWN_ANTENNA_BAD) && mkdir -p $(OWN_ANTENNA_BAD)/kit
+	$(PYTHON) tests/cases/antenna_wire.py $(KIT_MODELS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(OWN_ANTENNA_BAD)/wire.gds $(OWN_ANTENNA_BAD)/well.gds
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(OWN_ANTENNA_BAD)/wire.gds -rd topcell=antenna_wire \
+	  -rd report=$(OWN_ANTENNA_BAD)/kit/report.lyrdb -rd threads=1 -rd log=/dev/null > $(OWN_ANTENNA_BAD)/kit/klayout.log 2>&1
+	grep -q "<name>Ant.i</name>" $(OWN_ANTENNA_BAD)/kit/report.lyrdb && ! grep -q "<item>" $(OWN_ANTENNA_BAD)/kit/report.lyrdb \
+	  && echo "antenna wire: the kit's deck passes it"
+	$(ANTENNA_STRICT) $(OWN_ANTENNA_BAD)/wire.gds antenna_wire $(OWN_ANTENNA_BAD)/wire > $(OWN_ANTENNA_BAD)/wire.log; \
+	  status=$$?; grep -v " 0 *- *$$" $(OWN_ANTENNA_BAD)/wire.log; [ $$status -eq 1 ] \
+	  && grep -Eq "^Ant.b_Metal2 +2 +491\.[0-9] +\(400\.72, [0-9.]+\) in antenna_wire" $(OWN_ANTENNA_BAD)/wire.log \
+	  && tail -n 1 $(OWN_ANTENNA_BAD)/wire.log | grep -q "^ANTENNA STRICT FAIL: 2 gates or shapes over the allowance"
+	$(ANTENNA_STRICT) $(OWN_ANTENNA_BAD)/well.gds antenna_well $(OWN_ANTENNA_BAD)/well > $(OWN_ANTENNA_BAD)/well.log; \
+	  status=$$?; grep -v " 0 *- *$$" $(OWN_ANTENNA_BAD)/well.log; [ $$status -eq 1 ] \
+	  && grep -Eq "^Ant.i +1 " $(OWN_ANTENNA_BAD)/well.log \
+	  && tail -n 1 $(OWN_ANTENNA_BAD)/well.log | grep -q "^ANTENNA STRICT FAIL: 1 gates or shapes over the allowance"
+	@echo "antenna strict: the copy fails the bare wire's two gates and the diode without its well, and passes the wire with a diode"
+
 # All of them
 # Each check runs in turn whatever the others gave. A failing check that signoff/pending lists
 # under its name (dashes as underscores) is marked so, and still counts as failed.
 OWN_CHECKS := flat-timing ir-budget net-capacitance-part net-capacitance-top stage-endpoints-part \
-	stage-endpoints-top floorplan-final-part floorplan-final-top
-OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad
+	stage-endpoints-top floorplan-final-part floorplan-final-top antenna-strict-part antenna-strict-top
+OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad \
+	antenna-strict-bad
 
 own_run = mkdir -p $(OWN); passed=0; failed=0; \
 	for target in $(1); do \
