@@ -183,13 +183,13 @@ def judge(report_path):
         else:
             ratio, where = None, items[0][1] if items else ""
             failed.update(f"{rule} {where}" for _, where in items)
-        shown = f"{ratio:8.1f}" if ratio is not None else f"{'-':>8}"
+        shown = f"{ratio:8.2f}" if ratio is not None else f"{'-':>8}"
         print(f"{rule:<18} {len(items):>7} {shown}  {where}")
 
     _, (metal, metal_where) = worst("ratio.metal", METALS, "TopMetal2")
     _, (via, via_where) = worst("ratio.via", VIAS, "TopVia2")
-    metal_text = f"worst metal ratio {metal:.1f} {metal_where}" if metal is not None else f"no metal ratio of {INFO_METAL:g}"
-    via_text = f"worst via ratio {via:.1f} {via_where}" if via is not None else f"no via ratio of {INFO_VIA:g}"
+    metal_text = f"worst metal ratio {metal:.2f} {metal_where}" if metal is not None else f"no metal ratio of {INFO_METAL:g}"
+    via_text = f"worst via ratio {via:.2f} {via_where}" if via is not None else f"no via ratio of {INFO_VIA:g}"
     verdict = "FAIL" if failed else "PASS"
     print(f"ANTENNA STRICT {verdict}: {len(failed)} gates or shapes over the allowance ({limits['b'] * ALLOWANCE:g} metal, "
           f"{limits['d'] * ALLOWANCE:g} via, none for Ant.a, c, g, h, i), {metal_text}, {via_text}")

@@ -357,7 +357,7 @@ antenna-strict-bad:
 	  && echo "antenna wire: the kit's deck passes it"
 	$(ANTENNA_STRICT) $(OWN_ANTENNA_BAD)/wire.gds antenna_wire $(OWN_ANTENNA_BAD)/wire > $(OWN_ANTENNA_BAD)/wire.log; \
 	  status=$$?; grep -v " 0 *- *$$" $(OWN_ANTENNA_BAD)/wire.log; [ $$status -eq 1 ] \
-	  && grep -Eq "^Ant.b_Metal2 +2 +491\.[0-9] +\(400\.72, [0-9.]+\) in antenna_wire" $(OWN_ANTENNA_BAD)/wire.log \
+	  && grep -Eq "^Ant.b_Metal2 +2 +491\.[0-9]+ +\(400\.72, [0-9.]+\) in antenna_wire" $(OWN_ANTENNA_BAD)/wire.log \
 	  && tail -n 1 $(OWN_ANTENNA_BAD)/wire.log | grep -q "^ANTENNA STRICT FAIL: 2 gates or shapes over the allowance"
 	$(ANTENNA_STRICT) $(OWN_ANTENNA_BAD)/well.gds antenna_well $(OWN_ANTENNA_BAD)/well > $(OWN_ANTENNA_BAD)/well.log; \
 	  status=$$?; grep -v " 0 *- *$$" $(OWN_ANTENNA_BAD)/well.log; [ $$status -eq 1 ] \
