@@ -258,11 +258,14 @@ the lines that the copy changes, a KLayout run that fails or takes over ``ANTENN
 report without every rule give ``ANTENNA STRICT NOT RUN`` and fail. The report and the copy are in
 ``build/extras/checks/antenna_strict_part`` and ``_top``.
 
-The bad input is written by ``tests/cases/antenna_wire.py`` from the kit's cell layouts. An inverter drives a second
+The bad inputs are written by ``tests/cases/antenna_wire.py`` from the kit's cell layouts. An inverter drives a second
 one 400 um away over Metal2, which meets the driver only through a Metal3 jumper, so the gate's Metal2 ratio is about
 490 with no diode below Metal3. Beside it, the same net has an ``sg13g2_antennanp`` joined to the Metal2 wire next to
-the gate. ``make antenna-strict-bad`` requires the kit's deck to pass both nets and the copy to fail exactly the two
-gates of the first.
+the gate. ``make antenna-strict-bad`` requires the kit's deck to pass both nets, and the copy to fail exactly the two
+gates of the first and an ``sg13g2_antennanp`` drawn without its NWell on Ant.i.
+
+The partition takes about 10 minutes and the merged top about 40, on one core, since the net rules run in KLayout's
+deep mode. The deck logs nothing after it starts its last rule, Ant.i, and writes its report only as it ends.
 
 Running them
 ============
@@ -291,8 +294,9 @@ bad input                         how it is made and what must happen
 ``floorplan-final-bad``           the broken outlines of ``tests/cases/floorplan_bad_top_outline`` (1,100 by 800 um, a
                                   74 um channel) and ``tests/cases/floorplan_bad`` (two cells in the core) must fail on
                                   the outline, the channel and the utilization.
-``antenna-strict-bad``            the wire of ``tests/cases/antenna_wire.py`` (above): the kit's deck must pass it, and
-                                  the strict copy must fail the two gates of the net without a diode at a ratio of 491.
+``antenna-strict-bad``            the wires of ``tests/cases/antenna_wire.py`` (above): the kit's deck must pass them, and
+                                  the strict copy must fail the two gates of the net without a diode at a ratio of 491
+                                  and a diode cell without its NWell on Ant.i.
 ================================= ======================================================================================
 
 Results
@@ -317,9 +321,13 @@ target                   figure                                                 
 ``floorplan-final-top``  outline 0.81 wide per tall, three channels of 20.00 um, 51.9% of the top's rows           pass
 ``scan-shift-part``      4 chains, 4,808 flops                                                                     pass
 ``scan-shift-top``       20 chains, 28,899 flops                                                                   pass
+``antenna-strict-part``  no marker, worst metal ratio 199.46 (R09)                                                 pass
+``antenna-strict-top``   no marker, worst metal ratio 199.95 at an input port's buffer, 157.80 across a            pass
+                         partition's edge (R09)
 ======================== ========================================================================================= =======
 
-Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``). ``flat-timing-bad`` reads the
+Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``), and ``antenna-strict-bad``,
+which came later, when run alone in R09. ``flat-timing-bad`` reads the
 top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make place-top`` had been run there, and then
 passed. The broken scan chain was rejected by ``make scan-shift-part-bad``.
 

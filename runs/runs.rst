@@ -49,4 +49,8 @@ R06   f30c3f1    cep_top   sign-off        +1.581   0        +0.052 0        0  
 R06   64d56ae    both      sign-off        +1.581   0        +0.052 0        0     \-            SIGNOFF PASS at both
       (second                                                                                    levels, one make signoff
       rebuild)                                                                                   from a clean checkout
+R09   cb49dda    both      GDS, strict     \-       \-       \-     \-       0     \-            no antenna ratio of 200
+      (R06                 antenna deck                                                          on the R06 layouts (worst
+      layouts)                                                                                   199.46 and 199.95); no
+                                                                                                 flow change
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================

@@ -74,7 +74,7 @@ the top's netlist. It took 15 minutes on 8 threads from a clean checkout with an
 | `make place-part`, `make route-part`, `make signoff-part` | partition through placement, to GDS, and its whole sign-off |
 | `make abstract-part`, `make place-top`, `make route-top`, `make signoff-top` | partition views for the top, the top through placement and to GDS, and its whole sign-off |
 | `make signoff` | both levels from the netlists to GDS, the sign-off command on each, and the project's own checks |
-| `make own-checks` | flat timing, IR budget, net capacitance, stage endpoints and the final floorplans (`doc/checks.rst`) |
+| `make own-checks` | flat timing, IR budget, net capacitance, stage endpoints, the final floorplans and the strict antenna deck (`doc/checks.rst`) |
 | `make scan-shift-part`, `make scan-shift-top`, `make xcheck` | scan shift through every chain of each level; four-state reset check of both levels |
 | `make rc-fit` | per-layer wire capacitance fitted to the extraction of both routed levels (`flow/rc_fitted.tcl`) |
 | `make model` | the receive ordering models (needs `apt-get install rumur`; outside CI) |
@@ -90,5 +90,3 @@ the top's netlist. It took 15 minutes on 8 threads from a clean checkout with an
 - Four mutants of the top's whole draw and three of its control draw survive (R06 lists them and why).
 - The top is 2.3 times its planned size, and the die is 2,610 by 3,228 um instead of about 2,370 by 2,850.
 - The locked planned cell counts are twice the specification's; see `signoff/pending`.
-- The stricter antenna deck of the tool notes was started on the final top GDS but had not finished one rule (Ant.i)
-  after more than an hour, so it gave no result. Sign-off's own antenna check passes at both levels.
