@@ -61,4 +61,8 @@ R08   1470f76    cep_top   GDS, slack      +1.137   0        +0.070 3        \- 
                                                                                                  30.9%; taken out again
 R08   b4ed3ee    cep_top   GDS, slack      +1.312   0        +0.054 0        \-    \-            top without the rule on
                                                                                                  the new views: 53.9%
+R09   cb49dda    both      GDS, strict     \-       \-       \-     \-       0     \-            no antenna ratio of 200
+      (R06                 antenna deck                                                          on the R06 layouts (worst
+      layouts)                                                                                   199.46 and 199.95); no
+                                                                                                 flow change
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
