@@ -121,7 +121,7 @@ simcheck-bad: scan-shift-part-bad xcheck-part-bad xcheck-top-bad
 # it must reject, in a target of its own. The files that they read are those that the sign-off
 # configurations name, and those of the back ends' work folders.
 
-.PHONY: own-checks own-checks-bad flat-timing flat-timing-placed flat-timing-bad ir-budget ir-budget-bad \
+.PHONY: own-checks own-checks-bad own-checks-quick flat-timing flat-timing-placed flat-timing-bad ir-budget ir-budget-bad \
         net-capacitance-part net-capacitance-top net-capacitance-bad stage-endpoints-part stage-endpoints-top \
         stage-endpoints-bad floorplan-final-part floorplan-final-top floorplan-final-bad antenna-strict-part \
         antenna-strict-top antenna-strict-bad
@@ -369,8 +369,11 @@ antenna-strict-bad:
 # All of them
 # Each check runs in turn whatever the others gave. A failing check that signoff/pending lists
 # under its name (dashes as underscores) is marked so, and still counts as failed.
-OWN_CHECKS := flat-timing ir-budget net-capacitance-part net-capacitance-top stage-endpoints-part \
-	stage-endpoints-top floorplan-final-part floorplan-final-top antenna-strict-part antenna-strict-top
+# The strict antenna deck takes most of an hour, so the whole sign-off starts it in the background
+# and runs the quick checks alone (own-checks-quick).
+OWN_CHECKS_QUICK := flat-timing ir-budget net-capacitance-part net-capacitance-top stage-endpoints-part \
+	stage-endpoints-top floorplan-final-part floorplan-final-top
+OWN_CHECKS := $(OWN_CHECKS_QUICK) antenna-strict-part antenna-strict-top
 OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad \
 	eco-stage-bad antenna-strict-bad
 
@@ -390,3 +393,6 @@ own-checks:
 
 own-checks-bad:
 	@$(call own_run,$(OWN_CHECKS_BAD))
+
+own-checks-quick:
+	@$(call own_run,$(OWN_CHECKS_QUICK))

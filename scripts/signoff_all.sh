@@ -24,19 +24,57 @@ step() {
   fi
 }
 
+# Strict antenna deck
+# It runs on one core for up to 40 minutes a level, so it starts as soon as a level's GDS exists
+# and is collected at the end.
+checks=build/extras/checks
+background=()
+
+start() {
+  local name=$1
+  local target=$2
+  mkdir -p "$checks"
+  echo "=== $name (started in the background)"
+  ( start=$SECONDS
+    make --no-print-directory THREADS=1 "$target" > "$checks/$target.out" 2>&1
+    echo "$? $((SECONDS - start))" > "$checks/$target.status" ) &
+  background+=("$name:$target:$!")
+}
+
+collect() {
+  local entry name target pid status seconds
+  for entry in "${background[@]}"; do
+    IFS=: read -r name target pid <<< "$entry"
+    wait "$pid"
+    echo "=== $name"
+    grep -v '^make' "$checks/$target.out" | tail -n 3
+    if read -r status seconds < "$checks/$target.status" && [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "--- $name: pass ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name: FAIL (${seconds:-?} s)"
+    fi
+  done
+}
+
 # Partition to GDS and its sign-off
 step "cep_part to GDS" make --no-print-directory THREADS="$THREADS" route-part
+start "strict antenna deck, partition" antenna-strict-part
 step "cep_part sign-off" make --no-print-directory THREADS="$THREADS" signoff-part
 
 # Top on the routed partition's views, to GDS, and its sign-off
 step "cep_top to GDS" make --no-print-directory THREADS="$THREADS" route-top
+start "strict antenna deck, top" antenna-strict-top
 step "cep_top sign-off" make --no-print-directory THREADS="$THREADS" signoff-top
 
 # The project's own checks
 step "scan shift, partition" make --no-print-directory THREADS="$THREADS" scan-shift-part
 step "scan shift, top" make --no-print-directory THREADS="$THREADS" scan-shift-top
 step "reset check" make --no-print-directory THREADS="$THREADS" xcheck
-step "own checks" make --no-print-directory THREADS="$THREADS" own-checks
+step "own checks" make --no-print-directory THREADS="$THREADS" own-checks-quick
+collect
 
 echo
 for name in "${failures[@]}"; do
