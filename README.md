@@ -52,7 +52,7 @@ Run records are in `runs/` (`runs/runs.rst` has the table of runs); each names t
 | `scripts/` | CI steps, the floorplan check, the scan shift and reset simulations |
 | `signoff/` | sign-off configurations, locked limits and the list of open items (`pending`) |
 | `designs/` | design descriptions read by the sign-off command |
-| `doc/` | specification (`interface.rst`, `plan.rst`), design review, integration notes, model and check notes |
+| `doc/` | specification (`interface.rst`, `plan.rst`), design review, integration notes, model and check notes, and the correlation record (wire values, net capacitance, stage margins, views against sign-off) |
 | `runs/` | run records, figures and pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
