@@ -323,9 +323,10 @@ def transmit_line(script, line_bytes, lengths):
             continue
         if role == "h3":
             if interpreter.state == "NORM" and justification[path] < 0:
+                # A decrement from offset 0 moves the J1 into the first H3 byte.
                 number = column - TOH_COLUMNS if vc4 else -1
-                packetizer.byte(value, j1=(number == j1_at[path]), h3_data=True,
-                                after_stuff=after_stuff[path])
+                j1 = number == -unit and interpreter.pointer == MAX_POINTER
+                packetizer.byte(value, j1=j1, h3_data=True, after_stuff=after_stuff[path])
                 after_stuff[path] = False
             continue
         if role != "payload":
@@ -661,13 +662,18 @@ def txptr_scripts():
     steady(script, 0, 17, 700)
     scripts.append((script, [261]))
 
-    # line 2: STS-1 with 522-byte payloads: increment then decrement, AIS, three-frame move
+    # line 2: STS-1 with 522-byte payloads: increment then decrement, new data to 0 and a
+    # decrement from 0, which wraps to 782 with the J1 in H3; AIS, three-frame move
     script = LineScript(False, frames)
     steady(script, 0, 0, 10)
     script.set(6, 0, n(NDF_NORMAL, ss, 10 ^ I_BITS), stuff=True)
     steady(script, 0, 7, 11)
     script.set(11, 0, n(NDF_NORMAL, ss, 11 ^ D_BITS), h3_data=True)
-    steady(script, 0, 12, 10)
+    steady(script, 0, 12, 10, 13)
+    script.set(13, 0, n(NDF_NEW, ss, 0))
+    steady(script, 0, 14, 0, 17)
+    script.set(17, 0, n(NDF_NORMAL, ss, 0 ^ D_BITS), h3_data=True)
+    steady(script, 0, 18, 782)
     steady(script, 1, 0, 521, 6)
     for f in range(6, 10):
         script.set(f, 1, 0xFFFF, ais=True)
