@@ -215,7 +215,9 @@ the margin that would cover it.
 
 The routed database must hold exactly the cells of the global-route database, with the same masters (fill and
 antenna diodes aside), so that sign-off times the layout as it was before any repair after routing. Otherwise the
-check does not run.
+check does not run. The post-route ECO stage ("Titlis-CEP plan", section "Repair after routing") never writes the
+routed database, but once it has changed a layout, sign-off times the repaired one. The check then reports itself as
+not run and names the stage's record. Where the stage changed nothing it says so and goes on.
 
 Floorplan targets on the final layouts
 ======================================
@@ -227,6 +229,45 @@ the channels. The outline's width over its height must lie within 5% of 0.80 (4 
 between partitions may be wider than 30 um or hold a row or a cell. Every other floorplan rule of the CI check is
 applied to the final layouts too. The last line of the check gives the utilization, or the proportions and the widest
 channel.
+
+Strict antenna deck
+===================
+
+Sign-off judges antennas with the router's own check on the routed database, by the technology LEF's rules, and sees
+a partition or an SRAM only through its LEF. The kit's KLayout antenna deck reads the GDS, but it gives a net the
+protected limits (20,000 for metal, 500 for vias) as soon as any source or drain diffusion is on it, even a driver
+that only a higher metal joins. A gate whose lower metal is etched with no path to a diode is then passed. This can
+happen at the top on nets that cross a partition's edge, where neither router sees the whole net.
+
+``make antenna-strict-part`` and ``make antenna-strict-top`` run a stricter copy of the kit's deck on each level's
+final GDS. ``scripts/antenna_strict.py`` writes the copy at run time from the kit's ``antenna.drc``, with three
+changes: every net gets the unprotected limits (Ant.b, 200 for the cumulative metal ratio, and Ant.d, 20 for vias),
+the ratio of a layer counts only while no diode of over 0.16 um2 has joined the net through that layer or a lower
+one, and gates with a ratio of a quarter of the limit or more are written out with their ratios, for the record. A
+ratio of up to 220 on metal (22 on vias) may stand, as the sign-off command's notes on closing with ihp-sg13g2 allow
+for this copy. Every marker of the rules without a ratio (Ant.a, Ant.c, Ant.g, Ant.h and Ant.i) fails.
+
+The partition is checked alone from ``build/cep_part/final.gds``, so its input nets are seen without their drivers.
+The top is checked merged: each macro that ``signoff/cep_top.toml`` names (the partition and both SRAMs) has the
+content of its cell in the top's ``final.gds`` replaced by its own GDS, the partition's ``final.gds`` and the kit's
+SRAM GDS. This takes the layout as sign-off reads it, and also avoids the flow's stream, which draws the subcells
+that both SRAMs share twice.
+
+The check prints one line for each rule with its markers, the worst ratio and the place of the worst gate (in the
+coordinates of the cell that holds it), then ``ANTENNA STRICT PASS`` or ``FAIL`` with the number of gates over the
+allowance and the worst metal and via ratios of the level. A missing GDS or deck, a kit deck that no longer holds
+the lines that the copy changes, a KLayout run that fails or takes over ``ANTENNA_LIMIT`` seconds (7,200), and a
+report without every rule give ``ANTENNA STRICT NOT RUN`` and fail. The report and the copy are in
+``build/extras/checks/antenna_strict_part`` and ``_top``.
+
+The bad inputs are written by ``tests/cases/antenna_wire.py`` from the kit's cell layouts. An inverter drives a second
+one 400 um away over Metal2, which meets the driver only through a Metal3 jumper, so the gate's Metal2 ratio is about
+490 with no diode below Metal3. Beside it, the same net has an ``sg13g2_antennanp`` joined to the Metal2 wire next to
+the gate. ``make antenna-strict-bad`` requires the kit's deck to pass both nets, and the copy to fail exactly the two
+gates of the first and an ``sg13g2_antennanp`` drawn without its NWell on Ant.i.
+
+The partition takes about 10 minutes and the merged top about 40, on one core, since the net rules run in KLayout's
+deep mode. The deck logs nothing after it starts its last rule, Ant.i, and writes its report only as it ends.
 
 Running them
 ============
@@ -255,6 +296,15 @@ bad input                         how it is made and what must happen
 ``floorplan-final-bad``           the broken outlines of ``tests/cases/floorplan_bad_top_outline`` (1,100 by 800 um, a
                                   74 um channel) and ``tests/cases/floorplan_bad`` (two cells in the core) must fail on
                                   the outline, the channel and the utilization.
+``eco-stage-bad``                 ``scripts/eco_break.tcl`` takes the 150 delay cells in front of the SRAMs' data
+                                  inputs out of a copy of the routed partition, makes eight buffers of its worst setup
+                                  path delay cells and removes one fan-out buffer, then routes the copy again. The ECO
+                                  stage must read setup, hold and fan-out misses in ``func``, mend each with changes of
+                                  its own in the table, route with no violation, pass its final check in both modes and
+                                  stream a GDS, and the endpoint check must refuse the result as not run.
+``antenna-strict-bad``            the wires of ``tests/cases/antenna_wire.py`` (above): the kit's deck must pass them, and
+                                  the strict copy must fail the two gates of the net without a diode at a ratio of 491
+                                  and a diode cell without its NWell on Ant.i.
 ================================= ======================================================================================
 
 Results
@@ -279,11 +329,43 @@ target                   figure                                                 
 ``floorplan-final-top``  outline 0.81 wide per tall, three channels of 20.00 um, 51.9% of the top's rows           pass
 ``scan-shift-part``      4 chains, 4,808 flops                                                                     pass
 ``scan-shift-top``       20 chains, 28,899 flops                                                                   pass
+``antenna-strict-part``  no marker, worst metal ratio 199.46 (R09)                                                 pass
+``antenna-strict-top``   no marker, worst metal ratio 199.95 at an input port's buffer, 157.80 across a            pass
+                         partition's edge (R09)
 ======================== ========================================================================================= =======
 
-Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``). ``flat-timing-bad`` reads the
+Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``), and ``antenna-strict-bad``,
+which came later, when run alone in R09. ``flat-timing-bad`` reads the
 top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make place-top`` had been run there, and then
 passed. The broken scan chain was rejected by ``make scan-shift-part-bad``.
+
+``eco-stage-bad`` was added later and run at commit 9bd98b9 on the same layouts, where it passed in about a minute
+on two threads. The broken copy read setup -1.639 ns at the slow corner, hold -0.289 ns (slow) and -0.127 ns (fast),
+and one pin over the fan-out limit of 8 (15 loads). One round of 285 changes mended it:
+
+============================= ======= ===============================================================
+change                        cells   reason in the table
+============================= ======= ===============================================================
+hold buffers added            236     hold
+cells resized for hold        39      hold
+delay cells made buffers      3       setup
+buffer added                  1       fan-out
+cells resized or added        6       electrical, on nets with no pin over a limit
+============================= ======= ===============================================================
+
+After it the stage read setup +0.454 ns (slow), hold +0.269 ns (slow) and +0.071 ns (fast), no pin over a limit and
+no router or antenna violation, and ``shift`` needed nothing. ``signoff run --only slack,electrical,routing,antenna``
+on a copy of the partition's configuration that names this layout passed all four, with setup +0.524 ns where the
+stage had read +0.454 ns, and hold +0.067 ns where it had read +0.071 ns. The other checks of sign-off were not run
+on it.
+
+The same break was made once by hand on a copy of the routed top, whose 12 delay cells in front of the template
+SRAM went, with four buffers of its worst setup path and one fan-out buffer. It is no make target. The stage read
+setup -1.949 ns (slow), hold -0.037 ns (fast), one slew and one fan-out pin over their limits, and mended them with
+145 changes in one round and no router or antenna violation. With the final checks and the stream, which merges the
+partition's GDS, it took 113 s on two threads. The four sign-off checks above passed on that layout too, with setup
++0.446 ns where the stage had read +0.447 ns, and hold +0.081 ns in ``func`` at the fast corner where it had read
++0.084 ns.
 
 In ``func`` the worst setup path in flat timing is the removal of ``rst_n`` at a partition's reset synchronizer, and
 the worst hold at the fast corner ends on a jitter buffer SRAM's data input. In ``shift`` the worst hold is the
