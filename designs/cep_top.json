@@ -69,7 +69,8 @@
       "+test=justify",
       "+test=concat",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=disable"
     ]
   },
   "spec": "doc/interface.rst",

@@ -431,10 +431,13 @@ top testbench ``+test=workload``                        sustained OC-3 traffic o
 top testbench, sequence cases                           lost, duplicate, reordered, late, early, short and
                                                         long packets, far-end restarts
 top testbench, clock offset                             justifications follow a far-end offset, none at zero
+                                                        offset or with the fill just below the threshold
 top testbench, VC-4 loopback                            one partition's line output into another's input
 top testbench, ``pkt_out_tready`` stalls                short and long stalls mid-packet, drops counted
 top testbench, resets                                   each reset alone in mid-traffic, an access in the
                                                         first cycle after it ends, accesses in core reset
+top testbench, ``+test=disable``                        a path disabled around the first word of a packet,
+                                                        which leaves whole or not at all
 scan shift simulation                                   a pattern through every chain
 four-state simulation                                   no control output unknown after reset
 flat timing across the hierarchy                        both levels together at both corners
