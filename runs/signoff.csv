@@ -1,29 +1,29 @@
 name,figure,value
-cep_part,cell_area_um2,488943
+cep_part,cell_area_um2,497142
 cep_part,core_area_um2,1.52731e+06
 cep_part,die_area_um2,1.54995e+06
 cep_part,excepted_endpoints,6
 cep_part,exceptions,6
-cep_part,hold_slack_ns,0.030491
+cep_part,hold_slack_ns,0.052728
 cep_part,max_delays_ns,8
 cep_part,period_ns,8.695
-cep_part,power_mw,17.7789
-cep_part,setup_slack_ns,1.63339
+cep_part,power_mw,18.0688
+cep_part,setup_slack_ns,1.56476
 cep_part,synth_cells,17751
 cep_part,timed_endpoints,28903
-cep_part,wire_length_um,1.42972e+06
+cep_part,wire_length_um,1.58129e+06
 cep_top,bench_line_latency_cycles,7
 cep_top,bench_packet_cycles,71
-cep_top,cell_area_um2,947295
+cep_top,cell_area_um2,963987
 cep_top,core_area_um2,8.37552e+06
 cep_top,die_area_um2,8.42617e+06
 cep_top,excepted_endpoints,384
 cep_top,exceptions,14
-cep_top,hold_slack_ns,0.052332
+cep_top,hold_slack_ns,0.045234
 cep_top,max_delays_ns,8
 cep_top,period_ns,8.695
-cep_top,power_mw,92.1675
-cep_top,setup_slack_ns,1.58084
+cep_top,power_mw,93.1816
+cep_top,setup_slack_ns,1.49932
 cep_top,synth_cells,30298
 cep_top,timed_endpoints,54072
-cep_top,wire_length_um,4.12231e+06
+cep_top,wire_length_um,4.12676e+06
