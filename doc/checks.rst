@@ -208,8 +208,10 @@ The stage margins are meant to be safe: every endpoint that meets its margin aft
 sign-off timing before any repair after routing. ``make stage-endpoints-part`` and ``make stage-endpoints-top`` time
 each endpoint twice with ``flow/stage_slack.tcl``, at global route on the flow's estimates and on the routed database
 with the parasitics that the level's sign-off run extracted from it. An endpoint meets the margin when its setup slack
-at global route is at least the margin less the uncertainty that the constraints already hold (0.35 - 0.25 =
-0.10 ns) and its hold slack is not negative. ``scripts/check_endpoints.py`` fails on any such endpoint with negative
+at global route is at least the margin less the uncertainty that the constraints already hold, and its hold slack is
+not negative. The margin is the kit set-up's global-route margin (``SETUP_MARGIN_GRT``, 1.07 ns, which
+``make stage-margins`` derived from both levels' measured optimism, see "Titlis-CEP correlation record"), so an
+endpoint needs 1.07 - 0.25 = 0.82 ns of slack at global route. ``scripts/check_endpoints.py`` fails on any such endpoint with negative
 setup or hold slack at sign-off, and prints the largest optimism (slack at global route less slack at sign-off) and
 the margin that would cover it.
 

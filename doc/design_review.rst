@@ -178,3 +178,76 @@ says otherwise.
      - Top testbench, sequence case with short (200-byte) and long (530-byte) payloads. The place plays as ``0xFF``,
        ``RX_LOST`` counts it and ``RX_PACKETS`` does not. Runs: top ``order``, partition ``rx_order`` and
        ``rx_cases``.
+
+Findings of layout closure
+==========================
+
+These findings came from reading the routed layouts of runs R06 to R11 against their sign-off runs. Each changed the
+flow or its checks, never the RTL, which stays frozen, and no target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 7 28 25
+
+   * - row
+     - finding
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - 18
+     - The largest optimism at global route (1.274 ns in the partition, 1.044 ns at the top, R06) sat on
+       single-drive buffers that design repair had left on nets of 0.1 to 0.2 pF, with slews near 1 ns against the
+       library's 2.5 ns. There a capacitance error of 30 to 70% turned into 0.2 to 0.35 ns a stage, more than the
+       stage margin allowed for.
+     - serious
+     - Design repair holds every net to a quarter of the library's transition limit (``SLEW_MARGIN = 75`` at both
+       levels, commit 5dde19c).
+     - ``make stages-part`` and ``make stages-top`` on both levels laid out again: largest optimism at global
+       route 0.667 ns and 0.831 ns, sign-off setup +1.580 ns and +1.545 ns (R11).
+   * - 19
+     - The stage margins (0.98 ns after the tree, 0.92 ns at global route) were measured on the partition alone,
+       before the wire values were refitted. The endpoint check passed only because every endpoint had more than
+       1.5 ns of slack.
+     - serious
+     - ``make stage-margins`` derives each stage's margin from the largest optimism measured on both levels and
+       writes them into the kit set-up: 1.18 ns at placement and after the tree, 1.07 ns at global route
+       (commit 7d4214c).
+     - ``make stage-endpoints-part`` and ``-top`` in the clean run (R12), which judge every endpoint that meets
+       the new margin at global route against sign-off.
+   * - 20
+     - The partition's timing views were extracted from the flow's database, which carries the platform's 2 ohm on
+       Via1 to Via4 where the technology LEF and sign-off have 20 ohm. The views' clock arrivals came out 41 to 48
+       ps early (1.092 against 1.140 ns at the latest register, slow corner), so the top's tree was balanced against
+       an early partition.
+     - serious
+     - The views are written from the final DEF with the kit's LEFs, as sign-off reads the partition, one corner a
+       session (commit b53db6e).
+     - The hand-off comparison of the views' clock insertion delay and port timing against the partition's
+       sign-off (``make handoff``, R12).
+   * - 21
+     - For the same reason the post-route ECO stage read the top's setup on ``rst_n`` 93 ps above sign-off, so a
+       repair could stop short of a real miss.
+     - serious
+     - The stage extracts with the kit's via resistance and puts the database's own back before it writes a changed
+       database (commits b92c0a5 and 9bd98b9).
+     - ``make eco-stage-bad``: a broken partition copy is mended with 285 changes, and sign-off's slack,
+       electrical, routing and antenna checks pass on it. The stage read within 4 ps of sign-off's setup and 12 ps
+       of its hold on R06.
+   * - 22
+     - Net capacitance at global route missed its share (46.0% of the partition's and 56.6% of the top's nets over
+       100 um within 10%, R06). Coupling is half or more of the extracted capacitance, and its spread per micron
+       carries the misses.
+     - serious
+     - In the partition, nets over 90 um of global route are routed at twice the spacing, which makes their
+       coupling predictable (commit 7baf7fa). The top's east column cannot hold the rule. An estimate with coupling
+       at global route (R07) was not adopted. The target is still missed and stays open in ``signoff/pending``.
+     - ``make net-capacitance-part`` and ``-top``: 70.0% in the partition with the rule (R08), and the clean run's
+       figures (R12).
+   * - 23
+     - The kit's KLayout antenna deck gives a net the protected limits as soon as any diffusion is on it, even a
+       driver that only a higher metal joins, and neither router sees a net across a partition's edge whole.
+     - minor
+     - A strict copy of the deck runs on both final GDS as an own check, the top merged with its partitions' and
+       SRAMs' GDS (commit cb49dda). No layout needed a change.
+     - ``make antenna-strict-part``, ``-top`` and ``-bad``: no ratio of 200 on the R06 layouts (worst 199.46 and
+       199.95, 157.80 across a partition's edge, R09), and the clean run (R12).

@@ -359,9 +359,25 @@ sign-off timing before any post-route repair. The per-layer RC is fitted to extr
 after global routing lies within 5% of extraction in total and within 10% on 95% of the nets over 100 um.
 
 The partition's three routed runs of R04 gave a largest optimism of 0.73 ns after the tree and 0.67 ns at global
-route, so the margins are now 0.98 ns after the tree and 0.92 ns at global route. Placement's optimism was not
-measured, and placement takes the tree's 0.98 ns. Both levels had more than 1.5 ns of setup slack at every stage in
-those runs, so the larger margins leave their repairs with little more to do.
+route, so the margins became 0.98 ns after the tree and 0.92 ns at global route. Once the wire values had been
+refitted on both levels, R06 showed 1.274 ns of optimism at global route in the partition and 1.044 ns at the top,
+more than those margins allow. Most of it sat on weak buffers driving long nets, and design repair now holds slews to
+a quarter of the library's limit (R11). ``make stage-margins`` then measured each stage on both levels laid out with
+that limit (commit 0caf0a7) and wrote the margins into ``flow/stage_margins.tcl``, which the kit set-up reads:
+
+========== ======================================== ========
+stage      largest optimism, level                  margin
+========== ======================================== ========
+placement  taken from the tree (not measured alone)  1.18 ns
+tree       0.920 ns, top                            1.18 ns
+global     0.816 ns, top (0.515 ns partition)       1.07 ns
+route
+sign-off   \-                                       0.25 ns
+========== ======================================== ========
+
+Each margin is the sign-off uncertainty plus the largest optimism of that stage, rounded up. Every endpoint of both
+levels has more than 1.3 ns of setup slack at global route, so the margins decide little in the repairs, and the
+endpoint check tests them only weakly ("Titlis-CEP correlation record").
 
 Repair after routing
 --------------------
@@ -408,9 +424,9 @@ The stage leaves out:
 * a changed top in a make target. Only the partition's bad input is one, and the top's changed path was run once by
   hand.
 
-The partition's timing views (``flow/abstract.tcl``) are still extracted with the databases' via resistance. On the
-partition's own paths that moved this stage's reading by less than 10 ps, but the views were not made again with the
-kit's values.
+The partition's timing views (``flow/abstract.tcl``) are extracted from the final DEF with the kit's LEFs, so they
+carry the kit's via resistance too. Extracted from the database, their clock arrivals had come out 41 to 48 ps early
+at the slow corner.
 
 Verification plan
 =================
