@@ -8,15 +8,16 @@ packet ports, the APB registers, the counters and the 64 x 64 template SRAM. The
 "Titlis-CEP interfaces" and the structure in "Titlis-CEP plan". A team that re-closes the top also gets the partition,
 ``cep_part``, with the same set of views.
 
-Unless a table says otherwise, every figure here comes from run R06, whose layouts were built from a clean checkout of
-commit 64d56ae (``final.def`` SHA-256 ``adbd0a8e3336...`` for the partition and ``b8c921b3e1d8...`` for the top), and
-from that run's sign-off of each level. Figures marked "hand-off" were measured by ``make handoff`` at commit 8a3271f on
-those same layouts. The final run will replace both.
+Unless a table says otherwise, every figure here belongs to the release run R12, ``make signoff`` from a clean checkout
+of commit dbe0b4c. Its layouts are known by the SHA-256 of their ``final.def``, ``96038f5c1c97...`` for the partition
+and ``a6deeed1f770...`` for the top. The figures were read from the sign-off of each level on a build of the same
+layouts, made from commit d1a4e61, whose flow is that of dbe0b4c. Figures marked "hand-off of the R12 layouts" were
+measured by ``make handoff`` on the same files.
 
 Outline and pins
 ================
 
-The top is 2,610.24 by 3,228.12 um and the partition 2,040 by 759.78 um (R06, 64d56ae). Signal pins are 0.72 by 0.2 um
+The top is 2,610.24 by 3,228.12 um and the partition 2,040 by 759.78 um (R12, dbe0b4c). Signal pins are 0.72 by 0.2 um
 rectangles on Metal3 on the east and west edges and 0.2 by 0.72 um on Metal4 on the north edge, at the block's edge.
 Positions below are those of the pin shapes' lower-left corners, from the block's south-west corner.
 
@@ -61,31 +62,34 @@ Power
 The supply nets are ``VDD`` and ``VSS`` at 1.2 V. The SRAMs' array supply joins ``VDD`` inside the block.
 
 ===== ============ ======================================================================================
-level layer        supply pins (hand-off LEF of the R06 layouts)
+level layer        supply pins (hand-off LEF of the R12 layouts)
 ===== ============ ======================================================================================
 top   TopMetal2    horizontal straps 5.0 um wide from x = 4.8 to 2,605.44 um, 42 on ``VDD`` (first at y =
                    59.08 um) and 43 on ``VSS`` (first at y = 21.28 um), each net at a 75.6 um pitch
-part  TopMetal1    vertical straps 2.2 um wide from y = 3.56 to 756.63 um, 27 on each net at a 75.6 um pitch
+part  TopMetal1    vertical straps 2.2 um wide from y = 3.56 to 756.22 um (a few run on to 3.15 or 756.63 um),
+                   27 on ``VDD`` (first at x = 55.1 um) and 27 on ``VSS`` (first at x = 17.3 um), each net at a
+                   75.6 um pitch
 ===== ============ ======================================================================================
 
 The static drop limit of the specification is 3% on each rail. The plan gives 2.0% of it to a partition and 0.9% to
-the top, 2.9% in all. At the typical corner the workload of the top testbench (1,192.75 us) draws 92.2 mW, that is
-76.8 mA from 1.2 V on average, of which each partition draws 17.9 mW (14.9 mA) (R06, 64d56ae).
+the top, 2.9% in all. At the typical corner the workload of the top testbench (1,192.75 us) draws 93.18 mW, that is
+77.7 mA from 1.2 V on average (R12, dbe0b4c). That figure counts each partition at 18.07 mW (15.1 mA), the power of the
+partition's own sign-off on its own workload (``tx_sts1``, 1,166.15 us).
 
 ================================ =========== =========== ===========================================
 drop on the worst rail           measured    allowed     from
 ================================ =========== =========== ===========================================
-partition, own run               0.06%       2.0%        sign-off of ``cep_part`` (0.70 mV)
-top, own run                     0.11%       0.9%        sign-off of ``cep_top`` (1.31 mV)
-both levels added                VDD 0.11%,  2.9%        ``make ir-budget``
-                                 VSS 0.17%
+partition, own run               0.07%       2.0%        sign-off of ``cep_part`` (0.83 mV on ``VSS``)
+top, own run                     0.15%       0.9%        sign-off of ``cep_top`` (1.77 mV on ``VSS``)
+both levels added                VDD 0.15%,  2.9%        ``make ir-budget``, which judges the sum against
+                                 VSS 0.22%               the specification's 3%
 ================================ =========== =========== ===========================================
 
-These drops assume ideal supplies on every TopMetal2 strap along its whole length (every TopMetal1 strap for the
-partition alone). The chip's own drop up to the straps comes on top. A chip that feeds the straps at a few points only
-adds the drop along them, which was not measured. The current and the drops come from the typical corner alone, with
-the SRAMs' typical Liberty as their power model, and the top's figure counts each partition with the power of its own
-run, not from the partition's layout inside the top.
+These drops assume that the chip feeds every TopMetal2 strap as an ideal supply along its whole length (42 ``VDD``
+and 43 ``VSS`` straps, and every TopMetal1 strap for the partition alone). The chip's own drop up to the straps comes on
+top. A chip that feeds the straps at a few points only adds the drop along them, which was not measured. The current
+and the drops come from the typical corner alone, with the SRAMs' typical Liberty as their power model. The top's
+figures count each partition with the power of its own run, not from the partition's layout inside the top.
 
 Clocks
 ======
@@ -104,21 +108,22 @@ ahead of the registers, so the view's minimum is the SRAMs' and lies below the r
 level    clock corner     registers, min to max     skew      Liberty view, min to max
                           (mean)                              (hand-off)
 ======== ===== ========== ========================= ========= ================================
-top      clk   slow       1.811 to 1.944 (1.886)    0.133     1.303 to 1.893
-top      clk   typical    1.159 to 1.267 (1.214)    0.108     0.846 to 1.241
-top      clk   fast       0.781 to 0.883 (0.829)    0.102     0.580 to 0.870
-top      pclk  slow       0.526 to 0.556 (0.541)    0.029     0.528 to 0.556
-top      pclk  typical    0.326 to 0.340 (0.334)    0.014     0.326 to 0.341
-top      pclk  fast       0.214 to 0.221 (0.218)    0.007     0.214 to 0.221
-part     clk   slow       1.091 to 1.204 (1.145)    0.113     0.645 to 1.167
-part     clk   typical    0.694 to 0.777 (0.738)    0.084     0.430 to 0.760
-part     clk   fast       0.468 to 0.533 (0.506)    0.065     0.303 to 0.525
+top      clk   slow       1.884 to 2.013 (1.947)    0.129     1.339 to 1.965
+top      clk   typical    1.204 to 1.312 (1.251)    0.108     0.867 to 1.298
+top      clk   fast       0.814 to 0.911 (0.856)    0.097     0.595 to 0.912
+top      pclk  slow       0.500 to 0.525 (0.512)    0.025     0.501 to 0.527
+top      pclk  typical    0.310 to 0.324 (0.317)    0.015     0.310 to 0.325
+top      pclk  fast       0.204 to 0.213 (0.208)    0.009     0.204 to 0.213
+part     clk   slow       1.085 to 1.191 (1.139)    0.106     0.604 to 1.151
+part     clk   typical    0.689 to 0.761 (0.729)    0.072     0.384 to 0.741
+part     clk   fast       0.461 to 0.515 (0.495)    0.054     0.258 to 0.507
 ======== ===== ========== ========================= ========= ================================
 
-All times are in ns, from the sign-off runs of R06 (registers) and from the hand-off views of the same layouts. The
+All times are in ns, from the sign-off runs of R12 (registers) and from the hand-off of the R12 layouts (views). The
 top's sign-off sees the partitions only through their Liberty view, so the top's figures rest on that abstract. The
-chip should balance the registers that talk to the block against the mean, 1.886 ns for ``clk`` at the slow corner.
-The clock pins' slew at the typical corner is at most 61 ps in the top and 60 ps in the partition (sign-off of R06).
+partition's own figures rest on no abstract. The chip should balance the registers that talk to the block against the
+mean, 1.947 ns for ``clk`` at the slow corner. The clock pins' slew at the typical corner is at most 56 ps in the top
+and 61 ps in the partition (sign-off of R12).
 
 Resets and the first access
 ===========================
@@ -138,6 +143,10 @@ synchronizers inside the block, so the chip can release them at any time and on 
 
 "Titlis-CEP interfaces", sections "Reset of one domain alone" and "The first access after a reset", gives every case.
 
+In flat timing, which reads each partition's own layout inside the top, the worst setup path in ``func`` at the slow
+corner is ``rst_n`` into the reset synchronizer of ``u_part3``, with +0.997 ns of slack (R12). The bound that times
+both resets is given under "Port budgets".
+
 Template SRAM after power-up
 ----------------------------
 
@@ -154,22 +163,25 @@ Scan
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains never mix clocks. The SRAMs are not on
 any chain, and their BIST ports are tied off inside the wrappers, so a memory BIST of the chip cannot reach them.
 
-========== ============ ================== ===============================
-chains     clock        where              flops per chain (R06, 64d56ae)
-========== ============ ================== ===============================
-4p to 4p+3 ``clk``      partition p        1,202
-16, 17     ``clk``      top                3,190
-18         ``clk``      top                3,192
-19         ``pclk``     top                95
-========== ============ ================== ===============================
+========== ===================== ================== ===============================
+chains     shift clock           where              flops per chain (R12, dbe0b4c)
+========== ===================== ================== ===============================
+4p to 4p+3 ``clk`` at 25 MHz     partition p        1,202
+16, 17     ``clk`` at 25 MHz     top                3,190
+18         ``clk`` at 25 MHz     top                3,192
+19         ``pclk`` at 25 MHz    top                95
+========== ===================== ================== ===============================
+
+The 20 chains hold 28,899 flops in all.
 
 A chain through partition p is that partition's own chain, since the top adds no flop to it. In ``shift`` both
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz from their own pins. ``scan_en`` selects the chains
 and opens every clock gate through its test enable. ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and
 ``presetn`` reach the flip-flop resets straight from the pins and are timed like any other input in ``shift``. Capture
 runs with ``scan_en`` at 0 and is timed with the functional constraints. Both are held at 0 in functional operation.
-The chains were shifted in simulation on the routed netlists of R06 (``make scan-shift-part`` and ``scan-shift-top``),
-but no test program exists.
+The chains were shifted in simulation on the routed netlists of the R12 layouts (``make scan-shift-part`` and
+``scan-shift-top``), and each chain returned its marker after as many shifts as it has flops, but no test program
+exists.
 
 Port budgets
 ============
@@ -193,14 +205,14 @@ on every port in ``shift``. Both resets in ``func`` also carry an 8.0 ns bound w
 clock domains' crossings.
 
 The block's own SDC finds the mean arrival in the layout when it is read. The hand-off SDC writes it as a number
-instead, from the register nearest the mean at each corner (hand-off, on the R06 layouts):
+instead, from the register nearest the mean at each corner (hand-off of the R12 layouts):
 
 ======== ===== =========== =========== ===========
 level    clock slow        typical     fast
 ======== ===== =========== =========== ===========
-top      clk   1.790/1.979 1.152/1.274 0.787/0.870
-top      pclk  0.521/0.576 0.319/0.353 0.208/0.230
-part     clk   1.093/1.209 0.705/0.779 0.483/0.534
+top      clk   1.849/2.044 1.189/1.314 0.814/0.900
+top      pclk  0.495/0.548 0.303/0.335 0.199/0.220
+part     clk   1.087/1.202 0.696/0.769 0.472/0.522
 ======== ===== =========== =========== ===========
 
 Each pair is the early and the late arrival in ns. Input delays add the late arrival to the budget on their ``-max``
@@ -213,8 +225,10 @@ Views
 ``make handoff`` builds every view into ``build/handoff/cep_top/`` and ``build/handoff/cep_part/``, and the views are
 never committed. It reads each level's ``final.def`` and ``final.gds``, the files that sign-off reads, so a later stage
 that rewrites them feeds the views too (``HANDOFF_PART_DEF``, ``HANDOFF_TOP_DEF`` and the GDS variables name other
-files). It refuses to run when the sign-off run in ``build/signoff/`` did not read that DEF. On the R06 layouts it took
-2 minutes 18 seconds with ``THREADS=2`` (hand-off, 8a3271f), and repeated runs gave the same figures.
+files). It refuses to run when the sign-off run in ``build/signoff/`` did not read that DEF. On the R12 layouts it took
+1 minute 11 seconds with ``THREADS=4``, from the first to the last line of its log (hand-off of the R12 layouts). The
+partition's LEF and Liberty views came out byte-identical to those that ``make abstract-part`` wrote for the top's
+build.
 
 ========================== ========================================================= ===========================
 file                       contents                                                  corners or modes
@@ -257,49 +271,81 @@ and sets both against sign-off's timing of the layout, for five inputs and five 
 view's insertion delay against sign-off's registers. It stops when a figure is missing on any side. It fails when a
 view's slack is more than 0.03 ns off the layout's under the same SDC, more than 0.03 ns optimistic or 0.25 ns off
 against sign-off, or when its insertion delay is more than 0.1 ns off. These bounds were set after the first comparison,
-from the causes of the differences below. Hand-off, 8a3271f, on the R06 layouts:
+from the causes of the differences below. Hand-off of the R12 layouts:
 
 ========================================= ====== ========= ========= ========= =========
 figure (slow corner, ns)                  level  view      layout    sign-off  view less
                                                                                sign-off
 ========================================= ====== ========= ========= ========= =========
-``line_in_data[0]`` setup slack           part   3.774     3.750     3.753     +0.021
-``line_in_data[0]`` hold slack            part   0.424     0.451     0.449     -0.025
-``line_out_data[1]`` output setup slack   part   3.819     3.847     3.963     -0.144
-``line_out_data[1]`` output hold slack    part   0.458     0.433     0.549     -0.091
-``clk`` insertion, latest register        part   1.167     \-        1.204     -0.036
-``pkt_in_tdata[0]`` setup slack           top    3.245     3.229     3.232     +0.013
-``pkt_in_tdata[0]`` hold slack            top    0.324     0.341     0.339     -0.015
-``pkt_out_tdata[0]`` output setup slack   top    3.157     3.179     3.367     -0.211
-``pkt_out_tdata[0]`` output hold slack    top    0.450     0.433     0.622     -0.172
-``apb_psel`` setup slack                  top    7.554     7.568     7.606     -0.053
-``clk`` insertion, latest register        top    1.893     \-        1.944     -0.051
+``line_in_data[0]`` setup slack           part   3.777     3.754     3.756     +0.021
+``line_in_data[0]`` hold slack            part   0.425     0.450     0.449     -0.025
+``line_out_data[1]`` output setup slack   part   3.848     3.873     3.995     -0.148
+``line_out_data[1]`` output hold slack    part   0.436     0.413     0.522     -0.086
+``clk`` insertion, latest register        part   1.151     \-        1.191     -0.040
+``pkt_in_tdata[0]`` setup slack           top    3.152     3.132     3.136     +0.016
+``pkt_in_tdata[0]`` hold slack            top    0.391     0.414     0.409     -0.018
+``pkt_out_tdata[0]`` output setup slack   top    3.069     3.095     3.288     -0.220
+``pkt_out_tdata[0]`` output hold slack    top    0.514     0.492     0.688     -0.174
+``apb_psel`` setup slack                  top    6.846     6.854     6.903     -0.057
+``clk`` insertion, latest register        top    1.965     \-        2.013     -0.048
+``pclk`` insertion, latest register       top    0.527     \-        0.525     +0.002
 ========================================= ====== ========= ========= ========= =========
 
 All 63 judged figures of the partition and 66 of the top are within these bounds at the three corners. The minimum
-insertion delay is shown but not judged, for the reason given under "Clocks". Each view is within 28 ps of its layout
-under the same SDC, slightly optimistic in setup and pessimistic in hold on the inputs. The layout under the hand-off
-SDC agrees with sign-off within 7 ps on the inputs on ``clk``, but is up to 0.21 ns (top) and 0.13 ns (partition)
-pessimistic on the outputs, at both setup and hold, and 38 ps on ``apb_psel``. Sign-off counts each budget from a
-reference register and credits the clock path that the launching register shares with it, which a numeric budget cannot
-do. So the outputs' pessimism lies in the numeric budgets of the stand-alone SDC, not in the views, and the chip's
-timing of the block's outputs errs on the safe side by that much. The whole tables are ``comparison_cep_part.txt`` and
+insertion delay is shown but not judged, for the reason given under "Clocks". Each view is within 26 ps (partition)
+and 28 ps (top) of its layout under the same SDC. On the inputs on ``clk`` the views are slightly optimistic in setup
+and pessimistic in hold, and on the outputs the other way round. The layout under the hand-off SDC agrees with
+sign-off within 16 ps (partition) and 5 ps (top) on the inputs on ``clk``, but is up to 0.20 ns (top) and 0.12 ns
+(partition) pessimistic on the outputs, at both setup and hold, and up to 57 ps on the APB ports. Sign-off counts each
+budget from a reference register and credits the clock path that the launching register shares with it, which a
+numeric budget cannot do. So the outputs' pessimism lies in the numeric budgets of the stand-alone SDC, not in the
+views, and the chip's timing of the block's outputs errs on the safe side by that much. Against sign-off the views are
+at most 0.149 ns (partition) and 0.224 ns (top) pessimistic. The whole tables are ``comparison_cep_part.txt`` and
 ``comparison_cep_top.txt``. ``make handoff-bad`` shows the SDC writer refusing a budget it cannot resolve, the
 comparison failing when the slow view's timing stands in for the fast one and stopping when a figure is missing, and the
 manifest failing on an empty view.
 
+Partition views inside the top
+------------------------------
+
+``make abstract-part`` writes the partition's views from ``final.def``, as the hand-off does, and the top was placed,
+routed and signed off with them. Their clock insertion delay runs slightly short of the partition's own sign-off (the
+comparison's ``clk`` row on the latest register, hand-off of the R12 layouts):
+
+======== =========== =========== ===========
+corner   view        sign-off    view less
+                                 sign-off
+======== =========== =========== ===========
+slow     1.151       1.191       -0.040
+typical  0.741       0.761       -0.020
+fast     0.507       0.515       -0.008
+======== =========== =========== ===========
+
+The top therefore balanced its own registers against partitions whose latest register appears up to 40 ps early at the
+slow corner, well within the comparison's 0.1 ns bound. Flat timing reads each partition's own netlist and sign-off
+parasitics inside the top instead of the view, with the top's functional and shift constraints. It passes with a setup
+WNS of +0.997 ns (``func``, slow) and a hold WNS of +0.045 ns (``func``, fast), with no negative slack in either mode
+(``make flat-timing``, R12). It is the only timing of the top that does not rest on the partition's abstract.
+
 Open items
 ==========
 
-* The partition views that the top was built and signed off with (``make abstract-part``) come from the back end's
-  ``6_final.odb``. Read from ``final.def``, as sign-off and the hand-off read it, the partition's extraction differs and
-  its clock tree paths are 40 to 56 ps longer (47 ps at the slow corner on the latest register). The top's sign-off
-  therefore balanced against a slightly early partition. Flat timing, which reads each partition's own sign-off
-  parasitics, passed (setup +0.995 ns, hold +0.052 ns, R06), but the top should be closed again on views from the
-  DEF.
+* R12 was still running when these figures were taken from the build of d1a4e61. Its own ``final.def`` hashes and its
+  hand-off have not yet been compared with those given at the top of these notes.
+* The plan's target for net capacitance after global routing is not met ("Titlis-CEP plan", section "Stage margins").
+  Within 10% of extraction lie 70.8% of the partition's 3,956 nets over 100 um and 54.5% of the top's 9,629, where 95%
+  is asked. The totals are within their 5% (+0.7% and -4.3%). By the project's own definition the design is therefore
+  not signed off, although both sign-off runs pass. "Titlis-CEP correlation record", section "Net capacitance at global
+  route", gives the attempts and the cause.
+* Every figure of the top's own sign-off, of its views and of their comparison rests on the partition's abstract, and
+  the top's power and drop count each partition at the power of the partition's own run. Only flat timing looks
+  inside the partitions.
 * No pads, bumps or package model exist, so the drops are measured from ideal sources on the straps, and the chip's
   halo above is a suggestion that no chip layout has checked.
 * There is no test program. The chains are proved by a shift simulation, not by ATPG patterns.
-* The Liberty views are functional only, and the power and drop figures are at the typical corner only.
-* The stricter antenna deck of the tool notes did not finish on the top's GDS (R06). Sign-off's own antenna check passes
-  at both levels.
+* The Liberty views are functional only. The power, current and drop figures are at the typical corner only, with the
+  SRAMs' typical Liberty as their power model. The kit has no fast SRAM view at -40 C, so the fast corner times the
+  SRAMs at 1.32 V and -55 C.
+* The kit's stricter antenna deck passed on the partition's GDS (``make antenna-strict-part``, no gate or shape over the
+  allowance, worst metal ratio 196.09, R12). Its run on the top's GDS had not finished when these notes were written,
+  so its result is left to the record of R12. Sign-off's own antenna check passes at both levels.
