@@ -42,6 +42,25 @@ define equivalence
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
+# Equivalence of a mutant
+# $(call mutant_equivalence,TOP,DIR,FILES,MUTANT_FILES,LIBS,CLOCKS,RESETS,CONSTANTS,BLACKBOXES,BUDGET_S)
+# proves that MUTANT_FILES, synthesized without constraints, act at the ports of TOP as the RTL
+# FILES do from the reset on. RESETS are held at 0 for two ticks and CONSTANTS throughout.
+# BLACKBOXES, which may be empty, stay instances on both sides and are compared at their pins.
+# DIR must be a real path. The checker stops after BUDGET_S seconds, and only its exit 0 passes.
+define mutant_equivalence
+	rm -rf $(2) && mkdir -p $(2)/inputs
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(9),--blackbox $(box)) \
+	  --findings $(2)/inputs/findings.txt -o $(2)/inputs/ref.v $(3) > $(2)/ref.log 2>&1 \
+	  || { tail -30 $(2)/ref.log; exit 1; }
+	$(SYNTH_TOOL) --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(9),--blackbox $(box)) \
+	  --lef $(TECH_LEF) --same-polarity --threads $(THREADS) -o $(2)/inputs/netlist.v $(4) > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }
+	tclsh tools/mutant_job.tcl $(1) $(2) '$(5)' '$(6)' '$(7)' '$(8)' $(THREADS) $(10) > $(2)/job.yaml
+	cd $(2) && start=$$(date +%s); $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  echo "exit $$status after $$(( $$(date +%s) - start )) s"; tail -3 eqcheck.log; exit $$status
+endef
+
 # Simulation
 SIM = $(SIM_TOOL) sim
 
