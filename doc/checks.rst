@@ -137,6 +137,47 @@ Run it with ``make xcheck`` (both levels) and ``make xcheck-part-bad`` and ``mak
 cases with ``make simcheck-bad``. Each testbench ends itself with a watchdog, and the simulator is stopped after
 ``SIM_LIMIT`` seconds (600) in any case.
 
+Proofs for surviving mutants
+============================
+
+Sign-off draws mutants of the RTL (one operator, condition, constant or register bit changed, or a reset lost) and
+counts those that a run of the top testbench fails on. A survivor is answered with a better test where an input at
+the pins can show it. Where we found none, we try to prove the mutant equal to the RTL at the ports of the smallest
+module that hides it, since the top reads that module only through those ports.
+
+The mutant is written into a copy of its RTL file by ``scripts/mutant_source.py`` at the line that the sign-off
+report names. The script stops when the line no longer holds the statement that it expects, so an edit of the RTL
+cannot move a proof onto other logic. The copy is synthesized without constraints and compared with the RTL by the
+equivalence checker, from two clock ticks in reset onwards, with every input free after them (the resets included)
+and ``scan_en`` and ``test_mode`` held at 0 where the module has them. A register that the mutant no longer resets
+may power up with any value. The checker stops at ``MUTANT_BUDGET`` seconds (1,200 unless given), and only its
+exit 0 is a pass. An answer of "no relation found" leaves the mutant a survivor.
+
+============================ =================== ==================================================================
+target                       module compared     mutant
+============================ =================== ==================================================================
+``mutant-proof-put-neg``     ``cep_packetizer``  ``put_neg`` without its reset (whole draw 18)
+``mutant-proof-rx-lost``     ``cep_top``         ``evt_rx_lost`` of partition 1 without its reset (whole draw 1),
+                                                 the other partitions kept as black boxes compared at their pins
+``mutant-proof-acc-alarm``   ``cep_part``        a restart sets ``acc_alarm`` instead of clearing it (whole draw 0)
+``mutant-proof-just-ack``    ``cep_part``        ``just_ack`` of path 2 read as 0 where it clears the request
+                                                 (control draw 101)
+``mutant-proof-bad``         ``cep_packetizer``  ``egr_sop`` inverted, which must be refused
+============================ =================== ==================================================================
+
+``make mutant-proofs`` runs the first four. The stale ``evt_rx_lost`` needs the top because the partition's own port
+shows it while the partition's reset is low, and ``acc_alarm`` needs the partition because ``spe_alarm`` is a free
+input of the packetizer but comes from the pointer interpreter inside the partition. Note that a proof with ``test_mode``
+at 0 says nothing of test mode, in which the reset synchronizers are bypassed and a reset pulse shorter than a clock
+cycle can leave a stale ``evt_rx_lost`` for the top's counters to count.
+
+Survivors that a new test catches are shown again by ``make mutant-tests``. It writes each mutant into copies of the
+files along its instance path, renamed so that only that instance changes, and requires the catching run of the top
+testbench to end in ``BENCH FAIL`` with the expected message (``mutant-test-upper-low`` for whole draw 30 in the
+``order`` run, ``mutant-test-abort`` for control draw 104 in the ``disable`` run).
+
+Results, with the command and time of each, are in run R10 ("R10: surviving mutants of the top").
+
 Flat timing
 ===========
 

@@ -390,3 +390,138 @@ own-checks:
 
 own-checks-bad:
 	@$(call own_run,$(OWN_CHECKS_BAD))
+
+# Proofs for mutants that survive the top's bench
+# A surviving mutant that no input can show at the ports is proved equal to the RTL instead. The
+# mutant is written into a copy of its RTL file at the line that sign-off names, and the script
+# stops if that line no longer holds the expected statement. A mutant is proved on the smallest
+# module whose ports hide it, which also hides it from the top.
+MUTANT_PROOF := $(REAL_BUILD)/mutant_proof
+MUTANT_SOURCES := $(MUTANT_PROOF)/sources
+MUTANT_LIBS := $(STD_SLOW_LIB) $(SRAM_512_SLOW_LIB) $(SRAM_64_SLOW_LIB)
+MUTANT_BUDGET ?= 1200
+PACKETIZER_RTL := rtl/cep_pkg.sv rtl/cep_sram_512x64.sv rtl/cep_packetizer.sv
+mutant_files = $(patsubst rtl/$(notdir $(2)),$(2),$(1))
+
+.PHONY: mutant-proofs mutant-proof-put-neg mutant-proof-rx-lost mutant-proof-acc-alarm mutant-proof-just-ack \
+        mutant-proof-bad mutant-proof-bad-run
+
+# Whole draw 18: u_part0.u_packetizer.put_neg without its reset
+PUT_NEG := $(MUTANT_SOURCES)/put_neg/cep_packetizer.sv
+
+mutant-proof-put-neg:
+	mkdir -p $(dir $(PUT_NEG))
+	$(PYTHON) scripts/mutant_source.py rtl/cep_packetizer.sv $(PUT_NEG) \
+	  --edit 199 "put_neg <= 1'b0;" "" --edit 212 "put_neg <= take_neg;" "" \
+	  --append "always_ff @(posedge clk) put_neg <= take_neg;"
+	$(call mutant_equivalence,cep_packetizer,$(MUTANT_PROOF)/put_neg,$(PACKETIZER_RTL),\
+	  $(call mutant_files,$(PACKETIZER_RTL),$(PUT_NEG)),$(MUTANT_LIBS),clk,rst_n,,,$(MUTANT_BUDGET))
+
+# Whole draw 1: u_part1.evt_rx_lost without its reset. The partition's own port shows the stale
+# bit while its reset is low, so only the top hides it. u_part1 becomes a copy of the partition
+# under another name on both sides, mutated on one, and the other three partitions stay black
+# boxes compared at their pins.
+RX_LOST := $(MUTANT_SOURCES)/rx_lost
+RX_LOST_RTL = $(call mutant_files,$(TOP_RTL),$(RX_LOST)/cep_top.sv)
+
+mutant-proof-rx-lost:
+	mkdir -p $(RX_LOST)
+	$(PYTHON) scripts/mutant_source.py rtl/cep_part.sv $(RX_LOST)/cep_part_one.sv \
+	  --edit 4 "module cep_part" "module cep_part_one"
+	$(PYTHON) scripts/mutant_source.py rtl/cep_part.sv $(RX_LOST)/mutant/cep_part_one.sv \
+	  --edit 4 "module cep_part" "module cep_part_one" --edit 513 "evt_rx_lost <= '0;" "" \
+	  --edit 532 "evt_rx_lost <= evt_rx_lost_d;" "" --append "always_ff @(posedge clk) evt_rx_lost <= evt_rx_lost_d;"
+	$(PYTHON) scripts/mutant_source.py rtl/cep_top.sv $(RX_LOST)/cep_top.sv \
+	  --edit 503 "cep_part u_part1 (" "cep_part_one u_part1 ("
+	$(call mutant_equivalence,cep_top,$(MUTANT_PROOF)/rx_lost,$(RX_LOST_RTL) $(RX_LOST)/cep_part_one.sv,\
+	  $(RX_LOST_RTL) $(RX_LOST)/mutant/cep_part_one.sv,$(MUTANT_LIBS),clk pclk,rst_n presetn,scan_en test_mode,\
+	  cep_part,$(MUTANT_BUDGET))
+
+# Whole draw 0: a restart sets u_part2.u_packetizer.acc_alarm instead of clearing it. spe_alarm is
+# free at the packetizer's ports, so the proof takes the partition, whose interpreter alarms every
+# byte for some frames after the same restart.
+ACC_ALARM := $(MUTANT_SOURCES)/acc_alarm/cep_packetizer.sv
+
+mutant-proof-acc-alarm:
+	mkdir -p $(dir $(ACC_ALARM))
+	$(PYTHON) scripts/mutant_source.py rtl/cep_packetizer.sv $(ACC_ALARM) \
+	  --edit 375 "acc_alarm[k] <= 1'b0;" "acc_alarm[k] <= 1'b1;"
+	$(call mutant_equivalence,cep_part,$(MUTANT_PROOF)/acc_alarm,$(PART_RTL),\
+	  $(call mutant_files,$(PART_RTL),$(ACC_ALARM)),$(MUTANT_LIBS),clk,rst_n,scan_en test_mode,,$(MUTANT_BUDGET))
+
+# Control draw 101: just_ack[2] of u_part1.u_buffer_mgr stuck at 0, so path 2's request is not
+# cleared when the pointer generator makes it. The next evaluation replaces it before the
+# generator may justify again, which only the partition shows.
+JUST_ACK := $(MUTANT_SOURCES)/just_ack/cep_buffer_mgr.sv
+
+mutant-proof-just-ack:
+	mkdir -p $(dir $(JUST_ACK))
+	$(PYTHON) scripts/mutant_source.py rtl/cep_buffer_mgr.sv $(JUST_ACK) \
+	  --edit 625 "end else if (just_ack[k]) begin" "end else if (just_ack[k] && k != 2) begin"
+	$(call mutant_equivalence,cep_part,$(MUTANT_PROOF)/just_ack,$(PART_RTL),\
+	  $(call mutant_files,$(PART_RTL),$(JUST_ACK)),$(MUTANT_LIBS),clk,rst_n,scan_en test_mode,,$(MUTANT_BUDGET))
+
+# Bad input: the packetizer's start of packet inverted, which the proof must refute
+BAD_SOP := $(MUTANT_SOURCES)/bad/cep_packetizer.sv
+
+mutant-proof-bad-run:
+	mkdir -p $(dir $(BAD_SOP))
+	$(PYTHON) scripts/mutant_source.py rtl/cep_packetizer.sv $(BAD_SOP) \
+	  --edit 674 "assign egr_sop = send_first;" "assign egr_sop = !send_first;"
+	$(call mutant_equivalence,cep_packetizer,$(MUTANT_PROOF)/bad,$(PACKETIZER_RTL),\
+	  $(call mutant_files,$(PACKETIZER_RTL),$(BAD_SOP)),$(MUTANT_LIBS),clk,rst_n,,,$(MUTANT_BUDGET))
+
+mutant-proof-bad:
+	mkdir -p $(MUTANT_PROOF)
+	$(MAKE) --no-print-directory mutant-proof-bad-run > $(MUTANT_PROOF)/bad.log 2>&1; status=$$?; \
+	  tail -n 4 $(MUTANT_PROOF)/bad.log; [ $$status -ne 0 ] && grep -q "^exit 1 after" $(MUTANT_PROOF)/bad.log
+	@echo "mutant proof: the inverted start of packet is refused"
+
+mutant-proofs: mutant-proof-put-neg mutant-proof-rx-lost mutant-proof-acc-alarm mutant-proof-just-ack
+
+# Survivors now caught by the top testbench
+# Each mutant is written into copies of the files along its instance path, renamed so that only
+# that instance changes, and the run that catches it must end in BENCH FAIL with the message given.
+MUTANT_SIM := $(BUILD)/mutant_sim
+TOP_BENCH := tb/top_pkg.sv tb/top_line_source.sv tb/top_line_sink.sv tb/cep_top_tb.sv
+
+# $(call mutant_run,NAME,FILES,TEST,MESSAGE)
+mutant_run = $(call simulate,cep_top_tb,$(MODEL_DEFINES),$(SRAM_MODELS) $(2) $(TOP_BENCH) +test=$(3) +period_ns=8.695,\
+	$(MUTANT_SIM)/$(1).log); grep -E "^ERROR|^BENCH" $(MUTANT_SIM)/$(1).log | head -n 3; \
+	grep -q "^BENCH FAIL" $(MUTANT_SIM)/$(1).log && grep -q "$(4)" $(MUTANT_SIM)/$(1).log
+
+.PHONY: mutant-tests mutant-test-upper-low mutant-test-abort
+
+# Whole draw 30: u_part3.u_buffer_mgr.acc_upper_low[2] written on every path's sample
+UPPER_LOW := $(MUTANT_SIM)/upper_low
+
+mutant-test-upper-low:
+	mkdir -p $(UPPER_LOW)
+	$(PYTHON) scripts/mutant_source.py rtl/cep_buffer_mgr.sv $(UPPER_LOW)/cep_buffer_mgr_three.sv \
+	  --edit 9 "module cep_buffer_mgr" "module cep_buffer_mgr_three" \
+	  --edit 368 "acc_upper_low[path_index(smp2_path)] <= low_upper[LOW_W-1:0];" \
+	  "acc_upper_low[path_index(smp2_path)] <= low_upper[LOW_W-1:0]; acc_upper_low[2] <= low_upper[LOW_W-1:0];"
+	$(PYTHON) scripts/mutant_source.py rtl/cep_part.sv $(UPPER_LOW)/cep_part_three.sv \
+	  --edit 4 "module cep_part" "module cep_part_three" --edit 284 "cep_buffer_mgr u_buffer_mgr (" "cep_buffer_mgr_three u_buffer_mgr ("
+	$(PYTHON) scripts/mutant_source.py rtl/cep_top.sv $(UPPER_LOW)/cep_top.sv \
+	  --edit 603 "cep_part u_part3 (" "cep_part_three u_part3 ("
+	$(call mutant_run,upper_low,$(call mutant_files,$(TOP_RTL),$(UPPER_LOW)/cep_top.sv) \
+	  $(UPPER_LOW)/cep_part_three.sv $(UPPER_LOW)/cep_buffer_mgr_three.sv,order,fill 20 bytes below the threshold)
+
+# Control draw 104: the abort of u_part1.u_packetizer without its pop term
+ABORT := $(MUTANT_SIM)/abort
+
+mutant-test-abort:
+	mkdir -p $(ABORT)
+	$(PYTHON) scripts/mutant_source.py rtl/cep_packetizer.sv $(ABORT)/cep_packetizer_one.sv \
+	  --edit 6 "module cep_packetizer" "module cep_packetizer_one" \
+	  --edit 516 "assign abort = send_busy && send_restart && !send_started && !pop;" \
+	  "assign abort = send_busy && send_restart && !send_started;"
+	$(PYTHON) scripts/mutant_source.py rtl/cep_part.sv $(ABORT)/cep_part_one.sv \
+	  --edit 4 "module cep_part" "module cep_part_one" --edit 477 "cep_packetizer u_packetizer (" "cep_packetizer_one u_packetizer ("
+	$(PYTHON) scripts/mutant_source.py rtl/cep_top.sv $(ABORT)/cep_top.sv \
+	  --edit 503 "cep_part u_part1 (" "cep_part_one u_part1 ("
+	$(call mutant_run,abort,$(call mutant_files,$(TOP_RTL),$(ABORT)/cep_top.sv) \
+	  $(ABORT)/cep_part_one.sv $(ABORT)/cep_packetizer_one.sv,disable,TX path 3: egress packet of 281 bytes)
+
+mutant-tests: mutant-test-upper-low mutant-test-abort
