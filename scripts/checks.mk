@@ -425,7 +425,7 @@ RX_LOST := $(MUTANT_SOURCES)/rx_lost
 RX_LOST_RTL = $(call mutant_files,$(TOP_RTL),$(RX_LOST)/cep_top.sv)
 
 mutant-proof-rx-lost:
-	mkdir -p $(RX_LOST)
+	mkdir -p $(RX_LOST)/mutant
 	$(PYTHON) scripts/mutant_source.py rtl/cep_part.sv $(RX_LOST)/cep_part_one.sv \
 	  --edit 4 "module cep_part" "module cep_part_one"
 	$(PYTHON) scripts/mutant_source.py rtl/cep_part.sv $(RX_LOST)/mutant/cep_part_one.sv \
