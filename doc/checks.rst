@@ -158,7 +158,8 @@ target                       module compared     mutant
 ============================ =================== ==================================================================
 ``mutant-proof-put-neg``     ``cep_packetizer``  ``put_neg`` without its reset (whole draw 18)
 ``mutant-proof-rx-lost``     ``cep_top``         ``evt_rx_lost`` of partition 1 without its reset (whole draw 1),
-                                                 the other partitions kept as black boxes compared at their pins
+                                                 the other partitions and ``cep_regs`` kept as black boxes
+                                                 compared at their pins
 ``mutant-proof-acc-alarm``   ``cep_part``        a restart sets ``acc_alarm`` instead of clearing it (whole draw 0)
 ``mutant-proof-just-ack``    ``cep_part``        ``just_ack`` of path 2 read as 0 where it clears the request
                                                  (control draw 101)
@@ -167,7 +168,9 @@ target                       module compared     mutant
 
 ``make mutant-proofs`` runs the first four. The stale ``evt_rx_lost`` needs the top because the partition's own port
 shows it while the partition's reset is low, and ``acc_alarm`` needs the partition because ``spe_alarm`` is a free
-input of the packetizer but comes from the pointer interpreter inside the partition. Note that a proof with ``test_mode``
+input of the packetizer but comes from the pointer interpreter inside the partition. ``cep_regs`` stays a black box
+because its template SRAM takes write data from registers without reset, whose two halves synthesis merges, and
+with it inside the proof was refused on those SRAM pins in the first frame after the reset. Note that a proof with ``test_mode``
 at 0 says nothing of test mode, in which the reset synchronizers are bypassed and a reset pulse shorter than a clock
 cycle can leave a stale ``evt_rx_lost`` for the top's counters to count.
 

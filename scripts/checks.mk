@@ -420,7 +420,9 @@ mutant-proof-put-neg:
 # Whole draw 1: u_part1.evt_rx_lost without its reset. The partition's own port shows the stale
 # bit while its reset is low, so only the top hides it. u_part1 becomes a copy of the partition
 # under another name on both sides, mutated on one, and the other three partitions stay black
-# boxes compared at their pins.
+# boxes compared at their pins. So does cep_regs: its template SRAM takes write data from
+# registers without reset, whose two halves synthesis merges, and with cep_regs inside the proof
+# was refused on those SRAM pins in the first frame after the reset.
 RX_LOST := $(MUTANT_SOURCES)/rx_lost
 RX_LOST_RTL = $(call mutant_files,$(TOP_RTL),$(RX_LOST)/cep_top.sv)
 
@@ -435,7 +437,7 @@ mutant-proof-rx-lost:
 	  --edit 503 "cep_part u_part1 (" "cep_part_one u_part1 ("
 	$(call mutant_equivalence,cep_top,$(MUTANT_PROOF)/rx_lost,$(RX_LOST_RTL) $(RX_LOST)/cep_part_one.sv,\
 	  $(RX_LOST_RTL) $(RX_LOST)/mutant/cep_part_one.sv,$(MUTANT_LIBS),clk pclk,rst_n presetn,scan_en test_mode,\
-	  cep_part,$(MUTANT_BUDGET))
+	  cep_part cep_regs,$(MUTANT_BUDGET))
 
 # Whole draw 0: a restart sets u_part2.u_packetizer.acc_alarm instead of clearing it. spe_alarm is
 # free at the packetizer's ports, so the proof takes the partition, whose interpreter alarms every
