@@ -167,12 +167,12 @@ target                       module compared     mutant
 ============================ =================== ==================================================================
 
 ``make mutant-proofs`` runs the first four. The stale ``evt_rx_lost`` needs the top because the partition's own port
-shows it while the partition's reset is low, and ``acc_alarm`` needs the partition because ``spe_alarm`` is a free
-input of the packetizer but comes from the pointer interpreter inside the partition. ``cep_regs`` stays a black box
-because its template SRAM takes write data from registers without reset, whose two halves synthesis merges, and
-with it inside the proof was refused on those SRAM pins in the first frame after the reset. Note that a proof with ``test_mode``
-at 0 says nothing of test mode, in which the reset synchronizers are bypassed and a reset pulse shorter than a clock
-cycle can leave a stale ``evt_rx_lost`` for the top's counters to count.
+shows it while the partition's reset is low, and ``acc_alarm`` needs the partition because ``spe_alarm`` is a free input
+of the packetizer but comes from the pointer interpreter inside the partition. ``cep_regs`` stays a black box because
+its template SRAM takes write data from registers without reset, whose two halves synthesis merges, and with it inside
+the proof was refused on those SRAM pins in the first frame after the reset. Note that a proof with ``test_mode`` at 0
+says nothing of test mode, in which the reset synchronizers are bypassed and a reset pulse shorter than a clock cycle
+can leave a stale ``evt_rx_lost`` for the top's counters to count.
 
 Survivors that a new test catches are shown again by ``make mutant-tests``. It writes each mutant into copies of the
 files along its instance path, renamed so that only that instance changes, and requires the catching run of the top

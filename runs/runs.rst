@@ -65,4 +65,8 @@ R09   cb49dda    both      GDS, strict     \-       \-       \-     \-       0  
       (R06                 antenna deck                                                          on the R06 layouts (worst
       layouts)                                                                                   199.46 and 199.95); no
                                                                                                  flow change
+R10   e0c0d50    cep_top   RTL, mutants    \-       \-       \-     \-       \-    \-            tests catch whole draw 30
+                                                                                                 and control 104: 27 of 30
+                                                                                                 and 19 of 20 caught;
+                                                                                                 put_neg proved equal
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
