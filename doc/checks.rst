@@ -38,19 +38,21 @@ gate has latched its test enable before the first rising edge. In a run without 
 sees its edge one gate later than the flip-flops on ``clk``, which could let a bit slip through two flip-flops at once.
 Such a slip shortens the chain as measured, so the exact lengths below show that no link lost a bit to it.
 
-================================ ======= ====== ===== ============================================================
-run                              chains  flops  time  result
-================================ ======= ====== ===== ============================================================
-``make scan-shift-part``         4       4,796  2 s   ``SCAN SHIFT PASS``: each chain 1,199 flops, marker after
-                                                      1,199 shifts, 1,231 bits compared
-``make scan-shift-part-bad``     4       4,796  2 s   rejected as it must be: chain 1 gives the marker after 1,198
-                                                      shifts with 615 wrong bits, chains 0, 2 and 3 pass
-``make scan-shift-top``          \-      \-     \-    not run: the top has no placed database and no stitched chains
-================================ ======= ====== ===== ============================================================
+================================ ======= ====== ============================================================
+run                              chains  flops  result
+================================ ======= ====== ============================================================
+``make scan-shift-part``         4       4,808  ``SCAN SHIFT PASS``: each chain 1,202 flops, marker after
+                                                1,202 shifts, 1,234 bits compared (R12)
+``make scan-shift-top``          20      28,899 ``SCAN SHIFT PASS``: chains 0 to 15 of 1,202 flops through
+                                                the partitions, 16 to 18 of 3,190 to 3,192 flops and 19 of 95
+                                                flops on ``pclk``, each marker after exactly its length (R12)
+``make scan-shift-part-bad``     4       4,808  rejected as it must be: chain 1 gives the marker after 1,201
+                                                shifts with 617 wrong bits, chains 0, 2 and 3 pass (R12)
+================================ ======= ====== ============================================================
 
-Figures are from these targets on the partition placed from the 17,656-cell netlist, with a 4-thread simulation.
-Two probes outside the targets were also run. A netlist in which one clock gate had its test enable tied low
-failed on chain 3, so the test enables of the gates are covered. The database after the clock tree, built in a copy of
+The rows are from the routed layouts of R12, and each simulation took a few seconds. Two probes outside the targets
+were run earlier, on the placed partition. A netlist in which one clock gate had its test enable tied low failed on
+chain 3, so the test enables of the gates are covered. The database after the clock tree, built in a copy of
 the flow, passed with the same figures, so the clock tree buffers did not upset the run.
 
 The bad case is made at run time by ``scripts/scan_break.tcl``. It copies the good netlist and moves the scan data
@@ -356,36 +358,39 @@ bad input                         how it is made and what must happen
 Results
 =======
 
-The figures below come from the layouts of run R06, rebuilt from a clean checkout, and from the whole sign-off runs
-of those layouts, which the checks read. The layouts are named by the first 12 hex digits of the SHA-256 of their
-``final.def``: partition adbd0a8e3336, top b8c921b3e1d8.
+The figures below come from the layouts of run R12, built from a clean checkout of commit dbe0b4c, and from the
+whole sign-off runs of those layouts, which the checks read. The layouts are named by the first 12 hex digits of the
+SHA-256 of their ``final.def``: partition 96038f5c1c97, top a6deeed1f770.
 
 ======================== ========================================================================================= =======
 target                   figure                                                                                    result
 ======================== ========================================================================================= =======
-``flat-timing``          ``func``: setup +0.995 ns (slow), hold +0.056 ns (fast). ``shift``: setup +5.577 ns        pass
-                         (slow), hold +0.052 ns (fast)
-``ir-budget``            VDD 0.05% + 0.06% = 0.11%, VSS 0.06% + 0.11% = 0.17%                                       pass
-``net-capacitance-part`` total -4.2%, 46.0% of 3,607 nets over 100 um within 10%                                   FAIL
-``net-capacitance-top``  total -2.9%, 56.6% of 9,232 nets over 100 um within 10%                                   FAIL
-``stage-endpoints-part`` 0 misses among 14,452 endpoints, largest optimism +1.274 ns (1.524 ns of margin would      pass
-                         cover it)
-``stage-endpoints-top``  0 misses among 27,041 endpoints, largest optimism +1.044 ns (1.294 ns would cover it)      pass
-``floorplan-final-part`` utilization 52.8% (23,057 cells, 489,619 um2)                                             pass
-``floorplan-final-top``  outline 0.81 wide per tall, three channels of 20.00 um, 51.9% of the top's rows           pass
+``flat-timing``          ``func``: setup +0.997 ns (slow), hold +0.045 ns (fast). ``shift``: setup +5.626 ns        pass
+                         (slow), hold +0.045 ns (fast)
+``ir-budget``            VDD 0.05% + 0.10% = 0.15%, VSS 0.07% + 0.15% = 0.22%                                       pass
+``net-capacitance-part`` total +0.7%, 70.8% of 3,956 nets over 100 um within 10%                                   FAIL
+``net-capacitance-top``  total -4.3%, 54.5% of 9,629 nets over 100 um within 10%                                   FAIL
+``stage-endpoints-part`` 0 misses among 14,452 endpoints that meet the 1.07 ns margin, largest optimism +0.515 ns   pass
+                         (0.765 ns of margin would cover it), least slack at global route +1.568 ns
+``stage-endpoints-top``  0 misses among 27,041 endpoints, largest optimism +0.770 ns (1.020 ns would cover it),     pass
+                         least slack at global route +1.504 ns
+``floorplan-final-part`` utilization 53.6% (23,829 cells, 497,142 um2)                                             pass
+``floorplan-final-top``  outline 0.81 wide per tall, three channels of 20.00 um, 52.8% of the top's rows           pass
 ``scan-shift-part``      4 chains, 4,808 flops                                                                     pass
 ``scan-shift-top``       20 chains, 28,899 flops                                                                   pass
-``antenna-strict-part``  no marker, worst metal ratio 199.46 (R09)                                                 pass
-``antenna-strict-top``   no marker, worst metal ratio 199.95 at an input port's buffer, 157.80 across a            pass
-                         partition's edge (R09)
+``antenna-strict-part``  no marker, worst metal ratio 196.09                                                       pass
+``antenna-strict-top``   no marker, worst metal ratio 199.96, merged with the partitions' and SRAMs' GDS           pass
 ======================== ========================================================================================= =======
 
-Every bad input was rejected as it must be on the R06 build (``make own-checks-bad``), and ``antenna-strict-bad``,
-which came later, when run alone in R09. ``flat-timing-bad`` reads the
-top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make place-top`` had been run there, and then
-passed. The broken scan chain was rejected by ``make scan-shift-part-bad``.
+Every endpoint of both levels meets the margin at global route, with at least 0.68 ns to spare, so the endpoint check
+shows that no endpoint that meets the margin fails sign-off, but not that a smaller margin would fail. Every bad input
+was rejected as it must be by ``make own-checks-bad`` on the same layouts, built from commit d1a4e61 before the clean
+run. ``flat-timing-bad`` reads the top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make
+place-top`` had been run there, and then passed (setup -20.531 ns on ideal clocks). ``eco-stage-bad`` mended its
+broken copy of these layouts with 98 changes, routed with no violation. The broken scan chain was rejected by ``make
+scan-shift-part-bad``.
 
-``eco-stage-bad`` was added later and run at commit 9bd98b9 on the same layouts, where it passed in about a minute
+``eco-stage-bad`` was first run at commit 9bd98b9 on the layouts of R06, where it passed in about a minute
 on two threads. The broken copy read setup -1.639 ns at the slow corner, hold -0.289 ns (slow) and -0.127 ns (fast),
 and one pin over the fan-out limit of 8 (15 loads). One round of 285 changes mended it:
 
@@ -413,18 +418,16 @@ partition's GDS, it took 113 s on two threads. The four sign-off checks above pa
 +0.446 ns where the stage had read +0.447 ns, and hold +0.081 ns in ``func`` at the fast corner where it had read
 +0.084 ns.
 
-In ``func`` the worst setup path in flat timing is the removal of ``rst_n`` at a partition's reset synchronizer, and
-the worst hold at the fast corner ends on a jitter buffer SRAM's data input. In ``shift`` the worst hold is the
-removal of ``presetn`` at ``u_apb_reset`` (+0.052 ns at the fast corner), the same figure as the top's own sign-off.
+In ``func`` the worst setup path in flat timing is the removal of ``rst_n`` at a partition's reset synchronizer
+(``u_part3``), and the worst hold at the fast corner ends on the template SRAM's data input, +0.045 ns, the same figure
+as the top's own sign-off. At the slow corner the worst hold ends on a jitter buffer SRAM's data input.
 
 Both levels are fed with ideal supplies over all their top pins (TopMetal1 in the partition, TopMetal2 at the top),
 since no pads or bumps are given as sources yet, so the drops show little about the real feed.
 
-Net capacitance misses its share at both levels for the reason given above. The totals lie within 5% on these
-layouts, which the fit never saw. The endpoint check passes at both levels, but its margin is not what makes it pass:
-with the refitted wire values the largest optimism at global route is 1.274 ns in the partition, more than the
-0.67 ns that the margin of 0.92 ns allows for, and every endpoint still meets sign-off because none has less than
-1.6 ns of slack there.
+Net capacitance misses its share at both levels for the reason given above, after the three attempts that the
+correlation record gives ("Titlis-CEP correlation record"). The totals lie within 5%, the top's at -4.3% close to the
+bound.
 
 The checks leave out:
 

@@ -11,8 +11,8 @@ packet ports, the APB registers, the counters and the 64 x 64 template SRAM. The
 Unless a table says otherwise, every figure here belongs to the release run R12, ``make signoff`` from a clean checkout
 of commit dbe0b4c. Its layouts are known by the SHA-256 of their ``final.def``, ``96038f5c1c97...`` for the partition
 and ``a6deeed1f770...`` for the top. The figures were read from the sign-off of each level on a build of the same
-layouts, made from commit d1a4e61, whose flow is that of dbe0b4c. Figures marked "hand-off of the R12 layouts" were
-measured by ``make handoff`` on the same files.
+layouts, made from commit d1a4e61, whose flow is that of dbe0b4c, and R12 reproduced both ``final.def`` files exactly.
+Figures marked "hand-off of the R12 layouts" were measured by ``make handoff`` on the same files.
 
 Outline and pins
 ================
@@ -330,8 +330,6 @@ WNS of +0.997 ns (``func``, slow) and a hold WNS of +0.045 ns (``func``, fast), 
 Open items
 ==========
 
-* R12 was still running when these figures were taken from the build of d1a4e61. Its own ``final.def`` hashes and its
-  hand-off have not yet been compared with those given at the top of these notes.
 * The plan's target for net capacitance after global routing is not met ("Titlis-CEP plan", section "Stage margins").
   Within 10% of extraction lie 70.8% of the partition's 3,956 nets over 100 um and 54.5% of the top's 9,629, where 95%
   is asked. The totals are within their 5% (+0.7% and -4.3%). By the project's own definition the design is therefore
@@ -346,6 +344,7 @@ Open items
 * The Liberty views are functional only. The power, current and drop figures are at the typical corner only, with the
   SRAMs' typical Liberty as their power model. The kit has no fast SRAM view at -40 C, so the fast corner times the
   SRAMs at 1.32 V and -55 C.
-* The kit's stricter antenna deck passed on the partition's GDS (``make antenna-strict-part``, no gate or shape over the
-  allowance, worst metal ratio 196.09, R12). Its run on the top's GDS had not finished when these notes were written,
-  so its result is left to the record of R12. Sign-off's own antenna check passes at both levels.
+* The stricter antenna deck passed on both levels' GDS (``make antenna-strict-part`` and ``antenna-strict-top``, no
+  gate or shape over the allowance, worst metal ratio 196.09 in the partition and 199.96 at the top, merged with its
+  partitions' and SRAMs' GDS, R12). It reads the merged GDS, so the partitions' own ratios are counted once more at the
+  top. Sign-off's own antenna check passes at both levels.

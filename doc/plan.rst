@@ -404,14 +404,14 @@ kit's values the stage read at most 4 ps more setup slack and 12 ps more hold sl
 R06, in both modes at both corners. A slack under 0.02 ns therefore counts as a miss, and repair aims at 0.05 ns. At
 commit 9bd98b9 the stage read those layouts as follows and changed nothing.
 
-========= ====== ====================== ======================= ===== ======
+========= ====== ====================== ======================= ====== ======
 level     mode   setup, slow and fast   hold, slow and fast     limits time
-========= ====== ====================== ======================= ===== ======
-cep_part  func   +1.605, +3.740 ns      +0.230, +0.060 ns       met   12 s
+========= ====== ====================== ======================= ====== ======
+cep_part  func   +1.605, +3.740 ns      +0.230, +0.060 ns       met    12 s
 cep_part  shift  +23.965, +27.512 ns    +0.230, +0.060 ns       met
-cep_top   func   +1.583, +3.183 ns      +0.253, +0.061 ns       met   27 s
+cep_top   func   +1.583, +3.183 ns      +0.253, +0.061 ns       met    27 s
 cep_top   shift  +5.557, +7.031 ns      +0.199, +0.051 ns       met
-========= ====== ====================== ======================= ===== ======
+========= ====== ====================== ======================= ====== ======
 
 The times are for the whole stage of a level on two threads. ``make eco-stage-bad`` runs the stage on a broken copy
 of the routed partition ("Titlis-CEP checks of our own", section "Running them").

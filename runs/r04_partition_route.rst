@@ -147,4 +147,5 @@ Weaknesses and what was not checked
 * The runs' layouts are not kept. ``make route-part`` rebuilds them, and the back end gave the same wire length
   twice from the same netlist.
 
-Picture of the routed partition of run 3, with fill and supply straps hidden: ``cep_part_routed.png``.
+Picture of the routed partition of run 3, with fill and supply straps hidden: ``cep_part_routed.png`` (since replaced
+by the partition of R12).

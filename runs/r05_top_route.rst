@@ -124,7 +124,7 @@ and the pin datatype of its metal (Metal3 30/2 and Metal4 50/2) with its name on
 cell of the GDS holds its shapes twice, once from the kit's GDS and once from the partition's, one copy over the
 other.
 
-The routed top of run K, fill and supply straps hidden: ``cep_top_routed.png``.
+The routed top of run K, fill and supply straps hidden: ``cep_top_routed.png`` (since replaced by the top of R12).
 
 Sign-off
 --------

@@ -194,7 +194,8 @@ check                     result
 With the refitted values the totals stay within 5% on layouts that the fit never saw. The share of nets within 10%
 is 46% and 57%, against the 95% asked.
 
-The routed top and partition of this run are ``cep_top_routed.png`` and ``cep_part_routed.png``.
+The routed top and partition of this run were in ``cep_top_routed.png`` and ``cep_part_routed.png`` until the release
+run R12 replaced them with its own.
 
 Second rebuild
 --------------

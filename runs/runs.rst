@@ -69,4 +69,15 @@ R10   e0c0d50    cep_top   RTL, mutants    \-       \-       \-     \-       \- 
                                                                                                  and control 104: 27 of 30
                                                                                                  and 19 of 20 caught;
                                                                                                  put_neg proved equal
+R11   5dde19c    both      slack and       +1.545   0        +0.071 0        \-    \-            slew limit for repair:
+                           electrical                                                            largest GRT optimism 0.667
+                                                                                                 ns (part), 0.831 ns (top)
+R11   0caf0a7    both      slack, stage    +1.364   0        +0.080 0        \-    \-            margins measured: 1.18 /
+                           tables                                                                1.18 / 1.07 ns (7d4214c)
+R12   dbe0b4c    cep_part  sign-off        +1.565   0        +0.053 0        0     497,142       SIGNOFF PASS from a clean
+                                                                                                 checkout; 70.8% of long
+                                                                                                 nets within 10%
+R12   dbe0b4c    cep_top   sign-off        +1.499   0        +0.045 0        0     963,987       SIGNOFF PASS; 54.5% of
+                                                                                                 long nets within 10%;
+                                                                                                 release 1.0
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================

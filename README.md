@@ -7,37 +7,52 @@ line bytes into CEP packets and plays received packets back onto the line with a
 (`cep_top`) dispatches ingress packets by label, adds transport headers from a template SRAM on egress and holds the
 APB registers and counters.
 
-![Routed top: four partitions on the west, the register slices and packet logic in the east column, the template SRAM in the north band (run R06)](runs/cep_top_routed.png)
+![Routed top: four partitions on the west, the register slices and packet logic in the east column, the template SRAM in the north band (run R12)](runs/cep_top_routed.png)
 
-Both levels sign off. `make signoff` in a fresh clone of commit 64d56ae rebuilt both levels from the RTL to GDS
-and gave SIGNOFF PASS for `cep_part` (29 checks passed) and for `cep_top` (31 passed), then ran the project's own
-checks, all of which pass but net capacitance (run R06, `runs/r06_top_signoff.rst`). It took 1 hour 52 minutes on 8
-threads and reproduced the layouts of the earlier rebuild exactly. What stays
-open is listed below and in `signoff/pending`. The RTL is frozen at commit 9b184f0 (see the plan's "Freeze and change
-control"); no RTL has changed since.
+Release 1.0 signs off with the sign-off command but not by the project's own definition. `make signoff` in a fresh
+clone of commit dbe0b4c (run R12, `runs/r12_release.rst`) rebuilt both levels from the RTL to GDS and gave SIGNOFF
+PASS for `cep_part` (29 checks passed) and for `cep_top` (30 passed), then ran the project's own checks. The project
+counts the design as signed off only when one clean run also meets both flow targets, and the net capacitance target
+is missed at both levels: 70.8% of the partition's and 54.5% of the top's nets over 100 um come within 10% of
+extraction after global routing, against 95%, after three recorded attempts (see "Open items" and `signoff/pending`).
+The stage margin target is met with margins derived from the measured optimism of both levels. The RTL is frozen at
+commit 9b184f0 (see the plan's "Freeze and change control"), and no RTL has changed since.
 
 ## Targets
 
+Figures are from run R12 (commit dbe0b4c) unless the last column names another run.
+
 | target | required | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 8.695 ns, 0.25 ns setup and 0.05 ns hold uncertainty | partition: setup WNS +1.601 ns, hold WNS +0.056 ns; top: setup +1.581 ns, hold +0.052 ns; every mode and corner | R06 |
-| flat timing across the hierarchy | both modes, slow and fast | setup +0.995 ns (func, slow), hold +0.052 ns (shift, fast) | `make flat-timing`, R06 |
+| core clock, slow corner with 5% OCV | 8.695 ns, 0.25 ns setup and 0.05 ns hold uncertainty | partition: setup WNS +1.565 ns, hold WNS +0.053 ns; top: setup +1.499 ns, hold +0.045 ns; every mode and corner | sign-off |
+| flat timing across the hierarchy | both modes, slow and fast | setup +0.997 ns (func, slow), hold +0.045 ns (func, fast) | `make flat-timing` |
 | line byte latency | 7 cycles for every byte | 7 on every byte of the workload (`FIGURE line_latency_cycles 7`) | top bench `+test=workload` |
 | 522-byte payload with its header on `pkt_out_*` | at most 71 cycles | 71 (`FIGURE packet_cycles 71`) | top bench `+test=workload` |
-| full scan | every flop on a chain, shift at 25 MHz | partition: 4 chains, 4,808 flops; top: 20 chains, 28,899 flops through the partitions; both shift simulations pass on the routed netlists | `make scan-shift-part`, `scan-shift-top`, R06 |
+| full scan | every flop on a chain, shift at 25 MHz | partition: 4 chains, 4,808 flops; top: 20 chains, 28,899 flops through the partitions; both shift simulations pass on the routed netlists | `make scan-shift-part`, `scan-shift-top` |
 | clock gating | gated enables | 726 gates over 3,403 bits (partition), 1,848 over 8,259 (top) | R01 |
-| partition utilization | 52% | 52.8% routed | R06 |
-| outline | about 4 wide by 5 tall | 2,610 x 3,228 um (0.81) | R03, `make floorplan-final-top` |
-| channels between partitions | at most 30 um | 20 um, no cells | R03, R06 |
-| routing layers | signals Metal1 to Metal5; partition grid Metal5 and TopMetal1, top grid TopMetal2 | sign-off routing, DRC and LVS pass at both levels | R06 |
-| static IR drop | under 3% per rail, shared 2.0% partition and 0.9% top | partition 0.06%, top 0.11%; summed 0.11% (VDD) and 0.17% (VSS) | R06, `make ir-budget` |
-| net capacitance after global route | within 5% in total, 10% on 95% of nets over 100 um | total -4.2% (partition) and -2.9% (top); 46.0% and 56.6% of long nets within 10% | `make net-capacitance-part`, `-top`, R06 |
-| endpoints meeting the stage margin at global route also meet sign-off | every endpoint | partition: 0 misses of 14,452; top: 0 misses of 27,041 | `make stage-endpoints-part`, `-top`, R06 |
-| stage margins | re-derived from the first full run | 0.98 ns after the tree and 0.92 ns at global route, in the kit set-up since R06 | R04, R06 |
-| coverage and mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | partition 100%/100%, mutants 96.7%/95%; top 99.5%/99.1%, mutants 86.7%/85% | R06 |
-| size | 17,000 cells a partition, 13,000 at the top | 17,751 and 30,298 at synthesis, `CEP_PATHS` = 3 | R01, R06 |
+| partition utilization | 52% | 53.6% routed (within the check's 3 points) | `make floorplan-final-part` |
+| outline | about 4 wide by 5 tall; die area goals of 1,565,000 um2 (partition) and 8,505,000 um2 (top) | 2,610 x 3,228 um (0.81); 1,549,951 and 8,426,168 um2 | sign-off `goals`, `make floorplan-final-top` |
+| channels between partitions | at most 30 um | 20 um, no cells | `make floorplan-final-top` |
+| routing layers | signals Metal1 to Metal5; partition grid Metal5 and TopMetal1, top grid TopMetal2 | sign-off routing, DRC and LVS pass at both levels | sign-off |
+| static IR drop | under 3% per rail, shared 2.0% partition and 0.9% top | partition 0.05% (VDD) and 0.07% (VSS), top 0.10% and 0.15%; summed 0.15% and 0.22% | sign-off, `make ir-budget` |
+| net capacitance after global route | within 5% in total, 10% on 95% of nets over 100 um | total +0.7% (partition) and -4.3% (top); 70.8% of 3,956 and 54.5% of 9,629 long nets within 10%: **missed** | `make net-capacitance-part`, `-top` |
+| endpoints meeting the stage margin at global route also meet sign-off | every endpoint | partition: 0 misses of 14,452, largest optimism 0.515 ns; top: 0 misses of 27,041, largest optimism 0.770 ns | `make stage-endpoints-part`, `-top` |
+| stage margins | derived from measured optimism | 1.18 ns at placement and after the tree, 1.07 ns at global route, from both levels' largest optimism (0.92 and 0.82 ns, top) | R11, `make stage-margins` |
+| coverage and mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | partition 100%/100%, mutants 96.7%/95%; top 99.8%/99.4%, mutants 90%/95% | sign-off |
+| strict antenna deck | ratio at most 200 (220 allowed for this deck) | no gate over the allowance; worst metal ratio 196.09 (partition) and 199.96 (top, merged with its partitions and SRAMs) | `make antenna-strict-part`, `-top` |
+| size | 17,000 cells a partition, 13,000 at the top | 17,751 and 30,298 at synthesis, `CEP_PATHS` = 3 | R01, sign-off `size` |
 
-Run records are in `runs/` (`runs/runs.rst` has the table of runs); each names the commit it was made from.
+Run records are in `runs/` (`runs/runs.rst` has the table of runs); each names the commit it was made from. The
+correlation record ("Titlis-CEP correlation record") holds the wire values, the net capacitance attempts and the
+measured optimism behind these figures.
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) holds the frozen RTL, both testbenches, the constraints of both modes, the layout flow of
+both levels with its kit set-up, the post-route ECO stage, the hand-off views (`make handoff`), the project's own
+checks and the correlation record. Run R12 signs both levels off with the sign-off command from a clean checkout,
+and `make handoff` built every view from those layouts. It is not signed off by the project's own definition, since
+the net capacitance target is missed. The open items below stay open in this release.
 
 ## Layout of the repository
 
@@ -73,8 +88,9 @@ the top's netlist. It took 15 minutes on 8 threads from a clean checkout with an
 |---|---|
 | `make place-part`, `make route-part`, `make signoff-part` | partition through placement, to GDS, and its whole sign-off |
 | `make abstract-part`, `make place-top`, `make route-top`, `make signoff-top` | partition views for the top, the top through placement and to GDS, and its whole sign-off |
-| `make signoff` | both levels from the netlists to GDS, the sign-off command on each, and the project's own checks |
-| `make own-checks` | flat timing, IR budget, net capacitance, stage endpoints, the final floorplans and the strict antenna deck (`doc/checks.rst`) |
+| `make signoff` | both levels from the RTL to GDS, the sign-off command on each, and the project's own checks, with the strict antenna deck in the background |
+| `make own-checks` | flat timing, IR budget, net capacitance, stage endpoints, the final floorplans and the strict antenna deck (`doc/checks.rst`); `make own-checks-quick` leaves out the antenna deck, and `make own-checks-bad` runs every bad input |
+| `make stage-margins` | each stage's setup margin from the optimism measured on both routed levels (`flow/stage_margins.tcl`) |
 | `make scan-shift-part`, `make scan-shift-top`, `make xcheck` | scan shift through every chain of each level; four-state reset check of both levels |
 | `make rc-fit` | per-layer wire capacitance fitted to the extraction of both routed levels (`flow/rc_fitted.tcl`) |
 | `make handoff` | hand-off views of both levels from the signed-off layouts, with a manifest and a comparison against sign-off ("Titlis-CEP integration notes"); `make handoff-bad` shows its checks failing on bad inputs |
@@ -82,12 +98,19 @@ the top's netlist. It took 15 minutes on 8 threads from a clean checkout with an
 
 ## Open items
 
-- Net capacitance after global route: the totals are within 5%, but only 46% (partition) and 57% (top) of the nets
-  over 100 um are within 10%, against 95%. The estimate holds no coupling, which is half or more of the extracted
-  capacitance, so per-layer values cannot close it (`doc/checks.rst`, R06).
-- The stage margins (0.98 and 0.92 ns) were derived before the wire values were refitted. On the R06 layouts the
-  largest optimism at global route is 1.27 ns (partition) and 1.04 ns (top), so they should be derived again; the
-  endpoint check passes only because no endpoint comes near the margin.
-- Four mutants of the top's whole draw and three of its control draw survive (R06 lists them and why).
+- Net capacitance after global route misses its share at both levels (70.8% and 54.5% of the nets over 100 um within
+  10%, against 95%; totals +0.7% and -4.3% within 5%). Coupling to neighbouring wires is half or more of the extracted
+  capacitance and its spread per micron carries the misses. Per-layer values (R06), an estimate with coupling from the
+  global router's usage (R07, not adopted) and long nets routed at twice the spacing in the partition (R08, kept)
+  were tried. The top's east column cannot hold the spacing rule. So the design is not signed off by its own
+  definition (`signoff/pending`, "Titlis-CEP correlation record").
+- The stage margins are met, but every endpoint has at least 1.50 ns of setup slack at global route, 0.68 ns more than
+  the margin asks, so the endpoint check tests the margins only weakly. The placement and global-route estimates keep
+  the platform's via resistance (a tenth of the kit's), whose share of the optimism was not measured.
+- Mutants of the top: the bench now catches 27 of the whole draw's 30 and 19 of the control draw's 20 (R12). Of the
+  survivors, whole-draw 18 is proved equal to the RTL at the packetizer's ports (`make mutant-proof-put-neg`). Whole-draw
+  0 and control 101 have no test and their proofs ended without an answer, and whole-draw 1 (a counter event bit
+  without reset) has no test and its proof was refused or undecided, so all three stay listed survivors (R10).
 - The top is 2.3 times its planned size, and the die is 2,610 by 3,228 um instead of about 2,370 by 2,850.
 - The locked planned cell counts are twice the specification's; see `signoff/pending`.
+- The drops are static, at the typical corner, with ideal supplies over every top strap.
