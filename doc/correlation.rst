@@ -436,6 +436,33 @@ shares with its reference register. The views that ``make abstract-part`` writes
 comparison. R03 noted that the views keep the constraints' 5% derates, so a top that derates again counts a partition's
 output arcs about 5% pessimistically. That was not measured since.
 
+Release run
+===========
+
+The release run R12 (``make signoff`` from a clean checkout of commit dbe0b4c, final.def 96038f5c1c97 and
+a6deeed1f770) is the first layout of both levels built with the measured margins. It gives these figures:
+
+=============================================== ======================== ========================
+figure                                          cep_part                 cep_top
+=============================================== ======================== ========================
+net capacitance at global route, total          +0.7%                    -4.3%
+long nets within 10%                            70.8% of 3,956           54.5% of 9,629
+largest optimism at global route                0.515 ns                 0.770 ns
+least setup slack at global route               +1.568 ns                +1.504 ns
+endpoints that meet the 1.07 ns margin          14,452, none fails       27,041, none fails
+setup and hold WNS at sign-off                  +1.565 ns, +0.053 ns     +1.499 ns, +0.045 ns
+flat timing, ``func``                           \-                       +0.997 ns, +0.045 ns
+views' ``clk`` insertion, latest register,      1.151 against 1.191 ns   \-
+slow corner, against sign-off
+=============================================== ======================== ========================
+
+The largest optimism at global route stays under the 0.82 ns that the margin allows for at both levels, the top's
+by 0.05 ns. The tightest endpoint still has 0.68 ns more slack at global route than the margin asks, so on this run
+too the margin decides nothing, and the check shows only that no endpoint that meets it fails sign-off. The partition
+views' insertion delay at the latest register is 40 ps (slow), 20 ps (typical) and 8 ps (fast) short of the
+partition's own sign-off. Those sign-off figures carry the constraints' 5% late derate, which the view's delays may
+not, but the share of the 40 ps that this explains was not worked out.
+
 Not measured
 ============
 
