@@ -225,9 +225,9 @@ Views
 ``make handoff`` builds every view into ``build/handoff/cep_top/`` and ``build/handoff/cep_part/``, and the views are
 never committed. It reads each level's ``final.def`` and ``final.gds``, the files that sign-off reads, so a later stage
 that rewrites them feeds the views too (``HANDOFF_PART_DEF``, ``HANDOFF_TOP_DEF`` and the GDS variables name other
-files). It refuses to run when the sign-off run in ``build/signoff/`` did not read that DEF. On the R12 layouts it took
-1 minute 11 seconds with ``THREADS=4``, from the first to the last line of its log (hand-off of the R12 layouts). The
-partition's LEF and Liberty views came out byte-identical to those that ``make abstract-part`` wrote for the top's
+files). It refuses to run when the sign-off run in ``build/signoff/`` did not read that DEF. In the release run R12 it took
+73 s with ``THREADS=8``, after the sign-off runs, and gave the same comparison tables as an earlier hand-off of the
+same layouts on 4 threads. The partition's LEF and Liberty views came out byte-identical to those that ``make abstract-part`` wrote for the top's
 build.
 
 ========================== ========================================================= ===========================

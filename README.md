@@ -11,9 +11,10 @@ APB registers and counters.
 
 Release 1.0 signs off with the sign-off command but not by the project's own definition. `make signoff` in a fresh
 clone of commit dbe0b4c (run R12, `runs/r12_release.rst`) rebuilt both levels from the RTL to GDS and gave SIGNOFF
-PASS for `cep_part` (29 checks passed) and for `cep_top` (30 passed), then ran the project's own checks. The project
-counts the design as signed off only when one clean run also meets both flow targets, and the net capacitance target
-is missed at both levels: 70.8% of the partition's and 54.5% of the top's nets over 100 um come within 10% of
+PASS for `cep_part` (30 checks passed) and for `cep_top` (31 passed) in 1 hour 39 minutes on 8 threads, then ran the
+project's own checks, which all pass but net capacitance, and `make handoff` built every view from those layouts. The
+project counts the design as signed off only when one clean run also meets both flow targets, and the net capacitance
+target is missed at both levels: 70.8% of the partition's and 54.5% of the top's nets over 100 um come within 10% of
 extraction after global routing, against 95%, after three recorded attempts (see "Open items" and `signoff/pending`).
 The stage margin target is met with margins derived from the measured optimism of both levels. The RTL is frozen at
 commit 9b184f0 (see the plan's "Freeze and change control"), and no RTL has changed since.
