@@ -212,8 +212,9 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - ``make stage-margins`` derives each stage's margin from the largest optimism measured on both levels and
        writes them into the kit set-up: 1.18 ns at placement and after the tree, 1.07 ns at global route
        (commit 7d4214c).
-     - ``make stage-endpoints-part`` and ``-top`` in the clean run (R12), which judge every endpoint that meets
-       the new margin at global route against sign-off.
+     - ``make stage-endpoints-part`` and ``-top`` in the clean run R12: 0 misses among 14,452 and 27,041
+       endpoints, largest optimism 0.515 ns and 0.770 ns. Every endpoint had at least 1.50 ns at global route, so
+       the margin itself was tested only weakly.
    * - 20
      - The partition's timing views were extracted from the flow's database, which carries the platform's 2 ohm on
        Via1 to Via4 where the technology LEF and sign-off have 20 ohm. The views' clock arrivals came out 41 to 48
@@ -223,15 +224,16 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - The views are written from the final DEF with the kit's LEFs, as sign-off reads the partition, one corner a
        session (commit b53db6e).
      - The hand-off comparison of the views' clock insertion delay and port timing against the partition's
-       sign-off (``make handoff``, R12).
+       sign-off (``make handoff``, R12): within its bounds, with the latest register's insertion still 40 ps
+       (slow), 20 ps (typical) and 8 ps (fast) below sign-off's, whose cause was not read.
    * - 21
      - For the same reason the post-route ECO stage read the top's setup on ``rst_n`` 93 ps above sign-off, so a
        repair could stop short of a real miss.
      - serious
      - The stage extracts with the kit's via resistance and puts the database's own back before it writes a changed
        database (commits b92c0a5 and 9bd98b9).
-     - ``make eco-stage-bad``: a broken partition copy is mended with 285 changes, and sign-off's slack,
-       electrical, routing and antenna checks pass on it. The stage read within 4 ps of sign-off's setup and 12 ps
+     - ``make eco-stage-bad``: a broken partition copy is mended with 285 changes (R06 layouts) and 98 changes
+       (R12 layouts), and on the first sign-off's slack, electrical, routing and antenna checks passed. The stage read within 4 ps of sign-off's setup and 12 ps
        of its hold on R06.
    * - 22
      - Net capacitance at global route missed its share (46.0% of the partition's and 56.6% of the top's nets over
@@ -241,8 +243,8 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - In the partition, nets over 90 um of global route are routed at twice the spacing, which makes their
        coupling predictable (commit 7baf7fa). The top's east column cannot hold the rule. An estimate with coupling
        at global route (R07) was not adopted. The target is still missed and stays open in ``signoff/pending``.
-     - ``make net-capacitance-part`` and ``-top``: 70.0% in the partition with the rule (R08), and the clean run's
-       figures (R12).
+     - ``make net-capacitance-part`` and ``-top``: 70.0% in the partition with the rule (R08), 70.8% and 54.5% in
+       the clean run R12.
    * - 23
      - The kit's KLayout antenna deck gives a net the protected limits as soon as any diffusion is on it, even a
        driver that only a higher metal joins, and neither router sees a net across a partition's edge whole.
@@ -250,4 +252,4 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - A strict copy of the deck runs on both final GDS as an own check, the top merged with its partitions' and
        SRAMs' GDS (commit cb49dda). No layout needed a change.
      - ``make antenna-strict-part``, ``-top`` and ``-bad``: no ratio of 200 on the R06 layouts (worst 199.46 and
-       199.95, 157.80 across a partition's edge, R09), and the clean run (R12).
+       199.95, 157.80 across a partition's edge, R09), and none in the clean run R12 (196.09 and 199.96).
