@@ -83,7 +83,7 @@ which runs the reference model's self-test, `signoff run --only lock,design,benc
 mutants on the partition's bench), the partition through global and detailed placement with its checks (unmatched
 constraints, unconstrained endpoints, macros, supplies, floorplan and scan targets, and their bad inputs), an
 equivalence proof of the placed partition against the RTL, and `signoff run --early` on the placed partition and on
-the top's netlist. It took 15 minutes on 8 threads from a clean checkout with an empty home folder (commit 64d56ae). Other targets:
+the top's netlist. It took 12 minutes on 8 threads from a clean checkout with an empty home folder (commit 7b1bb36). Other targets:
 
 | target | what it does |
 |---|---|
