@@ -264,12 +264,16 @@ core less macros                   1,527,300 - 600,400 = 926,900 um2
 standard cells, planned            17,000 x 22 um2 = 374,000 um2
 standard cells, synthesized (R01)  17,656 cells, 368,801 um2
 standard cells, placed (R02)       21,488 cells, 464,134 um2, utilization 50.1%
+standard cells, routed (R12)       23,829 cells, 497,142 um2, utilization 53.6%
 band between the rows              369 um
 top, synthesized (R01)             30,287 cells, 706,078 um2, 9,667 registers
 top, placed (R03)                  888,621 um2, 48.6% of its rows
+top, routed (R12)                  963,987 um2, 52.8% of its rows
 north band                         121.44 um (template SRAM and its keep-outs, 37 um of rows)
 east column                        540.48 um
-die                                2,610.24 x 3,228.12 um (aspect 0.81), R03
+die                                2,610.24 x 3,228.12 um (aspect 0.81), R03; 8,426,168 um2 against the goal of
+                                   8,505,000 um2 (R12)
+partition outline                  1,549,951 um2 against the goal of 1,565,000 um2 (R12)
 template SRAM                      784.48 x 64.36 um in the north band
 ================================== ==================================================================
 
