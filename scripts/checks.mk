@@ -407,6 +407,18 @@ xcheck-eco:
 flat-timing-eco:
 	$(FLAT_TIMING) --out $(OWN)/flat_timing_eco --top $(OWN_ECO_DEF) $(OWN_ECO_SIGNOFF)
 
+# The 133 MHz grade: the same flat timing with the grade's constraints of the top, with the worst
+# slack of each class of path and the failing endpoints listed. The layouts, netlists and
+# parasitics are those of the 115 MHz sign-off runs, since the grade changes no layout.
+FLAT_TIMING_133 = $(PYTHON) scripts/flat_timing.py --run '$(PNR)' --part $(OWN_PART_DEF) $(OWN_PART_SIGNOFF) \
+	--instances u_part0 u_part1 u_part2 u_part3 \
+	--libs slow '$(OWN_SLOW_LIBS)' --libs fast '$(OWN_FAST_LIBS)' --classes \
+	--mode func constraints/cep_top_133_func.sdc --mode shift constraints/cep_top_133_shift.sdc
+
+.PHONY: flat-timing-eco-133
+flat-timing-eco-133:
+	$(FLAT_TIMING_133) --out $(OWN)/flat_timing_eco_133 --top $(OWN_ECO_DEF) $(OWN_ECO_SIGNOFF)
+
 ir-budget-eco:
 	$(PYTHON) scripts/check_ir_budget.py 3 cep_part=$(OWN_PART_SIGNOFF)/report.json:$(OWN_PART_DEF) \
 	  cep_top=$(OWN_ECO_SIGNOFF)/report.json:$(OWN_ECO_DEF)
@@ -432,7 +444,7 @@ antenna-strict-tops:
 OWN_CHECKS_QUICK := flat-timing ir-budget net-capacitance-part net-capacitance-top stage-endpoints-part \
 	stage-endpoints-top floorplan-final-part floorplan-final-top
 OWN_CHECKS := $(OWN_CHECKS_QUICK) antenna-strict-part antenna-strict-top
-OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad \
+OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad eco-frozen-bad \
 	eco-stage-bad antenna-strict-bad
 
 own_run = mkdir -p $(OWN); passed=0; failed=0; \

@@ -41,6 +41,8 @@ def arguments():
     parser.add_argument("--mode", nargs=2, action="append", metavar=("NAME", "SDC"), required=True)
     parser.add_argument("--override", nargs=3, action="append", default=[], metavar=("CORNER", "INSTANCE", "SPEF"),
                         help="a SPEF in place of the partition's own for one instance at one corner")
+    parser.add_argument("--classes", action="store_true",
+                        help="also report the worst setup slack of each class of path and list the failing endpoints")
     return parser.parse_args()
 
 
@@ -86,7 +88,8 @@ def main():
                                CEP_PART_NETLIST=str(part["netlist"]), CEP_TOP_SPEF=str(top[corner]),
                                CEP_PART_SPEFS=" ".join(f"{key} {value}" for key, value in spefs.items()),
                                CEP_SDC=sdc, CEP_MODE=mode, CEP_CORNER=corner, CEP_CLOCKS=clocks,
-                               CEP_OUT=str(out / f"{mode}_{corner}"))
+                               CEP_OUT=str(out / f"{mode}_{corner}"),
+                               CEP_CLASSES="1" if options.classes else "")
             log = out / f"{mode}_{corner}.log"
             with open(log, "w") as handle:
                 status = subprocess.run(shlex.split(options.run) + ["scripts/flat_timing.tcl"], env=environment,
@@ -97,9 +100,12 @@ def main():
             if status != 0 or len(found) != 1:
                 print("\n".join(lines[-15:]))
                 not_run(f"the {mode} {corner} session ended with {status} and {len(found)} result lines ({log})")
+            if options.classes and not any(line.endswith(" failing_endpoints " + line.split()[-1])
+                                           and line.startswith("class ") for line in lines):
+                not_run(f"the {mode} {corner} session gave no classes of path ({log})")
             worst = {f"worst_{match.group(3)}": match.group(4) for match in map(ENDPOINT.match, lines) if match}
             for line in lines:
-                if line.startswith("flat timing: no parasitics"):
+                if line.startswith("flat timing: no parasitics") or line.startswith("class "):
                     print(line)
             values = found[0].groups()
             results.append({"mode": mode, "corner": corner,

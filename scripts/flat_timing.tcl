@@ -74,3 +74,104 @@ puts [format "flat %s %s: setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f unannot
   [sta::worst_slack -min] [sta::total_negative_slack -min] $unannotated $partial $excused [llength $partitions]]
 puts "flat $::env(CEP_MODE) $::env(CEP_CORNER): worst setup endpoint [lindex $worst 0]"
 puts "flat $::env(CEP_MODE) $::env(CEP_CORNER): worst hold endpoint [lindex $worst 1]"
+
+# Worst setup slack by class of path, and the failing endpoints (with CEP_CLASSES set)
+# Classes: inside one partition, partition to top, top to partition, between partitions, inside
+# the top, SRAM reads (from an SRAM's clock at either level), input ports to registers, registers
+# to output ports, the bounded crossings between clk and pclk, and the asynchronous resets. A class
+# that no path has reads "none".
+if {[info exists ::env(CEP_CLASSES)] && $::env(CEP_CLASSES) ne ""} {
+  set resets [get_ports -quiet {rst_n presetn}]
+  set srams {}
+  set flops_top {}
+  set cells_top {}
+  foreach instance $partitions {
+    set flops($instance) {}
+    set cells($instance) {}
+  }
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    set sram [string match RM_IHPSG13_* [get_property $cell ref_name]]
+    if {$sram} { lappend srams $cell }
+    set owner top
+    foreach instance $partitions {
+      if {[string match $instance/* $name]} {
+        set owner $instance
+        break
+      }
+    }
+    if {$owner eq "top"} {
+      lappend cells_top $cell
+      if {!$sram} { lappend flops_top $cell }
+    } else {
+      lappend cells($owner) $cell
+      if {!$sram} { lappend flops($owner) $cell }
+    }
+  }
+  set parts_cells {}
+  foreach instance $partitions {
+    set parts_cells [concat $parts_cells $cells($instance)]
+  }
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      set name [get_full_name $cell]
+      if {[lsearch -exact [lmap c $srams {get_full_name $c}] $name] < 0} {
+        lappend srams $cell
+        set owner top
+        foreach instance $partitions {
+          if {[string match $instance/* $name]} { set owner $instance }
+        }
+        if {$owner eq "top"} { lappend cells_top $cell } else { lappend cells($owner) $cell }
+      }
+    }
+  }
+  puts "class $::env(CEP_MODE) $::env(CEP_CORNER): [llength $srams] SRAMs, [llength $flops_top] top registers"
+  proc class_worst {label args} {
+    foreach {option value} $args {
+      if {![llength $value]} {
+        error "flat timing: the class $label has nothing for $option"
+      }
+    }
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $paths]} {
+      puts "class $::env(CEP_MODE) $::env(CEP_CORNER): $label none"
+      return
+    }
+    set path [lindex $paths 0]
+    puts [format "class %s %s: %s %.3f from %s to %s" $::env(CEP_MODE) $::env(CEP_CORNER) $label \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] rst_n]
+  set inputs [lsearch -all -inline -not -exact $inputs presetn]
+  foreach instance $partitions {
+    class_worst "inside_partition $instance" -from $flops($instance) -to $cells($instance)
+  }
+  class_worst partition_to_top -from [concat {*}[lmap i $partitions {set flops($i)}]] -to $cells_top
+  class_worst top_to_partition -from $flops_top -to $parts_cells
+  foreach from $partitions {
+    foreach to $partitions {
+      if {$from ne $to} {
+        class_worst "between_partitions $from $to" -from $flops($from) -to $cells($to)
+      }
+    }
+  }
+  class_worst inside_top -from $flops_top -to $cells_top
+  class_worst sram_read -from $srams
+  class_worst input_port -from [get_ports $inputs]
+  class_worst output_port -to [all_outputs]
+  if {[llength [get_clocks -quiet pclk]]} {
+    class_worst crossing_clk_to_pclk -from [get_clocks clk] -to [get_clocks pclk]
+    class_worst crossing_pclk_to_clk -from [get_clocks pclk] -to [get_clocks clk]
+  }
+  class_worst reset -from $resets
+  # Failing endpoints
+  set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set handle [open $stem.failing.txt w]
+  foreach path $failing {
+    puts $handle [format "%.3f %s %s" [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+      [get_full_name [get_property $path startpoint]]]
+  }
+  close $handle
+  puts "class $::env(CEP_MODE) $::env(CEP_CORNER): failing_endpoints [llength $failing]"
+}
