@@ -328,6 +328,7 @@ ci:
 -include model/model.mk
 -include flow/handoff.mk
 -include flow/functional_eco.mk
+-include scripts/eco_mutants.mk
 
 # Whole sign-off of both levels from a clean checkout, outside CI
 .PHONY: signoff

@@ -160,7 +160,10 @@ $(ECO_SCAN)/chains.txt: $(ECO_FINAL_GDS) $(SCAN_PART)/chains.txt scripts/scan_ch
 	$(call scan_chains,$(ECO)/final.odb,$(ECO_SCAN),20,clk pclk,rst_n presetn,$(ECO)/scan_stitch.log,\
 	  $(SCAN_PART)/chains.txt)
 
-# Figures against the ECO's goals
+# Figures against the ECO's goals, and the configuration's [frozen] exceptions against the table
+# of changes, since that list is kept by hand
+ECO_CONFIG := signoff/cep_top_eco.toml
+
 eco-top: $(ECO_SCAN)/chains.txt
 	grep -h "^eco edit:" $(ECO)/edit.log
 	cat $(ECO)/check.txt
@@ -170,6 +173,22 @@ eco-top: $(ECO_SCAN)/chains.txt
 	$(PYTHON) flow/cep_eco/figures.py $(TOP_FINAL_DEF) $(ECO_FINAL_DEF) --edit-log $(ECO)/edit.log \
 	  --stage-logs $(wildcard $(ECO_STAGE_RESULTS)/func.log $(ECO_STAGE_RESULTS)/shift.log) \
 	  --max-added $(ECO_MAX_ADDED) --max-rerouted $(ECO_MAX_REROUTED)
+	$(PYTHON) flow/cep_eco/frozen_list.py $(ECO)/changes.tsv $(ECO_CONFIG)
+
+# Bad input: the exceptions with one removed gate left out and one unchanged cell added must stop
+# the comparison.
+ECO_FROZEN_BAD := $(BUILD)/extras/checks/eco_frozen_bad
+
+.PHONY: eco-frozen-bad
+eco-frozen-bad:
+	test -f $(ECO)/changes.tsv || { echo "FROZEN LIST NOT RUN: no table of changes, run make eco-top"; exit 1; }
+	rm -rf $(ECO_FROZEN_BAD) && mkdir -p $(ECO_FROZEN_BAD)
+	sed -e 's/"_24479_", //' -e 's/"_28584_", /"_28584_", "_28585_", /' $(ECO_CONFIG) > $(ECO_FROZEN_BAD)/altered.toml
+	$(PYTHON) flow/cep_eco/frozen_list.py $(ECO)/changes.tsv $(ECO_FROZEN_BAD)/altered.toml \
+	  > $(ECO_FROZEN_BAD)/run.log; status=$$?; cat $(ECO_FROZEN_BAD)/run.log; [ $$status -ne 0 ] \
+	  && grep -q "^changed but not excepted: _24479_$$" $(ECO_FROZEN_BAD)/run.log \
+	  && grep -q "^excepted but not changed: _28585_$$" $(ECO_FROZEN_BAD)/run.log \
+	  && tail -n 1 $(ECO_FROZEN_BAD)/run.log | grep -q "^ECO STOPPED: "
 
 # Bad inputs: the partition's 1.0 DEF given as the top's must stop the guard, and the reader of the
 # comparison must refuse an undecided point and a report read the wrong way round.
