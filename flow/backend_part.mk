@@ -79,3 +79,8 @@ signoff-part: $(PART_FINAL_GDS)
 
 signoff-group-part: $(PART_FINAL_GDS)
 	signoff run signoff/cep_part.toml --only $(GROUP) --out $(PART_SIGNOFF)-$(GROUP)
+
+# Sign-off of the same layout at 133 MHz
+.PHONY: signoff-part-133
+signoff-part-133: $(PART_FINAL_GDS)
+	signoff run signoff/cep_part_133.toml --out $(BUILD)/signoff/cep_part_133

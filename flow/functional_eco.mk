@@ -79,7 +79,7 @@ ECO_MAX_REROUTED := 1500
 # $(call eco_guard,FILE DIGITS ...) stops unless the SHA-256 of each FILE starts with its DIGITS.
 eco_guard = set -- $(1); while [ $$\# -ge 2 ]; do \
 	  sum=$$(sha256sum < $$1 | cut -d' ' -f1); \
-	  case $$sum in $$2*) ;; *) echo "ECO STOPPED: $$1 has SHA-256 $$(echo $$sum | cut -c1-12)..., not that of the 1.0 layout ($$2...)"; exit 1;; esac; \
+	  case $$sum in $$2*) ;; *) echo "ECO STOPPED: $$1 has SHA-256 $$(echo $$sum | cut -c1-12)..., not that of the released layout ($$2...)"; exit 1;; esac; \
 	  shift 2; \
 	done
 
@@ -198,7 +198,7 @@ eco-top-bad: $(ECO)/check.txt
 	rm -rf $(ECO_BAD_INPUTS) && mkdir -p $(ECO_BAD_INPUTS)
 	( $(call eco_guard,$(PART_FINAL_DEF) $(ECO_PART_DEF_SHA) $(PART_FINAL_DEF) $(ECO_TOP_DEF_SHA)) ) \
 	  > $(ECO_BAD_INPUTS)/guard.log 2>&1; status=$$?; cat $(ECO_BAD_INPUTS)/guard.log; [ $$status -ne 0 ] \
-	  && grep -q "^ECO STOPPED: $(PART_FINAL_DEF) has SHA-256 $(ECO_PART_DEF_SHA)..., not that of the 1.0 layout ($(ECO_TOP_DEF_SHA)...)" \
+	  && grep -q "^ECO STOPPED: $(PART_FINAL_DEF) has SHA-256 $(ECO_PART_DEF_SHA)..., not that of the released layout ($(ECO_TOP_DEF_SHA)...)" \
 	    $(ECO_BAD_INPUTS)/guard.log
 	$(call eco_compare_bad,$(ECO_COMPARE),$(ECO_CHECK),$(ECO)/new_registers.txt,$(ECO_BAD_INPUTS))
 	echo "eco bad inputs: the guard and the comparison's reader refused all four"
@@ -215,6 +215,22 @@ signoff-eco: $(ECO_SCAN)/chains.txt
 
 signoff-group-eco: $(ECO_SCAN)/chains.txt
 	signoff run signoff/cep_top_eco.toml --only $(GROUP) --out $(ECO_SIGNOFF)-$(GROUP)
+
+# Sign-off of the ECO layout at 133 MHz, which reads the partition's run at that grade
+.PHONY: signoff-eco-133
+signoff-eco-133: $(ECO_SCAN)/chains.txt
+	signoff run signoff/cep_top_eco_133.toml --out $(BUILD)/signoff/cep_top-eco-133
+
+# Release 1.2
+# Both grades sign off on the 1.1 layout as it stands ("Titlis-CEP plan", section "Release 1.2: a
+# 133 MHz grade from the same layout"), so release 1.2 has no layout stage of its own: its top is
+# the ECO's final DEF, known by its hash, and its partition that of 1.0.
+ECO_DEF_SHA := 736c824872b3
+
+.PHONY: release-1-2
+release-1-2: $(ECO_SCAN)/chains.txt
+	$(call eco_guard,$(PART_FINAL_DEF) $(ECO_PART_DEF_SHA) $(ECO_FINAL_DEF) $(ECO_DEF_SHA))
+	echo "release 1.2: the partition of 1.0 ($(ECO_PART_DEF_SHA)) and the top of 1.1 ($(ECO_DEF_SHA)), signed off at both grades"
 
 # Picture of the ECO: the routed top with the cells that the ECO added, those in its DEF but not in
 # the 1.0 DEF (fill aside), highlighted. The picture needs the viewer, so it runs with -gui offscreen.

@@ -392,32 +392,53 @@ scan-shift-eco: $(SCAN_PART)/chains.txt
 
 # The reset check runs on the patched RTL and on the ECO's routed netlist with the partition's, as
 # the scan shift check wrote them.
+# $(call xcheck_eco,DEFINES,STEM) runs the reset check on the patched RTL and on the ECO's netlists.
+xcheck_eco = test -f $(OWN_ECO)/source/.patched || { echo "XCHECK NOT RUN: no patched copy, run make eco-source"; exit 1; }; \
+	test -f $(SCAN_ECO)/netlist.v || { echo "XCHECK NOT RUN: no ECO netlist, run make scan-shift-eco"; exit 1; }; \
+	mkdir -p $(XCHECK); \
+	$(call simulate,xcheck_top_tb,$(MODEL_DEFINES) $(1),$(CELL_MODELS) $(SRAM_MODELS) $(OWN_ECO_RTL) \
+	  scripts/xcheck_top_tb.sv,$(XCHECK)/$(2).log); status=$$?; \
+	  tail -n 4 $(XCHECK)/$(2).log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(XCHECK)/$(2).log | grep -q "^XCHECK PASS" || exit 1; \
+	$(call simulate,xcheck_top_tb,$(MODEL_DEFINES) NETLIST $(1),$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_PART)/netlist.v \
+	  $(SCAN_ECO)/netlist.v scripts/xcheck_top_tb.sv,$(XCHECK)/$(2)_netlist.log); status=$$?; \
+	  tail -n 4 $(XCHECK)/$(2)_netlist.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(XCHECK)/$(2)_netlist.log | grep -q "^XCHECK PASS"
+
 xcheck-eco:
-	test -f $(OWN_ECO)/source/.patched || { echo "XCHECK NOT RUN: no patched copy, run make eco-source"; exit 1; }
-	test -f $(SCAN_ECO)/netlist.v || { echo "XCHECK NOT RUN: no ECO netlist, run make scan-shift-eco"; exit 1; }
-	mkdir -p $(XCHECK)
-	$(call xcheck_run,top,$(OWN_ECO_RTL),$(XCHECK)/eco.log); status=$$?; \
-	  tail -n 4 $(XCHECK)/eco.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(XCHECK)/eco.log | grep -q "^XCHECK PASS"
-	$(call simulate,xcheck_top_tb,$(MODEL_DEFINES) NETLIST,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_PART)/netlist.v \
-	  $(SCAN_ECO)/netlist.v scripts/xcheck_top_tb.sv,$(XCHECK)/eco_netlist.log); status=$$?; \
-	  tail -n 4 $(XCHECK)/eco_netlist.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(XCHECK)/eco_netlist.log | grep -q "^XCHECK PASS"
+	@$(call xcheck_eco,,eco)
 
 flat-timing-eco:
 	$(FLAT_TIMING) --out $(OWN)/flat_timing_eco --top $(OWN_ECO_DEF) $(OWN_ECO_SIGNOFF)
 
-# The 133 MHz grade: the same flat timing with the grade's constraints of the top, with the worst
-# slack of each class of path and the failing endpoints listed. The layouts, netlists and
-# parasitics are those of the 115 MHz sign-off runs, since the grade changes no layout.
-FLAT_TIMING_133 = $(PYTHON) scripts/flat_timing.py --run '$(PNR)' --part $(OWN_PART_DEF) $(OWN_PART_SIGNOFF) \
+# The 133 MHz grade: the same flat timing with the grade's constraints of the top and the files of
+# the grade's sign-off runs, with the worst slack of each class of path and the failing endpoints
+# listed.
+FLAT_TIMING_133 = $(PYTHON) scripts/flat_timing.py --run '$(PNR)' --part $(OWN_PART_DEF) $(OWN_PART_SIGNOFF_133) \
 	--instances u_part0 u_part1 u_part2 u_part3 \
 	--libs slow '$(OWN_SLOW_LIBS)' --libs fast '$(OWN_FAST_LIBS)' --classes \
 	--mode func constraints/cep_top_133_func.sdc --mode shift constraints/cep_top_133_shift.sdc
 
-.PHONY: flat-timing-eco-133
+OWN_PART_SIGNOFF_133 ?= $(BUILD)/signoff/cep_part_133
+OWN_ECO_SIGNOFF_133 ?= $(BUILD)/signoff/cep_top-eco-133
+
+.PHONY: flat-timing-eco-133 ir-budget-eco-133 xcheck-eco-133 own-checks-eco-133
 flat-timing-eco-133:
-	$(FLAT_TIMING_133) --out $(OWN)/flat_timing_eco_133 --top $(OWN_ECO_DEF) $(OWN_ECO_SIGNOFF)
+	$(FLAT_TIMING_133) --out $(OWN)/flat_timing_eco_133 --top $(OWN_ECO_DEF) $(OWN_ECO_SIGNOFF_133)
+
+# The IR budget at the grade's power, from the grade's sign-off runs
+ir-budget-eco-133:
+	$(PYTHON) scripts/check_ir_budget.py 3 cep_part=$(OWN_PART_SIGNOFF_133)/report.json:$(OWN_PART_DEF) \
+	  cep_top=$(OWN_ECO_SIGNOFF_133)/report.json:$(OWN_ECO_DEF)
+
+# The reset check with the core clock at 7.5 ns
+xcheck-eco-133:
+	@$(call xcheck_eco,GRADE_133,eco_133)
+
+# Scan shift runs at 25 MHz in both grades and the strict antenna deck reads the same GDS, so
+# scan-shift-eco and antenna-strict-eco serve both.
+own-checks-eco-133:
+	@$(call own_run,flat-timing-eco-133 ir-budget-eco-133 xcheck-eco-133)
 
 ir-budget-eco:
 	$(PYTHON) scripts/check_ir_budget.py 3 cep_part=$(OWN_PART_SIGNOFF)/report.json:$(OWN_PART_DEF) \
@@ -466,6 +487,15 @@ own-checks-bad:
 
 own-checks-quick:
 	@$(call own_run,$(OWN_CHECKS_QUICK))
+
+# The checks of the 1.0 layouts that release 1.2 keeps: those that read the global routes and the
+# final floorplans, which the ECO does not change
+OWN_CHECKS_LAYOUT := net-capacitance-part net-capacitance-top stage-endpoints-part stage-endpoints-top \
+	floorplan-final-part floorplan-final-top
+
+.PHONY: own-checks-layout
+own-checks-layout:
+	@$(call own_run,$(OWN_CHECKS_LAYOUT))
 
 # Proofs for mutants that survive the top's bench
 # A surviving mutant that no input can show at the ports is proved equal to the RTL instead. The

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Whole sign-off from a clean checkout: both levels of release 1.0 to GDS, the release 1.1 ECO on
-# the routed top, the sign-off command on each, then the project's own checks. Every step runs,
-# and the summary line counts them.
+# Whole sign-off of release 1.2 from a clean checkout: both levels of release 1.0 to GDS, the
+# release 1.1 ECO on the routed top, the sign-off command on the partition and on the ECO top at
+# 115 MHz and at 133 MHz, the project's own checks at both grades, then the hand-off views. Every
+# step runs, and the summary line counts them. The 1.0 top, which release 1.2 does not ship, is
+# signed off outside this script (make signoff-top and its own checks).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -70,29 +72,32 @@ collect() {
   background=("${left[@]}")
 }
 
-# Partition to GDS and its sign-off
+# Partition to GDS and its sign-off at both grades
 step "cep_part to GDS" make --no-print-directory THREADS="$THREADS" route-part
 start "strict antenna deck, partition" antenna-strict-part
-step "cep_part sign-off" make --no-print-directory THREADS="$THREADS" signoff-part
+step "cep_part sign-off, 115 MHz" make --no-print-directory THREADS="$THREADS" signoff-part
+step "cep_part sign-off, 133 MHz" make --no-print-directory THREADS="$THREADS" signoff-part-133
 
-# Top on the routed partition's views, to GDS
+# Top on the routed partition's views, to GDS, and the release 1.1 ECO on it
 step "cep_top to GDS" make --no-print-directory THREADS="$THREADS" route-top
-
-# Release 1.1: the ECO on the routed top that was just built, and its sign-off, ahead of the 1.0
-# top's sign-off, which the ECO does not read. The strict antenna decks of both tops run one after
-# the other beside them, so that at most one of them holds memory beside a sign-off's decks.
 step "release 1.1 ECO" make --no-print-directory THREADS="$THREADS" eco-top
-start "strict antenna decks, top and release 1.1 ECO" antenna-strict-tops
-step "release 1.1 ECO sign-off" make --no-print-directory THREADS="$THREADS" signoff-eco
-step "cep_top sign-off" make --no-print-directory THREADS="$THREADS" signoff-top
+step "release 1.2 layouts" make --no-print-directory THREADS="$THREADS" release-1-2
+start "strict antenna deck, release 1.1 and 1.2 top" antenna-strict-eco
+step "top sign-off, 115 MHz" make --no-print-directory THREADS="$THREADS" signoff-eco
+step "top sign-off, 133 MHz" make --no-print-directory THREADS="$THREADS" signoff-eco-133
 
 # The project's own checks
+# Net capacitance and the stage endpoints read the 1.0 global routes, which the ECO keeps.
 step "scan shift, partition" make --no-print-directory THREADS="$THREADS" scan-shift-part
-step "scan shift, top" make --no-print-directory THREADS="$THREADS" scan-shift-top
-step "reset check" make --no-print-directory THREADS="$THREADS" xcheck
-step "own checks" make --no-print-directory THREADS="$THREADS" own-checks-quick
-step "own checks, release 1.1 ECO" make --no-print-directory THREADS="$THREADS" own-checks-eco
+step "reset check, RTL of both levels" make --no-print-directory THREADS="$THREADS" xcheck
+step "own checks, 1.0 layouts" make --no-print-directory THREADS="$THREADS" own-checks-layout
+step "own checks, top at 115 MHz" make --no-print-directory THREADS="$THREADS" own-checks-eco
+step "own checks, top at 133 MHz" make --no-print-directory THREADS="$THREADS" own-checks-eco-133
+step "mutants of the 1.1 lines" make --no-print-directory THREADS="$THREADS" eco-mutants
 collect
+
+# Hand-off views of release 1.2, with the SDC of each grade
+step "hand-off views" make --no-print-directory THREADS="$THREADS" handoff
 
 echo
 for name in "${failures[@]}"; do

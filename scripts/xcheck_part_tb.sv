@@ -4,7 +4,11 @@
 module xcheck_part_tb;
   import cep_pkg::*;
 
+`ifdef GRADE_133
+  localparam real CLK_PERIOD = 7.5;
+`else
   localparam real CLK_PERIOD = 8.695;
+`endif
   localparam int RESET_CLKS = 50;
   localparam int RUN_CLKS = 4000;
 

@@ -3,7 +3,11 @@
 
 module xcheck_top_tb;
 
+`ifdef GRADE_133
+  localparam real CLK_PERIOD = 7.5;
+`else
   localparam real CLK_PERIOD = 8.695;
+`endif
   localparam real PCLK_PERIOD = 20.0;
   localparam int RESET_PCLKS = 40;
   localparam int RUN_CLKS = 4000;
