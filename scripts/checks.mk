@@ -633,3 +633,18 @@ mutant-test-abort:
 	  $(ABORT)/cep_part_one.sv $(ABORT)/cep_packetizer_one.sv,disable,TX path 3: egress packet of 281 bytes)
 
 mutant-tests: mutant-test-upper-low mutant-test-abort
+
+# The 133 MHz grade's files against their 115 MHz sources
+# Bad input: a copy of the sources whose top period line has drifted must stop the generator.
+GRADE_BAD := $(BUILD)/extras/checks/grade_bad
+
+.PHONY: grade-check grade-bad
+grade-check:
+	$(PYTHON) scripts/grade.py check
+
+grade-bad:
+	rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)
+	cp -r constraints designs signoff $(GRADE_BAD)/
+	sed -i 's/^create_clock -name clk -period 8.695 /create_clock -name clk -period 8.69 /' $(GRADE_BAD)/constraints/cep_top_func.sdc
+	$(PYTHON) scripts/grade.py check --source $(GRADE_BAD) > $(GRADE_BAD)/run.log; status=$$?; cat $(GRADE_BAD)/run.log; \
+	  [ $$status -ne 0 ] && grep -q "^GRADE FAIL: constraints/cep_top_func.sdc: 0 lines match" $(GRADE_BAD)/run.log

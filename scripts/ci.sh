@@ -41,6 +41,14 @@ step "reference model self-test, release 1.1" python3 build/cep_eco/source/model
 step "sign-off function, release 1.1" \
   signoff run signoff/cep_top_eco.toml --only lock,design,bench --out "$OUT/signoff/cep_top-eco"
 
+# The 133 MHz grade: its files against their sources, a drifted source that must stop the
+# generator, and lock, design and bench of the grade's configurations (the benches at 7.5 ns)
+step "133 MHz grade files" make --no-print-directory grade-check grade-bad
+step "sign-off function, cep_part at 133 MHz" \
+  signoff run signoff/cep_part_133.toml --only lock,design,bench --out "$OUT/signoff/cep_part_133"
+step "sign-off function, top at 133 MHz" \
+  signoff run signoff/cep_top_eco_133.toml --only lock,design,bench --out "$OUT/signoff/cep_top-eco-133"
+
 # Partition through placement, its checks, equivalence and early sign-off
 step "partition flow and checks" make --no-print-directory THREADS="$THREADS" ci-part
 
