@@ -648,3 +648,29 @@ grade-bad:
 	sed -i 's/^create_clock -name clk -period 8.695 /create_clock -name clk -period 8.69 /' $(GRADE_BAD)/constraints/cep_top_func.sdc
 	$(PYTHON) scripts/grade.py check --source $(GRADE_BAD) > $(GRADE_BAD)/run.log; status=$$?; cat $(GRADE_BAD)/run.log; \
 	  [ $$status -ne 0 ] && grep -q "^GRADE FAIL: constraints/cep_top_func.sdc: 0 lines match" $(GRADE_BAD)/run.log
+
+# Each level's own timing at 133 MHz by class of path, from its grade sign-off run: the partition
+# alone, and the top with the partitions' views, as the sign-off command times them
+CLASSES_133 := $(OWN)/classes_133
+
+# $(call level_classes,NAME,TOP,SIGNOFF,SDC_STEM,EXTRA_SLOW,EXTRA_FAST)
+define level_classes
+	$(foreach mode,func shift,$(foreach corner,slow fast,
+	CEP_LIBS='$(OWN_$(call uc,$(corner))_LIBS) $(if $(filter slow,$(corner)),$(5),$(6))' \
+	  CEP_NETLIST=$(3)/layout/final.v CEP_TOP=$(2) \
+	  CEP_SPEF=$(3)/parasitics/$(if $(filter slow,$(corner)),slow_1p08V_125C,fast_1p32V_m40C).spef \
+	  CEP_SDC=$(4)_$(mode).sdc CEP_MODE=$(mode) CEP_CORNER=$(corner) CEP_OUT=$(CLASSES_133)/$(1)_$(mode)_$(corner) \
+	  $(PNR) scripts/level_timing.tcl > $(CLASSES_133)/$(1)_$(mode)_$(corner).log 2>&1 \
+	  || { tail -n 20 $(CLASSES_133)/$(1)_$(mode)_$(corner).log; exit 1; }
+	grep -q "failing_endpoints" $(CLASSES_133)/$(1)_$(mode)_$(corner).log \
+	  || { echo "TIMING CLASSES NOT RUN: $(1) $(mode) $(corner)"; exit 1; }
+	grep -h "^level\|^class" $(CLASSES_133)/$(1)_$(mode)_$(corner).log | sed 's/^/$(1) /'))
+endef
+uc = $(if $(filter slow,$(1)),SLOW,FAST)
+
+.PHONY: timing-classes-133
+timing-classes-133:
+	rm -rf $(CLASSES_133) && mkdir -p $(CLASSES_133)
+	$(call level_classes,cep_part,cep_part,$(OWN_PART_SIGNOFF_133),constraints/cep_part_133,,)
+	$(call level_classes,cep_top,cep_top,$(OWN_ECO_SIGNOFF_133),constraints/cep_top_133,$(VIEWS)/cep_part_slow.lib,\
+	  $(VIEWS)/cep_part_fast.lib)
