@@ -20,11 +20,19 @@ HANDOFF_TOP_GDS ?= $(BUILD)/cep_eco/final.gds
 HANDOFF_PART_VIEWS ?= $(VIEWS)
 HANDOFF_PART_SIGNOFF ?= $(PART_SIGNOFF)
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/cep_top-eco
+
+# The 133 MHz grade: the same layouts and views, its own SDC, compared with its own sign-off runs
+HANDOFF_GRADE := 133
+HANDOFF_PART_SIGNOFF_133 ?= $(BUILD)/signoff/cep_part_133
+HANDOFF_TOP_SIGNOFF_133 ?= $(BUILD)/signoff/cep_top-eco-133
+HANDOFF_PART_133_DEF = $(HANDOFF_PART_DEF)
+HANDOFF_TOP_133_DEF = $(HANDOFF_TOP_DEF)
 SRAM_GDS_DIR := $(PLATFORM_DIR)/gds
 
 HANDOFF_SOURCES = $(HANDOFF_PART_DEF) $(HANDOFF_PART_GDS) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_GDS) \
 	$(HANDOFF_PART_VIEWS)/cep_part.lef $(foreach corner,slow typ fast,$(HANDOFF_PART_VIEWS)/cep_part_$(corner).lib) \
-	$(HANDOFF_PART_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
+	$(HANDOFF_PART_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json \
+	$(HANDOFF_PART_SIGNOFF_133)/report.json $(HANDOFF_TOP_SIGNOFF_133)/report.json
 
 # Corners
 # Sign-off extracts these three, with the nominal rules' capacitance scaled as below.
@@ -52,6 +60,8 @@ handoff_top_libs = $(call handoff_cells,$(HANDOFF_LIB_CORNER_$(1))) \
 # Levels
 HANDOFF_PART_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)
 HANDOFF_TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_64_LEF) $(HANDOFF_PART_VIEWS)/cep_part.lef
+HANDOFF_cep_part_LEFS = $(HANDOFF_PART_LEFS)
+HANDOFF_cep_top_LEFS = $(HANDOFF_TOP_LEFS)
 
 # The partition's TopMetal1 carries only its supply pins. At the top, TopMetal1 also carries the
 # rows' feeds and the partitions' straps, which are no pins of the top, so it stays blocked there.
@@ -117,11 +127,36 @@ define handoff_level
 
 endef
 
+# $(call handoff_grade,LEVEL,DEF,LIBS,CLOCKS,INPUTS,OUTPUTS,GRADE) writes the level's SDC of both modes
+# at each corner for another grade from its constraints (constraints/LEVEL_GRADE_MODE.sdc), and
+# times the views and the layout under it into a work folder of the grade's own. The views, SPEF
+# and clock arrivals are those of handoff_level, since the grade changes no layout.
+define handoff_grade
+	mkdir -p $(HANDOFF_WORK)/$(1)_$(7)
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,
+	$(PYTHON) scripts/handoff_sdc.py constraints/$(1)_$(7)_$(mode).sdc $(HANDOFF_WORK)/$(1)/clocks.tsv $(corner) \
+	  '$(mode) mode, $(7) MHz grade, $(HANDOFF_LABEL_$(corner))' $(HANDOFF)/$(1)/$(1)_$(7)_$(mode)_$(corner).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),
+	grep -v 'u_macro/A_DOUT' $(HANDOFF)/$(1)/$(1)_$(7)_func_$(corner).sdc > $(HANDOFF_WORK)/$(1)_$(7)/model_$(corner).sdc
+	CEP_LIBS='$(call handoff_cells,$(HANDOFF_LIB_CORNER_$(corner)))' CEP_VIEW=$(HANDOFF)/$(1)/$(1)_$(corner).lib \
+	  CEP_WRAPPER=$(HANDOFF_WORK)/$(1)/wrapper.v CEP_TOP=$(1)_view CEP_SDC=$(HANDOFF_WORK)/$(1)_$(7)/model_$(corner).sdc \
+	  CEP_INPUTS='$(5)' CEP_OUTPUTS='$(6)' CEP_CLOCKS='$(4)' CEP_TABLE=$(HANDOFF_WORK)/$(1)_$(7)/model_$(corner).tsv \
+	  $(PNR) flow/handoff_model.tcl > $(HANDOFF_WORK)/$(1)_$(7)/model_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(7)/model_$(corner).log; exit 1; })
+	$(foreach corner,$(HANDOFF_CORNERS),
+	CEP_LIBS='$(call $(3),$(corner))' CEP_LEFS='$(HANDOFF_$(1)_LEFS)' CEP_DEF=$(2) CEP_SPEF=$(HANDOFF)/$(1)/$(1)_$(corner).spef \
+	  CEP_SDC=$(HANDOFF)/$(1)/$(1)_$(7)_func_$(corner).sdc CEP_INPUTS='$(5)' CEP_OUTPUTS='$(6)' CEP_CLOCKS='$(4)' \
+	  CEP_TABLE=$(HANDOFF_WORK)/$(1)_$(7)/layout_$(corner).tsv \
+	  $(PNR) flow/handoff_model.tcl > $(HANDOFF_WORK)/$(1)_$(7)/layout_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(7)/layout_$(corner).log; exit 1; })
+
+endef
+
 handoff:
 	for file in $(HANDOFF_SOURCES); do \
 	  test -s $$file || { echo "HANDOFF NOT BUILT: no $$file"; exit 1; }; \
 	done
-	$(foreach level,PART TOP,test "$$(sha256sum < $(HANDOFF_$(level)_DEF) | cut -d' ' -f1)" = "$$($(PYTHON) -c \
+	$(foreach level,PART TOP PART_133 TOP_133,test "$$(sha256sum < $(HANDOFF_$(level)_DEF) | cut -d' ' -f1)" = "$$($(PYTHON) -c \
 	  'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' $(HANDOFF_$(level)_SIGNOFF)/report.json \
 	  $(patsubst $(BUILD)/%,build/%,$(HANDOFF_$(level)_DEF)))" \
 	  || { echo "HANDOFF NOT BUILT: $(HANDOFF_$(level)_SIGNOFF) did not sign off $(HANDOFF_$(level)_DEF)"; exit 1; };)
@@ -131,12 +166,16 @@ handoff:
 # Partition
 	$(call handoff_level,cep_part,$(HANDOFF_PART_DEF),$(HANDOFF_PART_LEFS),handoff_part_libs,$(HANDOFF_PART_OBSTRUCT),\
 	  clk,$(HANDOFF_PART_INPUTS),$(HANDOFF_PART_OUTPUTS))
+	$(call handoff_grade,cep_part,$(HANDOFF_PART_DEF),handoff_part_libs,clk,$(HANDOFF_PART_INPUTS),$(HANDOFF_PART_OUTPUTS),\
+	  $(HANDOFF_GRADE))
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py cep_part $(HANDOFF_PART_GDS) $(HANDOFF)/cep_part/cep_part.gds \
 	  RM_IHPSG13_1P_512x64_c2_bm_bist=$(SRAM_GDS_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 # Top
 	$(call handoff_level,cep_top,$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_LEFS),handoff_top_libs,$(HANDOFF_TOP_OBSTRUCT),\
 	  clk pclk,$(HANDOFF_TOP_INPUTS),$(HANDOFF_TOP_OUTPUTS))
+	$(call handoff_grade,cep_top,$(HANDOFF_TOP_DEF),handoff_top_libs,clk pclk,$(HANDOFF_TOP_INPUTS),$(HANDOFF_TOP_OUTPUTS),\
+	  $(HANDOFF_GRADE))
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py cep_top $(HANDOFF_TOP_GDS) $(HANDOFF)/cep_top/cep_top.gds \
 	  cep_part=$(HANDOFF_PART_GDS) \
 	  RM_IHPSG13_1P_512x64_c2_bm_bist=$(SRAM_GDS_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
@@ -148,6 +187,10 @@ handoff:
 	  clk '$(HANDOFF_PART_INPUTS)' '$(HANDOFF_PART_OUTPUTS)' $(HANDOFF)/comparison_cep_part.txt || status=1; \
 	$(PYTHON) scripts/handoff_compare.py cep_top $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_WORK)/cep_top $(HANDOFF)/cep_top \
 	  clk,pclk '$(HANDOFF_TOP_INPUTS)' '$(HANDOFF_TOP_OUTPUTS)' $(HANDOFF)/comparison_cep_top.txt || status=1; \
+	$(PYTHON) scripts/handoff_compare.py cep_part $(HANDOFF_PART_SIGNOFF_133) $(HANDOFF_WORK)/cep_part_133 $(HANDOFF)/cep_part \
+	  clk '$(HANDOFF_PART_INPUTS)' '$(HANDOFF_PART_OUTPUTS)' $(HANDOFF)/comparison_cep_part_133.txt || status=1; \
+	$(PYTHON) scripts/handoff_compare.py cep_top $(HANDOFF_TOP_SIGNOFF_133) $(HANDOFF_WORK)/cep_top_133 $(HANDOFF)/cep_top \
+	  clk,pclk '$(HANDOFF_TOP_INPUTS)' '$(HANDOFF_TOP_OUTPUTS)' $(HANDOFF)/comparison_cep_top_133.txt || status=1; \
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) \
 	  cep_part=$(HANDOFF_PART_DEF),$(HANDOFF_PART_GDS) \
 	  cep_top=$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_GDS),$(HANDOFF_PART_VIEWS)/cep_part.lef || status=1; \

@@ -48,9 +48,13 @@ foreach {kind ports} [list input $::env(CEP_INPUTS) output $::env(CEP_OUTPUTS)] 
 
 # Clock pins
 # The driver's delay and the slew at the block's clock pin, at which the view's clock tree paths
-# are read.
+# are read. The SDC's driving cell adds its delay after the port, so the arrival is read at the
+# view's own pin, where the port's arrival would leave that delay out (40 ps at the slow corner).
 foreach port $::env(CEP_CLOCKS) {
-  set pin [get_ports $port]
+  set pin [get_pins -quiet u_view/$port]
+  if {![llength $pin]} {
+    set pin [get_ports $port]
+  }
   foreach property {arrival_max_rise arrival_min_rise slew_max_rise slew_min_rise} {
     puts $table "clock\t$port\t$property\t[get_property $pin $property]"
   }

@@ -466,7 +466,7 @@ OWN_CHECKS_QUICK := flat-timing ir-budget net-capacitance-part net-capacitance-t
 	stage-endpoints-top floorplan-final-part floorplan-final-top
 OWN_CHECKS := $(OWN_CHECKS_QUICK) antenna-strict-part antenna-strict-top
 OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad eco-frozen-bad \
-	eco-stage-bad antenna-strict-bad
+	eco-stage-bad antenna-strict-bad grade-bad
 
 own_run = mkdir -p $(OWN); passed=0; failed=0; \
 	for target in $(1); do \

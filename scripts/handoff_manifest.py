@@ -10,6 +10,8 @@ import sys
 
 CORNERS = {"slow": "slow (1.08 V, 125 C)", "typ": "typical (1.20 V, 25 C)", "fast": "fast (1.32 V, -40 C)"}
 MODES = ("func", "shift")
+# SDC of each grade: the file's infix and the constraints that it comes from
+GRADES = {"": "115 MHz", "_133": "133 MHz"}
 
 
 def sha256(path):
@@ -33,9 +35,10 @@ def views(level):
     for corner, label in CORNERS.items():
         found.append((f"{level}_{corner}.lib", "Liberty timing view", label, "DEF"))
         found.append((f"{level}_{corner}.spef", "SPEF", label, "DEF"))
-        for mode in MODES:
-            found.append((f"{level}_{mode}_{corner}.sdc", f"SDC, {mode}", label,
-                          f"constraints/{level}_{mode}.sdc, arrivals from DEF"))
+        for grade, clock in GRADES.items():
+            for mode in MODES:
+                found.append((f"{level}{grade}_{mode}_{corner}.sdc", f"SDC, {mode}, {clock}", label,
+                              f"constraints/{level}{grade}_{mode}.sdc, arrivals from DEF"))
     return found
 
 
@@ -65,7 +68,7 @@ def main():
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 problems.append(f"{level}/{name} is missing or empty")
                 continue
-            lines.append(f"    {level}/{name:26} {view:31} {corner:24} from {source}")
+            lines.append(f"    {level}/{name:30} {view:31} {corner:24} from {source}")
         extra = sorted(set(os.listdir(os.path.join(folder, level))) - {view[0] for view in views(level)}) \
             if os.path.isdir(os.path.join(folder, level)) else []
         if extra:
