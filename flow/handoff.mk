@@ -23,8 +23,8 @@ HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/cep_top-eco
 
 # The 133 MHz grade: the same layouts and views, its own SDC, compared with its own sign-off runs
 HANDOFF_GRADE := 133
-HANDOFF_PART_SIGNOFF_133 ?= $(BUILD)/signoff/cep_part_133
-HANDOFF_TOP_SIGNOFF_133 ?= $(BUILD)/signoff/cep_top-eco-133
+HANDOFF_PART_133_SIGNOFF ?= $(BUILD)/signoff/cep_part_133
+HANDOFF_TOP_133_SIGNOFF ?= $(BUILD)/signoff/cep_top-eco-133
 HANDOFF_PART_133_DEF = $(HANDOFF_PART_DEF)
 HANDOFF_TOP_133_DEF = $(HANDOFF_TOP_DEF)
 SRAM_GDS_DIR := $(PLATFORM_DIR)/gds
@@ -32,7 +32,7 @@ SRAM_GDS_DIR := $(PLATFORM_DIR)/gds
 HANDOFF_SOURCES = $(HANDOFF_PART_DEF) $(HANDOFF_PART_GDS) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_GDS) \
 	$(HANDOFF_PART_VIEWS)/cep_part.lef $(foreach corner,slow typ fast,$(HANDOFF_PART_VIEWS)/cep_part_$(corner).lib) \
 	$(HANDOFF_PART_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json \
-	$(HANDOFF_PART_SIGNOFF_133)/report.json $(HANDOFF_TOP_SIGNOFF_133)/report.json
+	$(HANDOFF_PART_133_SIGNOFF)/report.json $(HANDOFF_TOP_133_SIGNOFF)/report.json
 
 # Corners
 # Sign-off extracts these three, with the nominal rules' capacitance scaled as below.
@@ -166,16 +166,16 @@ handoff:
 # Partition
 	$(call handoff_level,cep_part,$(HANDOFF_PART_DEF),$(HANDOFF_PART_LEFS),handoff_part_libs,$(HANDOFF_PART_OBSTRUCT),\
 	  clk,$(HANDOFF_PART_INPUTS),$(HANDOFF_PART_OUTPUTS))
-	$(call handoff_grade,cep_part,$(HANDOFF_PART_DEF),handoff_part_libs,clk,$(HANDOFF_PART_INPUTS),$(HANDOFF_PART_OUTPUTS),\
-	  $(HANDOFF_GRADE))
+	$(call handoff_grade,cep_part,$(HANDOFF_PART_DEF),handoff_part_libs,clk,$(HANDOFF_PART_INPUTS),\
+	  $(HANDOFF_PART_OUTPUTS),$(HANDOFF_GRADE))
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py cep_part $(HANDOFF_PART_GDS) $(HANDOFF)/cep_part/cep_part.gds \
 	  RM_IHPSG13_1P_512x64_c2_bm_bist=$(SRAM_GDS_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 # Top
 	$(call handoff_level,cep_top,$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_LEFS),handoff_top_libs,$(HANDOFF_TOP_OBSTRUCT),\
 	  clk pclk,$(HANDOFF_TOP_INPUTS),$(HANDOFF_TOP_OUTPUTS))
-	$(call handoff_grade,cep_top,$(HANDOFF_TOP_DEF),handoff_top_libs,clk pclk,$(HANDOFF_TOP_INPUTS),$(HANDOFF_TOP_OUTPUTS),\
-	  $(HANDOFF_GRADE))
+	$(call handoff_grade,cep_top,$(HANDOFF_TOP_DEF),handoff_top_libs,clk pclk,$(HANDOFF_TOP_INPUTS),\
+	  $(HANDOFF_TOP_OUTPUTS),$(HANDOFF_GRADE))
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py cep_top $(HANDOFF_TOP_GDS) $(HANDOFF)/cep_top/cep_top.gds \
 	  cep_part=$(HANDOFF_PART_GDS) \
 	  RM_IHPSG13_1P_512x64_c2_bm_bist=$(SRAM_GDS_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
@@ -187,9 +187,9 @@ handoff:
 	  clk '$(HANDOFF_PART_INPUTS)' '$(HANDOFF_PART_OUTPUTS)' $(HANDOFF)/comparison_cep_part.txt || status=1; \
 	$(PYTHON) scripts/handoff_compare.py cep_top $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_WORK)/cep_top $(HANDOFF)/cep_top \
 	  clk,pclk '$(HANDOFF_TOP_INPUTS)' '$(HANDOFF_TOP_OUTPUTS)' $(HANDOFF)/comparison_cep_top.txt || status=1; \
-	$(PYTHON) scripts/handoff_compare.py cep_part $(HANDOFF_PART_SIGNOFF_133) $(HANDOFF_WORK)/cep_part_133 $(HANDOFF)/cep_part \
+	$(PYTHON) scripts/handoff_compare.py cep_part $(HANDOFF_PART_133_SIGNOFF) $(HANDOFF_WORK)/cep_part_133 $(HANDOFF)/cep_part \
 	  clk '$(HANDOFF_PART_INPUTS)' '$(HANDOFF_PART_OUTPUTS)' $(HANDOFF)/comparison_cep_part_133.txt || status=1; \
-	$(PYTHON) scripts/handoff_compare.py cep_top $(HANDOFF_TOP_SIGNOFF_133) $(HANDOFF_WORK)/cep_top_133 $(HANDOFF)/cep_top \
+	$(PYTHON) scripts/handoff_compare.py cep_top $(HANDOFF_TOP_133_SIGNOFF) $(HANDOFF_WORK)/cep_top_133 $(HANDOFF)/cep_top \
 	  clk,pclk '$(HANDOFF_TOP_INPUTS)' '$(HANDOFF_TOP_OUTPUTS)' $(HANDOFF)/comparison_cep_top_133.txt || status=1; \
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) \
 	  cep_part=$(HANDOFF_PART_DEF),$(HANDOFF_PART_GDS) \

@@ -12,6 +12,19 @@ cep_part,setup_slack_ns,1.56476
 cep_part,synth_cells,17751
 cep_part,timed_endpoints,28903
 cep_part,wire_length_um,1.58129e+06
+cep_part_133,cell_area_um2,497142
+cep_part_133,core_area_um2,1.52731e+06
+cep_part_133,die_area_um2,1.54995e+06
+cep_part_133,excepted_endpoints,6
+cep_part_133,exceptions,6
+cep_part_133,hold_slack_ns,0.052728
+cep_part_133,max_delays_ns,7.5
+cep_part_133,period_ns,7.5
+cep_part_133,power_mw,20.9489
+cep_part_133,setup_slack_ns,0.36976
+cep_part_133,synth_cells,17751
+cep_part_133,timed_endpoints,28903
+cep_part_133,wire_length_um,1.58129e+06
 cep_top,bench_line_latency_cycles,7
 cep_top,bench_packet_cycles,71
 cep_top,cell_area_um2,963987
@@ -42,3 +55,18 @@ cep_top-eco,setup_slack_ns,1.41115
 cep_top-eco,synth_cells,30456
 cep_top-eco,timed_endpoints,54186
 cep_top-eco,wire_length_um,4.16917e+06
+cep_top-eco-133,bench_line_latency_cycles,7
+cep_top-eco-133,bench_packet_cycles,71
+cep_top-eco-133,cell_area_um2,966554
+cep_top-eco-133,core_area_um2,8.37552e+06
+cep_top-eco-133,die_area_um2,8.42617e+06
+cep_top-eco-133,excepted_endpoints,384
+cep_top-eco-133,exceptions,14
+cep_top-eco-133,hold_slack_ns,0.045466
+cep_top-eco-133,max_delays_ns,7.5
+cep_top-eco-133,period_ns,7.5
+cep_top-eco-133,power_mw,108.132
+cep_top-eco-133,setup_slack_ns,0.21615
+cep_top-eco-133,synth_cells,30456
+cep_top-eco-133,timed_endpoints,54186
+cep_top-eco-133,wire_length_um,4.16917e+06

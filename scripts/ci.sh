@@ -28,26 +28,60 @@ step() {
 # Reference model
 step "reference model self-test" python3 model/cep_ref.py --self-test
 
+# Background steps
+# The sign-off command's bench runs are single-threaded and take most of CI, so they run side by
+# side and are collected by name before the summary.
+background=()
+
+start() {
+  local name=$1
+  shift
+  local log="$OUT/$(echo "$name" | tr ' ,.' '___').log"
+  echo "=== $name (started in the background)"
+  ( start=$SECONDS; "$@" > "$log" 2>&1; echo "$? $((SECONDS - start))" > "$log.status" ) &
+  background+=("$name|$log|$!")
+}
+
+collect() {
+  local entry name log pid status seconds
+  for entry in "${background[@]}"; do
+    IFS='|' read -r name log pid <<< "$entry"
+    wait "$pid"
+    echo "=== $name"
+    cat "$log"
+    if read -r status seconds < "$log.status" && [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "--- $name: pass ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name: FAIL (${seconds:-?} s)"
+    fi
+  done
+  background=()
+}
+
 # Lock, design, benches and coverage at both levels, and mutants on the partition's fast bench
-step "sign-off function, cep_part" \
+start "sign-off function, cep_part" \
   signoff run signoff/cep_part.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff/cep_part"
-step "sign-off function, cep_top" \
+start "sign-off function, cep_top" \
   signoff run signoff/cep_top.toml --only lock,design,bench,coverage --out "$OUT/signoff/cep_top"
 
 # Release 1.1: the patch on a copy of the released RTL, testbench and model, a stale patch that
 # must not apply, and lock, design and bench of the ECO's configuration
 step "release 1.1 patch" make --no-print-directory eco-source eco-patch-bad
 step "reference model self-test, release 1.1" python3 build/cep_eco/source/model/cep_ref.py --self-test
-step "sign-off function, release 1.1" \
+start "sign-off function, release 1.1" \
   signoff run signoff/cep_top_eco.toml --only lock,design,bench --out "$OUT/signoff/cep_top-eco"
 
 # The 133 MHz grade: its files against their sources, a drifted source that must stop the
 # generator, and lock, design and bench of the grade's configurations (the benches at 7.5 ns)
 step "133 MHz grade files" make --no-print-directory grade-check grade-bad
-step "sign-off function, cep_part at 133 MHz" \
+start "sign-off function, cep_part at 133 MHz" \
   signoff run signoff/cep_part_133.toml --only lock,design,bench --out "$OUT/signoff/cep_part_133"
-step "sign-off function, top at 133 MHz" \
+start "sign-off function, top at 133 MHz" \
   signoff run signoff/cep_top_eco_133.toml --only lock,design,bench --out "$OUT/signoff/cep_top-eco-133"
+collect
 
 # Partition through placement, its checks, equivalence and early sign-off
 step "partition flow and checks" make --no-print-directory THREADS="$THREADS" ci-part
