@@ -350,6 +350,46 @@ again, so there is no new global route to compare: both checks keep the figures 
 capacitance with its rows in ``signoff/pending``, and neither runs on the ECO. The final floorplan check is not run on the ECO either,
 since the ECO keeps the 1.0 outline and placement, which its sign-off's ``frozen`` check compares with the 1.0 top.
 
+Checks at the 133 MHz grade
+===========================
+
+Release 1.2 signs the 1.0 partition and the 1.1 top off at 133 MHz as well as at 115 MHz, on the same layouts
+("Titlis-CEP plan", section "Release 1.2: the 133 MHz grade"). The grade's own checks read the grade's sign-off runs
+in ``build/signoff/cep_part_133`` and ``build/signoff/cep_top-eco-133`` (``OWN_PART_SIGNOFF_133`` and
+``OWN_ECO_SIGNOFF_133`` name others):
+
+================================= ======================================================================================
+target                            what it runs
+================================= ======================================================================================
+``flat-timing-eco-133``           flat timing of the 1.1 top with the four partitions under the grade's constraints of
+                                  the top, both modes, slow and fast, with the worst setup slack of each class of path
+                                  and the failing endpoints of each mode and corner listed
+``ir-budget-eco-133``             the partition's drop and the top's at the grade's power, added rail by rail
+``xcheck-eco-133``                the four-state reset check on the patched RTL and the ECO netlist with the core clock
+                                  at 7.5 ns
+``timing-classes-133``            each level's own timing by class of path, the top through the partitions' views, in
+                                  both modes at both corners (a report, with no verdict of its own beyond running)
+``grade-check``                   the grade's constraints, design descriptions and configurations against what
+                                  ``scripts/grade.py`` derives from the 115 MHz files, and the 115 MHz constraints
+                                  against release 1.0's by SHA-256
+================================= ======================================================================================
+
+``make own-checks-eco-133`` runs the first three. Scan shift runs at 25 MHz in both grades and the strict antenna deck
+reads the same GDS, so ``scan-shift-eco`` and ``antenna-strict-eco`` serve both grades. The stage endpoint check and
+net capacitance keep 1.0's figures. On the same layouts a new period moves the slack at global route and at sign-off
+alike, so the optimism per endpoint, and with it the endpoint check's verdict, does not change, and a test near the
+margins would need a layout built at the tighter clock ("Titlis-CEP correlation record", section "The 133 MHz
+grade"). Flat timing and the IR budget at the grade use the same scripts as at 115 MHz, so their bad inputs above
+serve the grade too; ``grade-bad`` is the generator's own.
+
+Two checks belong to the release 1.1 ECO stage and were added with release 1.2. ``make eco-top`` compares the
+``[frozen]`` exceptions of ``signoff/cep_top_eco.toml``, which are kept by hand, with the edit's table of changes:
+every new register, new clock buffer and removed cell must be excepted and every exception must match one of them.
+``make eco-mutants`` builds six mutants of the lines that the 1.1 patch adds (the counter's saturation, its clear on
+read, the short-packet decision, the 0x010 decode and its error flag, and ``UNKNOWN_LABEL``'s whole-label term) in the
+patched copy and requires the patched top testbench to fail each with the message expected of it, since sign-off's
+mutant draw put none into those lines.
+
 Running them
 ============
 
@@ -386,6 +426,13 @@ bad input                         how it is made and what must happen
 ``antenna-strict-bad``            the wires of ``tests/cases/antenna_wire.py`` (above): the kit's deck must pass them, and
                                   the strict copy must fail the two gates of the net without a diode at a ratio of 491
                                   and a diode cell without its NWell on Ant.i.
+``eco-frozen-bad``                the ECO configuration with one removed gate (``_24479_``) left out of its exceptions
+                                  and one unchanged cell (``_28585_``) added must stop the comparison with both named.
+``grade-bad``                     a copy of the sources whose top ``func`` period line reads 8.69 ns must stop the
+                                  generator, because its period line no longer matches.
+``eco-mutants-bad``               a "mutant" that writes the saturation line over with its own text must be reported
+                                  as a survivor, since the testbench passes it (``make eco-mutants-bad``, outside
+                                  ``own-checks-bad``).
 ================================= ======================================================================================
 
 Results

@@ -460,8 +460,72 @@ The largest optimism at global route stays under the 0.82 ns that the margin all
 by 0.05 ns. The tightest endpoint still has 0.68 ns more slack at global route than the margin asks, so on this run
 too the margin decides nothing, and the check shows only that no endpoint that meets it fails sign-off. The partition
 views' insertion delay at the latest register is 40 ps (slow), 20 ps (typical) and 8 ps (fast) short of the
-partition's own sign-off. Those sign-off figures carry the constraints' 5% late derate, which the view's delays may
-not, but the share of the 40 ps that this explains was not worked out.
+partition's own sign-off. Section "The 133 MHz grade" below gives the cause.
+
+The 133 MHz grade
+=================
+
+Release 1.2 signs the same layouts off at 7.5 ns, so every comparison here rests on the layouts above, and R15 times
+them with the grade's constraints.
+
+Stage endpoints
+---------------
+
+The endpoint check is not repeated at 7.5 ns. On the same layouts a new period moves the slack at global route and
+at sign-off by the same amount, so the optimism at each endpoint does not change. R12's largest optimism, 0.515 ns in
+the partition and 0.770 ns at the top, stays under the 0.82 ns that the 1.07 ns margin allows for, and the check
+cannot fail. Testing the flow target near its margins would need a layout built at the tighter clock, which this
+release does not make. Net capacitance at global route is independent of the period and keeps R12's figures.
+
+Boundary through the views against flat timing
+----------------------------------------------
+
+The top's own timing reads the partitions through their Liberty views, and flat timing reads their netlists and
+parasitics. For the boundary classes at 7.5 ns in ``func`` (R15, ``make timing-classes-133`` against ``make
+flat-timing-eco-133``, the same layouts and sign-off parasitics):
+
+=================================== ============ ============ ===============================
+worst slack (ns)                    top, views   flat         views less flat
+=================================== ============ ============ ===============================
+partition to top, setup, slow       +4.235       +4.274       -0.039
+top to partition, setup, slow       +3.459       +3.451       +0.008
+partition to top, hold, slow        +0.469       +0.448       +0.021
+top to partition, hold, slow        +0.756       +0.774       -0.018
+partition to top, setup, fast       +5.971       +5.992       -0.021
+top to partition, setup, fast       +5.935       +5.936       -0.001
+partition to top, hold, fast        +0.172       +0.161       +0.011
+top to partition, hold, fast        +0.218       +0.226       -0.008
+=================================== ============ ============ ===============================
+
+The views are optimistic by at most 21 ps, on hold from the partition to the top at the slow corner, and by 11 ps at
+the fast corner, where the same class has 0.161 ns of hold slack in flat timing. Flat timing runs in every sign-off
+of the top at both grades, so it carries that difference. The worst flat paths of the setup classes stay 3.4 ns or
+more from failing, so the grade does not depend on the views' accuracy there.
+
+Cause of the views' short insertion delay
+-----------------------------------------
+
+The partition's own sign-off puts the constraints' ``sg13g2_buf_8`` on its ``clk`` port, and the latency of its
+latest register includes that driver's delay into the routed clock net. The view starts at the ``clk`` pin and leaves
+the driver to the level that instantiates it, since the top drives each partition's pin from its own tree. The
+hand-off comparison read the driver's delay as the arrival at the wrapper's port, before the driving cell, so it
+counted none. Timing the partition's routed netlist with and without the driving cell (the same transition on the
+pin, the sign-off parasitics) gives the size of it at the latest register:
+
+========= ============================== ============================== ================ ==================
+corner    with ``sg13g2_buf_8`` (ns)     transition only (ns)           difference       view less sign-off
+========= ============================== ============================== ================ ==================
+slow      1.250                          1.203                          0.047            -0.040
+typical   0.799                          0.777                          0.023            -0.020
+fast      0.541                          0.530                          0.011            -0.008
+========= ============================== ============================== ================ ==================
+
+Both arrivals carry the 5% late derate, which sign-off's latency figure does not (1.250 / 1.05 = 1.191). Without it
+the driver accounts for 45, 22 and 11 ps, which covers the whole shortfall. The views are therefore right, and the
+comparison now reads the driver's delay at the view's own pin (``flow/handoff_model.tcl``). There the driver sees the
+view's lumped pin capacitance (0.114 pF) rather than the routed net behind its resistance, so it reads that delay
+larger than the partition's own timing does, and the comparison's insertion rows now read slightly over sign-off
+instead of under (section "Comparison with sign-off" of the integration notes gives the figures of the release run).
 
 Not measured
 ============

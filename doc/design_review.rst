@@ -6,7 +6,9 @@ The plan was reviewed before design work by working concrete cases through it an
 12 are the findings of that round and rows 13 to 17 those of a second review of the plan. Rows 18 to 23 were found
 while closing release 1.0, and rows 24 to 28 are the findings of the review of release 1.1, the functional ECO that
 adds ``SHORT_PACKETS`` (plan, section "Changes after freeze"); their runs are those of the ECO's configuration
-(``signoff/cep_top_eco.toml``), whose bench is the patched copy's. Each fix stands in "Titlis-CEP
+(``signoff/cep_top_eco.toml``), whose bench is the patched copy's. Rows 29 to 33 are the findings of the review of
+release 1.2, the 133 MHz grade (plan, section "Release 1.2: the 133 MHz grade"), covered by the grade's
+configurations. Each fix stands in "Titlis-CEP
 plan" or "Titlis-CEP interfaces", and no target was eased. The last column names the testbench runs (top bench
 ``cep_top_tb`` and partition bench ``cep_part_tb``, by their ``+test`` names) and the flow runs (records R01 to R06 in
 ``runs/``) that cover each row; all the runs named pass on the RTL of the commit that adds this column, unless the row
@@ -303,3 +305,50 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
        the ECO starts.
      - The comparison in ``make eco-top`` and its bad input (``make eco-top-bad``), and one rebuild of 1.0 from a
        clean checkout of the release commit (R14).
+   * - 29
+     - The plan forecast flat timing at -0.21 ns by taking 1.195 ns from R14's worst flat path, but that path is the
+       removal of ``rst_n`` at ``u_part3``'s reset synchronizer, bounded by ``set_max_delay`` 8.0 ns. At the grade's
+       7.5 ns bound it reads about +0.49 ns, and the ``clk`` paths of flat timing were never split out, so the named
+       work (boundary paths) rested on no measurement.
+     - moderate
+     - Each class is forecast on its own (``clk`` paths -1.195 ns, bounded paths -0.5 ns), and the first step
+       measures the worst slack of every class at each level and in flat timing before any work is named. Flat
+       timing and each level's own timing report the worst setup slack by class (``scripts/timing_classes.tcl``).
+     - The first 133 MHz sign-off of both levels, ``make timing-classes-133`` and ``make flat-timing-eco-133`` in
+       both modes at both corners (R15): every class passes, the reset at +0.487 ns in flat timing, the worst
+       ``clk`` path +0.216 ns (the 1.1 counter, inside the top).
+   * - 30
+     - With the plan's figures neither level misses, so no ECO step starts, and a top ECO run anyway times the
+       boundary through the partition views, reads +0.22 ns and changes nothing. The flat check then fails with no
+       step to close it (in R06 flat setup read 0.586 ns below the top's own sign-off).
+     - moderate
+     - A timing ECO takes the failing endpoints of the level and of flat timing at 7.5 ns as a named list of
+       targets and ends with a flat timing run that stops it if a target still fails. Flat timing lists its
+       failing endpoints in every mode and corner (``*.failing.txt``).
+     - ``make flat-timing-eco-133``, both modes (R15, R16): no failing endpoint at any level or in flat timing, so
+       no timing ECO was made and the stage that would refuse a list with a failing endpoint was not built. The
+       boundary classes agree between the top's view-based timing and flat timing within 39 ps.
+   * - 31
+     - The grade's limit holds every ``set_max_delay`` to 7.5 ns in every mode, and the top's ``shift``
+       constraints bound both crossings at 8.0 ns, while the plan changed only the period and derived budgets and
+       kept the 115 MHz files byte for byte. The 133 MHz top fails its constraint check in ``shift``.
+     - moderate
+     - The grade has its own ``func`` and ``shift`` constraints, generated from the same sources by
+       ``scripts/grade.py``, with the crossing and reset bounds at 7.5 ns in both modes.
+     - The grade's sign-off ``timing`` and ``sdc`` items in ``shift`` (R15, R16); ``make grade-check`` compares the
+       115 MHz constraints with release 1.0's by SHA-256 and ``make grade-bad`` shows a drifted source refused
+       (CI).
+   * - 32
+     - The plan repeated the stage endpoint check at 7.5 ns on the 1.0 global-route databases as a test near the
+       margins. On the same layouts a new period moves global-route and sign-off slack alike, so the largest
+       optimism stays 0.515 and 0.770 ns against the 0.82 ns that the margin allows, and the check cannot fail.
+     - minor
+     - The check is not repeated. The plan and the correlation record say that R12's optimism decides it and that
+       a test near the margins needs a layout built at the tighter clock.
+     - None in this release; stated in "Titlis-CEP correlation record", section "Stage optimism and margins".
+   * - 33
+     - If the partition changed, the plan compared it in ``equiv`` with the synthesized patched RTL, but the patched
+       copy synthesizes only the top, so the check cannot run and fails.
+     - minor
+     - A changed partition is compared with its own 1.0 synthesized netlist. The partition did not change.
+     - ``equiv`` of ``signoff/cep_part_133.toml``, which names the partition's own 1.0 netlist (R15, R16).

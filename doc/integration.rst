@@ -395,11 +395,23 @@ typical  0.741       0.761       -0.020
 fast     0.507       0.515       -0.008
 ======== =========== =========== ===========
 
-The top therefore balanced its own registers against partitions whose latest register appears up to 40 ps early at the
-slow corner, well within the comparison's 0.1 ns bound. Flat timing reads each partition's own netlist and sign-off
-parasitics inside the top instead of the view, with the top's functional and shift constraints. It passes with a setup
-WNS of +0.997 ns (``func``, slow) and a hold WNS of +0.045 ns (``func``, fast), with no negative slack in either mode
-(``make flat-timing``, R12). It is the only timing of the top that does not rest on the partition's abstract.
+The shortfall is the partition's own clock driver. The partition's sign-off puts an ``sg13g2_buf_8`` on its
+``clk`` port, and its latency figure includes that driver's delay into the routed clock net: 45, 22 and 11 ps at the
+three corners, which accounts for the whole difference ("Titlis-CEP correlation record", section "Cause of the
+views' short insertion delay"). The view starts at the pin, and at the top each partition's ``clk`` is driven by the
+top's own tree, whose last buffer and wire the top's timing computes against the view's pin capacitance. So the views
+are right as written, and the top balanced its registers against the partitions' real arrivals. The hand-off
+comparison had counted no driver delay, because it read the arrival at the wrapper's port ahead of the driving cell.
+It now reads it at the view's pin (section "Comparison with sign-off").
+
+Where the top's timing reads the views, at the boundary, it agrees with flat timing within 39 ps at 7.5 ns. The views
+are optimistic by at most 21 ps, for hold from a partition to the top at the slow corner, and by 11 ps at the fast
+corner, where that class has 0.161 ns of hold slack in flat timing (R15). Flat timing reads each partition's own
+netlist and sign-off parasitics inside the top instead of the view, with the top's functional and shift constraints,
+and it runs with every sign-off of the top at both grades. On release 1.2 it passes with a setup WNS of +0.987 ns at
+115 MHz and +0.216 ns at 133 MHz (``func``, slow) and a hold WNS of +0.046 ns (``func``, fast), with no negative slack
+in either mode (``make flat-timing-eco`` and ``make flat-timing-eco-133``). It is the only timing of the top that does
+not rest on the partition's abstract.
 
 Open items
 ==========

@@ -308,20 +308,30 @@ path and the SRAMs' long input hold times (up to 1.4 ns at the slow corner). ``p
 Timing budget
 =============
 
-===================================== =================================================================
-item                                  value
-===================================== =================================================================
-core period                           8.695 ns at slow (1.08 V, 125 C), hold also at fast (1.32 V, -40 C)
+===================================== ================================ ================================
+item                                  115 MHz grade                    133 MHz grade
+===================================== ================================ ================================
+core period (``clk`` in ``func``)     8.695 ns                         7.5 ns
+corners                               setup at slow (1.08 V, 125 C), hold also at fast (1.32 V, -40 C)
 on-chip variation                     5%, early and late
 uncertainty                           0.25 ns setup, 0.05 ns hold
-APB period                            20 ns
-crossings and asynchronous resets     ``set_max_delay`` 8.0 ns with ``-ignore_clock_latency``, no hold
+APB period, both clocks in ``shift``  20 ns, 40 ns                     the same
+crossings and asynchronous resets     ``set_max_delay`` 8.0 ns         ``set_max_delay`` 7.5 ns
+                                      with ``-ignore_clock_latency``,  in both modes
+                                      no hold
 clock drivers                         ``sg13g2_buf_8``
 other drivers and loads               ``sg13g2_buf_4``, 20 fF on outputs
-===================================== =================================================================
+===================================== ================================ ================================
 
-The 8.0 ns bound is shorter than one core period, so held address and data settle well before the toggle that
-announces them has passed its synchronizer.
+The 8.0 ns bound is shorter than one 115 MHz period, so held address and data settle well before the toggle that
+announces them has passed its synchronizer. The 133 MHz grade bounds every crossing and reset at one fast period,
+7.5 ns, in ``func`` and ``shift`` alike, because its limits allow no longer ``set_max_delay``.
+
+Both grades are signed off on the same layouts (section "Release 1.2"). The grade's constraints are not written by
+hand. ``scripts/grade.py`` derives them from the 115 MHz files by changing the ``clk`` period in ``func`` and every
+``set_max_delay`` bound, and nothing else, so port delays stay the same in ns: the chip's neighbours do not get faster
+with the core. Its check compares the grade's files with what their sources give and the 115 MHz files with their
+release 1.0 contents.
 
 Port budgets
 ------------
@@ -344,13 +354,16 @@ The partition's budgets follow from the top's. A line port passes the top on a b
 about 0.3 ns, so the partition sees 3.5 + 0.3 = 3.8 ns. Every east-edge port is registered on both sides, and the
 top's register sits beside the partition in the east column. Its 2.5 ns cover clock-to-output, up to about 300 um of
 wire and a buffer, and leave the partition 8.695 - 2.5 - 0.25 = 5.9 ns to its first or from its last register.
+At 133 MHz the top keeps its 2.5 ns, and the partition's side shrinks to 7.5 - 2.5 - 0.25 = 4.75 ns.
 
 SRAM read path
 --------------
 
 The read takes up to 6.7 ns at the slow corner, 7.04 ns with 5% variation. Against 8.695 ns less 0.25 ns of
 uncertainty that leaves 1.41 ns for the wire to the capture register and its setup, and the early SRAM clock adds about
-0.5 ns. Nothing else fits in stage 3, so the capture registers must sit at the strip's pins.
+0.5 ns. Nothing else fits in stage 3, so the capture registers must sit at the strip's pins. At 7.5 ns the same read
+leaves 7.25 - 7.04 = 0.21 ns before the early clock, and the routed partition reads +0.370 ns there (R15). No faster
+grade is possible without a new pipeline stage after the SRAM.
 
 Stage margins
 -------------
@@ -550,7 +563,10 @@ file                           contents
    the marks are cleared from the final database. Fill cells are joined to the supply nets again.
 8. Figures. ``make eco-top`` prints the edit's log of changes, the proof, both stages' timing before and after, the
    chain lengths and the figures against the goals: cells added, removed, resized and moved, nets rerouted and the
-   die area.
+   die area. It then compares the configuration's ``[frozen]`` exceptions, a list kept by hand, with the edit's
+   table of changes (``flow/cep_eco/frozen_list.py``). Each new register, new clock buffer and removed cell must be
+   matched by an exception and each exception must match one of them, or the stage stops (``make eco-frozen-bad``
+   leaves one removed gate out and adds an unchanged cell).
 
 The configuration includes the level's locked limits unchanged and adds nothing that loosens them. Its ``files`` name
 the ECO's DEF and GDS and the patched copy's netlist, and its ``design`` names the patched copy's design description,
@@ -565,3 +581,64 @@ global route that an incremental ECO does not redo, so they keep the frozen layo
 
 A timing fix needs no patch and no comparison: its script edits the database directly (a buffer or a resize on one
 path) and the same last steps, configuration and checks follow. Runs R13 and R14 record release 1.1.
+
+Release 1.2: the 133 MHz grade
+==============================
+
+Release 1.2 adds a 133 MHz grade to the layouts of release 1.1, so that one GDS serves both grades. The RTL, both
+testbenches and the 1.1 function stay as they are. The grade's figures are those of section "Timing budget", and
+its files are generated from the 115 MHz ones:
+
+=================================== ===================================================================================
+file                                contents
+=================================== ===================================================================================
+``constraints/*_133_*.sdc``         ``func`` and ``shift`` constraints of both levels, ``clk`` at 7.5 ns and every
+                                    bound at 7.5 ns
+``designs/*_133.json``              design descriptions with the core clock at 7.5 ns, so the benches run at that
+                                    period
+``signoff/cep_part_133.toml``,      sign-off configurations of the partition and of the 1.1 top with the grade's
+``signoff/cep_top_eco_133.toml``    locked limits; the top's ``levels`` check reads the partition's run at the grade
+=================================== ===================================================================================
+
+Each class of path was measured at 7.5 ns before anything was named to change (R15). The forecast of about -0.21 ns
+in flat timing took 1.195 ns from R14's worst flat path, but that path is the removal of ``rst_n`` at a partition's
+reset synchronizer, which a ``set_max_delay`` bounds and which loses only 0.5 ns. Measured, every class passes at
+both levels and in flat timing, in both modes and at both corners:
+
+=========================== ============ ============ ============ ===========================================
+worst setup slack at 7.5 ns partition    top (views)  flat         path
+=========================== ============ ============ ============ ===========================================
+inside a partition          +1.054       \-           +1.054       ``u_buffer_mgr`` sample to adder
+partition to top            \-           +4.235       +4.274       ``ing_ready`` to ``u_dispatch.ready_seen``
+top to partition            \-           +3.459       +3.451       ``u_dispatch.ing_data`` to ``ing_data_q``
+inside the top              \-           +0.216       +0.216       1.1 counter ``short_count[0]`` to ``[2]``
+SRAM reads                  +0.370       +0.726       +0.370       jitter buffer ``A_DOUT`` to ``rdata``
+input ports                 +2.113       +0.815       +0.847       scan and ``pkt_out_tready`` ports
+output ports                +2.343       +0.512       +0.550       ``scan_out`` through the partitions
+crossings (clk and pclk)    \-           +5.119       +5.119       ``u_apb.result_error`` to ``prdata``
+resets                      +2.252       +1.018       +0.487       ``rst_n`` to ``u_part3``'s synchronizer
+=========================== ============ ============ ============ ===========================================
+
+The figures are for ``func`` at the slow corner, the worst of the four mode and corner pairs. Hold does not depend
+on the period and is 1.1's. Since no level and no flat path misses, release 1.2 makes no timing ECO: its layouts are
+the 1.0 partition (``final.def`` 96038f5c1c97) and the 1.1 top (736c824872b3), which ``make release-1-2`` checks by
+hash, and each is signed off at both grades on the same ``final.def``. No level changes, so no ``[frozen]`` table and
+no ECO goals apply. A timing ECO would follow section "Changes after freeze": a scripted stage on the routed
+database of the level that holds the fix, reading a named list of target endpoints from that level's grade sign-off
+and from flat timing, resizing and buffering with every other cell locked, and ending with flat timing at 7.5 ns.
+That stage was not built, because no endpoint needed it.
+
+Flat timing (``make flat-timing-eco-133``) is the only timing that reads the partitions' own netlists inside the
+top. On the boundary it agrees with the top's own timing through the views within 39 ps for setup and 21 ps for
+hold, the view being optimistic by at most 21 ps (partition to top, hold, slow corner) and 11 ps at the fast corner,
+where the boundary's hold slack is 0.16 ns. The views' clock insertion, which reads up to 40 ps short of the
+partition's own sign-off, is explained in "Titlis-CEP integration notes", section "Partition views inside the top".
+
+The project's own checks run on the 1.2 layouts at both grades: flat timing in both modes, the IR budget from each
+grade's sign-off power and the reset check with the core clock at each period. Scan shift runs at 25 MHz in both
+grades and the strict antenna deck reads the same GDS, so one run of each serves both. The stage endpoint check is
+not repeated at 7.5 ns. On the same layouts a new period moves global-route and sign-off slack by the same amount,
+so R12's largest optimism (0.515 and 0.770 ns, against the 0.82 ns that the 1.07 ns margin allows) already decides
+it. Testing the flow target near its margins would need a layout built at the tighter clock, which this release does
+not make. Net capacitance keeps 1.0's figures for the same reason.
+
