@@ -345,7 +345,7 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - minor
      - The check is not repeated. The plan and the correlation record say that R12's optimism decides it and that
        a test near the margins needs a layout built at the tighter clock.
-     - None in this release; stated in "Titlis-CEP correlation record", section "Stage optimism and margins".
+     - None in this release; stated in "Titlis-CEP correlation record", section "The 133 MHz grade".
    * - 33
      - If the partition changed, the plan compared it in ``equiv`` with the synthesized patched RTL, but the patched
        copy synthesizes only the top, so the check cannot run and fails.

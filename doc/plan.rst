@@ -327,7 +327,7 @@ The 8.0 ns bound is shorter than one 115 MHz period, so held address and data se
 announces them has passed its synchronizer. The 133 MHz grade bounds every crossing and reset at one fast period,
 7.5 ns, in ``func`` and ``shift`` alike, because its limits allow no longer ``set_max_delay``.
 
-Both grades are signed off on the same layouts (section "Release 1.2"). The grade's constraints are not written by
+Both grades are signed off on the same layouts (section "Release 1.2: the 133 MHz grade"). The grade's constraints are not written by
 hand. ``scripts/grade.py`` derives them from the 115 MHz files by changing the ``clk`` period in ``func`` and every
 ``set_max_delay`` bound, and nothing else, so port delays stay the same in ns: the chip's neighbours do not get faster
 with the core. Its check compares the grade's files with what their sources give and the 115 MHz files with their

@@ -12,8 +12,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's own sign-off run at this grade, which levels and power read. Without it the
+# command takes whichever run of the same layout it finds, the 133 MHz one included.
 [[macro]]
 name = "cep_part"
+report = "build/signoff/cep_part/report.json"
 lef = "build/cep_part/views/cep_part.lef"
 gds = "build/cep_part/final.gds"
 lib = { slow = "build/cep_part/views/cep_part_slow.lib", typical = "build/cep_part/views/cep_part_typ.lib", fast = "build/cep_part/views/cep_part_fast.lib" }
