@@ -325,7 +325,7 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - A timing ECO takes the failing endpoints of the level and of flat timing at 7.5 ns as a named list of
        targets and ends with a flat timing run that stops it if a target still fails. Flat timing lists its
        failing endpoints in every mode and corner (``*.failing.txt``).
-     - ``make flat-timing-eco-133``, both modes (R15, R16): no failing endpoint at any level or in flat timing, so
+     - ``make flat-timing-eco-133``, both modes (R15, R17): no failing endpoint at any level or in flat timing, so
        no timing ECO was made and the stage that would refuse a list with a failing endpoint was not built. The
        boundary classes agree between the top's view-based timing and flat timing within 39 ps.
    * - 31
@@ -335,7 +335,7 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - moderate
      - The grade has its own ``func`` and ``shift`` constraints, generated from the same sources by
        ``scripts/grade.py``, with the crossing and reset bounds at 7.5 ns in both modes.
-     - The grade's sign-off ``timing`` and ``sdc`` items in ``shift`` (R15, R16); ``make grade-check`` compares the
+     - The grade's sign-off ``timing`` and ``sdc`` items in ``shift`` (R15, R17); ``make grade-check`` compares the
        115 MHz constraints with release 1.0's by SHA-256 and ``make grade-bad`` shows a drifted source refused
        (CI).
    * - 32
@@ -351,4 +351,4 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
        copy synthesizes only the top, so the check cannot run and fails.
      - minor
      - A changed partition is compared with its own 1.0 synthesized netlist. The partition did not change.
-     - ``equiv`` of ``signoff/cep_part_133.toml``, which names the partition's own 1.0 netlist (R15, R16).
+     - ``equiv`` of ``signoff/cep_part_133.toml``, which names the partition's own 1.0 netlist (R15, R17).

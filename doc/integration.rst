@@ -17,6 +17,9 @@ and ``a6deeed1f770...`` for the top. The figures were read from the sign-off of 
 layouts, made from commit d1a4e61, whose flow is that of dbe0b4c, and R12 reproduced both ``final.def`` files exactly.
 Figures marked "hand-off of the R12 layouts" were measured by ``make handoff`` on the same files.
 
+Release 1.2 ships the layouts of release 1.1 unchanged, signed off at 115 MHz and at 133 MHz. Section "Release 1.2:
+two grades" gives what differs between the grades.
+
 Release 1.1
 ===========
 
@@ -65,6 +68,37 @@ The added cells are 213 gates of the copied cones, the 19 new scan flops, 3 cloc
 drove nothing any more. ``make handoff`` builds the 1.1 top's views from the ECO layout (``build/cep_eco/final.def``
 and ``final.gds``) and compares them with the ECO's sign-off run; the partition's views are those of 1.0. Section
 "Views" gives the comparison. Run R14 records the ECO's figures in full.
+
+Release 1.2: two grades
+=======================
+
+Release 1.2 is the 1.1 top with its 1.0 partitions, signed off at two grades of the core clock: 115 MHz (8.695 ns)
+and 133 MHz (7.5 ns). The layouts, pins, LEF, GDS, netlists, SPEF and Liberty views are the same files for both,
+since no layout changed ("Titlis-CEP plan", section "Release 1.2: the 133 MHz grade"). Only the constraints differ,
+and the chip loads the SDC of the grade it runs at:
+
+=================================== ====================================== ======================================
+item                                115 MHz grade                          133 MHz grade
+=================================== ====================================== ======================================
+``clk`` period in ``func``          8.695 ns                               7.5 ns
+``pclk``, both clocks in ``shift``  20 ns, 40 ns                           the same
+crossings and resets                ``set_max_delay`` 8.0 ns               ``set_max_delay`` 7.5 ns, both modes
+port budgets of the top             ``line*`` 3.5 ns, ``pkt_*`` 4.3 ns,    the same in ns
+                                    ``apb_*`` 9 ns
+hand-off SDC (top)                  ``cep_top_MODE_CORNER.sdc``            ``cep_top_133_MODE_CORNER.sdc``
+hand-off SDC (partition)            ``cep_part_MODE_CORNER.sdc``           ``cep_part_133_MODE_CORNER.sdc``
+LEF, GDS, netlists, SPEF, Liberty   the same files                         the same files
+sign-off configurations             ``signoff/cep_part.toml``,             ``signoff/cep_part_133.toml``,
+                                    ``signoff/cep_top_eco.toml``           ``signoff/cep_top_eco_133.toml``
+setup WNS, top / partition / flat   +1.411 / +1.565 / +0.987 ns            +0.216 / +0.370 / +0.216 ns
+hold WNS, top / partition / flat    +0.045 / +0.053 / +0.046 ns            the same
+power, typical, workload            93.32 mW (each partition 18.07 mW)     108.13 mW (each partition 20.95 mW)
+static drop, summed, VDD / VSS      0.15% / 0.22%                          0.17% / 0.25%
+=================================== ====================================== ======================================
+
+The Liberty views serve both grades, because their arcs do not depend on the period. The 133 MHz hand-off SDC bound
+the block's crossings and resets at 7.5 ns in both modes. The figures are from the
+development build of R15, on the same ``final.def`` files as the release run R17, which repeats them.
 
 Outline and pins
 ================
@@ -302,10 +336,13 @@ file                       contents                                             
 ``L_CORNER.spef``          parasitics extracted from the routed layout               slow, typ, fast
 ``L_MODE_CORNER.sdc``      the level's constraints with the clock arrivals above as  ``func`` and ``shift`` at
                            numbers, every exception with its reason                  each corner
+``L_133_MODE_CORNER.sdc``  the same for the 133 MHz grade, from the grade's          ``func`` and ``shift`` at
+                           constraints                                               each corner
 ``manifest.txt``           for each view its corner and source (DEF and GDS with     \-
                            their SHA-256), and the commit with its state
 ``comparison_L.txt``       the views' port timing and insertion delay against        slow, typ, fast
-                           sign-off
+                           sign-off, and ``comparison_L_133.txt`` against the
+                           grade's sign-off
 ========================== ========================================================= ===========================
 
 Each Liberty view is written in a session of its own, from the level's functional SDC without ``set_driving_cell``, so

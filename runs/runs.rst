@@ -91,4 +91,15 @@ R14   b678e85    cep_top   sign-off        +1.499   0        +0.045 0        0  
 R14   b678e85    cep_top   ECO, sign-off   +1.411   0        +0.045 0        0     966,554       release 1.1: SIGNOFF PASS
       (ECO)                                                                                      with frozen and goals;
                                                                                                  own checks pass
+R15   a82cd90    cep_part  sign-off at     +0.370   0        +0.053 0        0     497,142       133 MHz grade on the 1.0
+      (133 MHz)            7.5 ns                                                                partition: SIGNOFF PASS;
+                                                                                                 SRAM read the worst class
+R15   a82cd90    cep_top   sign-off at     +0.216   0        +0.045 0        0     966,554       133 MHz grade on the 1.1
+      (133 MHz)            7.5 ns                                                                top: SIGNOFF PASS; flat
+                                                                                                 +0.216 ns; no class fails,
+                                                                                                 no timing ECO
+R16   df98afc    both      sign-off at     +1.411   0        +0.045 0        0     966,554       first 1.2 release run,
+                           both grades                                                           stopped: the 115 MHz top
+                                                                                                 read the 133 MHz partition
+                                                                                                 run (power record fails)
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
