@@ -87,7 +87,11 @@ step "top sign-off, 115 MHz" make --no-print-directory THREADS="$THREADS" signof
 step "top sign-off, 133 MHz" make --no-print-directory THREADS="$THREADS" signoff-eco-133
 
 # The project's own checks
-# Net capacitance and the stage endpoints read the 1.0 global routes, which the ECO keeps.
+# Net capacitance and the stage endpoints read the 1.0 global routes, which the ECO keeps. The
+# top's endpoint check compares them with sign-off's timing of the routed 1.0 top, so that top gets
+# a timing-only run here; its whole sign-off stays outside (make signoff-top).
+step "1.0 top timing, for the stage endpoint check" \
+  signoff run signoff/cep_top.toml --only timing --out build/signoff/cep_top
 step "scan shift, partition" make --no-print-directory THREADS="$THREADS" scan-shift-part
 step "reset check, RTL of both levels" make --no-print-directory THREADS="$THREADS" xcheck
 step "own checks, 1.0 layouts" make --no-print-directory THREADS="$THREADS" own-checks-layout
