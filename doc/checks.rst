@@ -480,6 +480,29 @@ target                   figure                                                 
 
 ``make eco-top-bad`` and ``make eco-patch-bad`` refused their bad inputs on the development build of the same sources, before R14.
 
+Release 1.2 ships the same layouts, and the release run R17 ran the checks of both grades on them, with the partition's
+and the top's sign-off run of each grade:
+
+======================== ========================================================================================= =======
+target                   figure                                                                                    result
+======================== ========================================================================================= =======
+``flat-timing-eco``      ``func``: setup +0.987 ns (slow), hold +0.046 ns (fast). ``shift``: setup +5.619 ns        pass
+                         (slow), hold +0.046 ns (fast)
+``flat-timing-eco-133``  ``func``: setup +0.216 ns (slow), hold +0.046 ns (fast). ``shift``: setup +5.119 ns        pass
+                         (slow), hold +0.046 ns (fast); no failing endpoint in any mode or corner
+``ir-budget-eco``        VDD 0.05% + 0.10% = 0.15%, VSS 0.07% + 0.15% = 0.22%                                       pass
+``ir-budget-eco-133``    VDD 0.17%, VSS 0.25%, summed, at the grade's power                                        pass
+``xcheck-eco``           74,510 checks on the patched RTL and 70,097 on the ECO netlist over 4,297 core cycles     pass
+``xcheck-eco-133``       74,838 checks on the patched RTL and 70,374 on the ECO netlist over 4,329 core cycles     pass
+``scan-shift-eco``       20 chains, 28,918 flops, at 25 MHz in both grades                                         pass
+``antenna-strict-eco``   no marker, worst metal ratio 199.96, the same GDS in both grades                          pass
+``eco-mutants``          6 of 6 mutants of the 1.1 lines caught                                                    pass
+======================== ========================================================================================= =======
+
+In R17 the top's stage endpoint check stopped as not run, because ``make signoff`` had stopped signing off the
+superseded 1.0 top whose timing it reads. A timing-only sign-off run of that top in the same clone let it pass with
+R12's figures, and ``make signoff`` now makes that run first.
+
 Every endpoint of both levels meets the margin at global route, with at least 0.68 ns to spare, so the endpoint check
 shows that no endpoint that meets the margin fails sign-off, but not that a smaller margin would fail. Every bad input
 was rejected as it must be by ``make own-checks-bad`` on the same layouts, built from commit d1a4e61 before the clean

@@ -416,6 +416,27 @@ All 66 judged figures of the 1.1 top are within the bounds at the three corners;
 layout under the same SDC and at most 0.225 ns pessimistic against sign-off. These rows differ from the 1.0 top's by at
 most 12 ps (``apb_psel`` setup, in the view and at sign-off alike); the cause of that shift was not traced.
 
+For release 1.2 the hand-off writes the SDC of both grades and compares the same views with each grade's sign-off run
+(``comparison_L_133.txt`` beside ``comparison_L.txt``). The comparison now reads the clock driver's delay at the
+view's own pin, where it had read none (section "Partition views inside the top"), so the insertion rows read
+slightly over sign-off instead of under. In the release run R17:
+
+=================================== ====== ========= ========= ========= ==================
+figure (ns)                         level  corner    view      sign-off  view less sign-off
+=================================== ====== ========= ========= ========= ==================
+``clk`` insertion, latest register  part   slow      1.223     1.191     +0.033
+                                    part   typical   0.784     0.761     +0.023
+                                    part   fast      0.532     0.515     +0.017
+``clk`` insertion, latest register  top    slow      2.048     2.019     +0.029
+``pclk`` insertion, latest register top    slow      0.530     0.525     +0.005
+=================================== ====== ========= ========= ========= ==================
+
+The driver now sees the view's lumped pin capacitance rather than the routed net behind its resistance, which reads
+its delay larger than the partition's own timing does. At both grades all 63 judged figures of the partition and 66
+of the top are within the bounds. The 133 MHz tables differ from the 115 MHz ones only in setup slack, by the period's
+1.195 ns, which moves view, layout and sign-off alike (``pkt_in_tdata[0]`` setup: view 1.956, layout 1.936, sign-off
+1.940 ns).
+
 Partition views inside the top
 ------------------------------
 

@@ -102,4 +102,9 @@ R16   df98afc    both      sign-off at     +1.411   0        +0.045 0        0  
                            both grades                                                           stopped: the 115 MHz top
                                                                                                  read the 133 MHz partition
                                                                                                  run (power record fails)
+R17   10f54ca    cep_part  sign-off at     +1.565   0        +0.053 0        0     497,142       release 1.2: SIGNOFF PASS
+                           both grades     +0.370                                                at 115 and 133 MHz
+R17   10f54ca    cep_top   sign-off at     +1.411   0        +0.045 0        0     966,554       release 1.2: SIGNOFF PASS
+      (1.1 top)            both grades     +0.216                                                at both grades; own checks
+                                                                                                 pass but net capacitance
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================

@@ -2,54 +2,64 @@
 
 Titlis-CEP is the SONET/SDH circuit emulation over packet (CEP, RFC 4842) engine of a utility and railway access
 chip. It carries four OC-3/STM-1 lines, each as three STS-1 paths or one VC-4, across a packet network and back, on
-one 115 MHz core clock in IHP SG13G2. Each line has its own hardened partition (`cep_part`, four SRAMs) that turns
+one core clock in IHP SG13G2, signed off at two grades, 115 MHz and 133 MHz, on the same layout. Each line has its own hardened partition (`cep_part`, four SRAMs) that turns
 line bytes into CEP packets and plays received packets back onto the line with a fixed 7-cycle latency. The top
 (`cep_top`) dispatches ingress packets by label, adds transport headers from a template SRAM on egress and holds the
 APB registers and counters.
 
-![Release 1.1: the routed top with the 245 cells that the ECO added highlighted, in the register block in the north-east corner and in the dispatcher between partitions 1 and 2; four partitions on the west, the template SRAM in the north band (run R14)](runs/cep_top_eco.png)
+![Releases 1.1 and 1.2, which share this layout: the routed top with the 245 cells that the 1.1 ECO added highlighted, in the register block in the north-east corner and in the dispatcher between partitions 1 and 2; four partitions on the west, the template SRAM in the north band (run R14)](runs/cep_top_eco.png)
 
-Release 1.1 (commit b678e85) signs off with the sign-off command but not by the project's own definition. `make
-signoff` in a fresh clone of that commit (run R14, "R14: release 1.1 run from a clean checkout") rebuilt both levels
-of release 1.0 from the RTL to GDS with the `final.def` hashes of R12, made the release 1.1 ECO on the routed top, and
-gave SIGNOFF PASS for `cep_part`, for `cep_top` and for the ECO (`cep_top-eco`, with its `[frozen]` table and goals).
-It then ran the project's own checks, which all pass but net capacitance, and `make handoff` built the views of the
-partition and of the 1.1 top. The project counts the design as signed off only when one clean run also meets both
-flow targets, and the net capacitance target is missed at both levels: 70.8% of the partition's and 54.5% of the
-top's nets over 100 um come within 10% of extraction after global routing, against 95%, after three recorded attempts
-(see "Open items" and `signoff/pending`). The RTL of release 1.0 is frozen at commit 9b184f0 (see the plan's "Freeze
-and change control"); release 1.1 changes it only through its patch, applied to a copy in the build folder.
+Release 1.2 (commit 10f54ca) is the layout of release 1.1 signed off at both grades. It signs off with the
+sign-off command but not by the project's own definition. `make signoff` in a fresh clone of that commit (run R17,
+"R17: release 1.2 run from a clean checkout") rebuilt both levels of release 1.0 from the RTL to GDS with the
+`final.def` hashes of R12, made the release 1.1 ECO on the routed top with its own hash, and gave SIGNOFF PASS for the
+partition and for the 1.1 top at 115 MHz (`cep_part`, `cep_top-eco`) and at 133 MHz (`cep_part_133`,
+`cep_top-eco-133`), on the same `final.def` files. It then ran the project's own checks at both grades, which all
+pass but net capacitance and the top's stage endpoint check, and built the hand-off views with an SDC for each grade.
+The endpoint check stopped as not run, because `make signoff` no longer signed off the superseded 1.0 top whose
+timing it reads; a timing-only run of that top in the same clone let it pass with R12's figures, and commit 6f3ab1e
+adds that run to `make signoff` (no clean run with it was made). Each class of path was measured at
+7.5 ns before anything was changed (R15), and none failed, so release 1.2 needed no timing ECO. The project counts the
+design as signed off only when one clean run also meets both flow targets, and the net capacitance target is missed
+at both levels: 70.8% of the partition's and 54.5% of the top's nets over 100 um come within 10% of extraction after
+global routing, against 95%, after three recorded attempts (see "Open items" and `signoff/pending`). The RTL of
+release 1.0 is frozen at commit 9b184f0 (see the plan's "Freeze and change control"); release 1.1 changes it only
+through its patch, applied to a copy in the build folder, and release 1.2 does not change it.
 
 ## Targets
 
-Figures are from the release run R14 (commit b678e85); the top's are those of release 1.1, the ECO layout, unless the
-row says otherwise. Net capacitance and the stage endpoints read a global route, which the ECO does not redo, so their
-figures are those of the 1.0 layouts, which R14 rebuilt unchanged from R12.
+Figures are from the release run R17 (commit 10f54ca), on the layouts of release 1.2: the 1.0 partition and
+the 1.1 top. Where the grades share a figure, the 133 MHz column says so. Net
+capacitance and the stage endpoints read a global route, which neither the ECO nor the grade redoes, so their figures
+are those of the 1.0 layouts, which R17 rebuilt unchanged from R12.
 
-| target | required | measured | from |
-|---|---|---|---|
-| core clock, slow corner with 5% OCV | 8.695 ns, 0.25 ns setup and 0.05 ns hold uncertainty | partition: setup WNS +1.565 ns, hold WNS +0.053 ns; top 1.1: setup +1.411 ns, hold +0.045 ns (1.0: +1.499 ns, +0.045 ns); every mode and corner | sign-off |
-| flat timing across the hierarchy | both modes, slow and fast | 1.1: setup +0.987 ns (func, slow), hold +0.046 ns (func, fast); 1.0: +0.997 ns, +0.045 ns | `make flat-timing-eco`, `flat-timing` |
-| line byte latency | 7 cycles for every byte | 7 on every byte of the workload (`FIGURE line_latency_cycles 7`) on 1.0 and on 1.1 | top bench `+test=workload` |
-| 522-byte payload with its header on `pkt_out_*` | at most 71 cycles | 71 (`FIGURE packet_cycles 71`) on 1.0 and on 1.1 | top bench `+test=workload` |
-| full scan | every flop on a chain, shift at 25 MHz | partition: 4 chains, 4,808 flops; top 1.1: 20 chains, 28,918 flops through the partitions (chain 18 of 3,211); every shift simulation passes on the routed netlists | `make scan-shift-part`, `scan-shift-top`, `scan-shift-eco` |
-| clock gating | gated enables | 726 gates over 3,403 bits (partition), 1,848 over 8,259 (top, 1.0); the 1.1 counter is ungated by design, so that it can join the routed tree | R01 |
-| partition utilization | 52% | 53.6% routed (within the check's 3 points) | `make floorplan-final-part` |
-| outline | about 4 wide by 5 tall; die area goals of 1,565,000 um2 (partition) and 8,505,000 um2 (top) | 2,610 x 3,228 um (0.81); 1,549,951 and 8,426,168 um2, the 1.1 top on the 1.0 die | sign-off `goals`, `make floorplan-final-top` |
-| channels between partitions | at most 30 um | 20 um, no cells | `make floorplan-final-top` |
-| routing layers | signals Metal1 to Metal5; partition grid Metal5 and TopMetal1, top grid TopMetal2 | sign-off routing, DRC and LVS pass at both levels and on the ECO | sign-off |
-| static IR drop | under 3% per rail, shared 2.0% partition and 0.9% top | partition 0.05% (VDD) and 0.07% (VSS), top 1.1 0.10% and 0.15%; summed 0.15% and 0.22% | sign-off, `make ir-budget-eco` |
-| net capacitance after global route | within 5% in total, 10% on 95% of nets over 100 um | total +0.7% (partition) and -4.3% (top); 70.8% of 3,956 and 54.5% of 9,629 long nets within 10% (1.0 layouts): **missed** | `make net-capacitance-part`, `-top` |
-| endpoints meeting the stage margin at global route also meet sign-off | every endpoint | partition: 0 misses of 14,452, largest optimism 0.515 ns; top: 0 misses of 27,041, largest optimism 0.770 ns (1.0 layouts) | `make stage-endpoints-part`, `-top` |
-| stage margins | derived from measured optimism | 1.18 ns at placement and after the tree, 1.07 ns at global route, from both levels' largest optimism (0.92 and 0.82 ns, top) | R11, `make stage-margins` |
-| coverage and mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | partition 100%/100%, mutants 96.7%/95%; top 1.1 99.8%/99.4%, mutants 90%/95% | sign-off |
-| strict antenna deck | ratio at most 200 (220 allowed for this deck) | no gate over the allowance; worst metal ratio 196.09 (partition), 199.96 (top 1.0 and 1.1, merged with its partitions and SRAMs) | `make antenna-strict-part`, `-top`, `-eco` |
-| size | 17,000 cells a partition, 13,000 at the top | 17,751 and 30,298 at synthesis (1.1 top: 30,456), `CEP_PATHS` = 3 | R01, sign-off `size` |
-| release 1.1 ECO | at most 400 cells added, none moved, at most 1,500 nets rerouted, the 1.0 die | 245 added (72 removed, none resized), 0 moved, 568 nets rerouted, die unchanged | sign-off `frozen` and `goals` |
+| target | required | 115 MHz grade | 133 MHz grade | from |
+|---|---|---|---|---|
+| core clock, slow corner with 5% OCV | 8.695 ns or 7.5 ns, 0.25 ns setup and 0.05 ns hold uncertainty | partition: setup WNS +1.565 ns, hold +0.053 ns; top: setup +1.411 ns, hold +0.045 ns | partition: setup +0.370 ns; top: setup +0.216 ns; hold the same | sign-off, every mode and corner |
+| crossings and resets | `set_max_delay` at most 8.0 ns or 7.5 ns, both modes | 8.0 ns, met | 7.5 ns, met (worst +0.487 ns, `rst_n` into a partition, flat) | sign-off `sdc`, `slack`; flat timing |
+| flat timing across the hierarchy | both modes, slow and fast | setup +0.987 ns (func, slow), hold +0.046 ns (func, fast) | setup +0.216 ns (func, slow), hold +0.046 ns | `make flat-timing-eco`, `flat-timing-eco-133` |
+| line byte latency | 7 cycles for every byte | 7 on every byte of the workload (`FIGURE line_latency_cycles 7`) | 7, the bench at 7.5 ns | top bench `+test=workload` |
+| 522-byte payload with its header on `pkt_out_*` | at most 71 cycles | 71 (`FIGURE packet_cycles 71`) | 71 | top bench `+test=workload` |
+| full scan | every flop on a chain, shift at 25 MHz | 20 chains, 28,918 flops through the partitions (chain 18 of 3,211); partition 4 chains, 4,808 flops | the same (shift runs at 25 MHz in both grades) | `make scan-shift-part`, `scan-shift-eco` |
+| four-state reset check | no X on a control output after reset | pass on the patched RTL and the ECO netlist (4,297 core cycles) | pass at 7.5 ns (4,329 core cycles) | `make xcheck-eco`, `xcheck-eco-133` |
+| clock gating | gated enables | 726 gates over 3,403 bits (partition), 1,848 over 8,259 (top, 1.0); the 1.1 counter is ungated by design | the same | R01 |
+| partition utilization | 52% | 53.6% routed (within the check's 3 points) | the same | `make floorplan-final-part` |
+| outline | about 4 wide by 5 tall; die area goals of 1,565,000 um2 (partition) and 8,505,000 um2 (top) | 2,610 x 3,228 um (0.81); 1,549,951 and 8,426,168 um2 | the same | sign-off `goals`, `make floorplan-final-top` |
+| channels between partitions | at most 30 um | 20 um, no cells | the same | `make floorplan-final-top` |
+| routing layers | signals Metal1 to Metal5; partition grid Metal5 and TopMetal1, top grid TopMetal2 | sign-off routing, DRC and LVS pass | the same | sign-off |
+| power, typical corner, workload | reported | 93.32 mW (partitions 18.07 mW each) | 108.13 mW (partitions 20.95 mW each) | sign-off `power` |
+| static IR drop | under 3% per rail, shared 2.0% partition and 0.9% top | summed 0.15% (VDD) and 0.22% (VSS) | summed 0.17% and 0.25% | sign-off, `make ir-budget-eco`, `ir-budget-eco-133` |
+| net capacitance after global route | within 5% in total, 10% on 95% of nets over 100 um | total +0.7% (partition) and -4.3% (top); 70.8% of 3,956 and 54.5% of 9,629 long nets within 10% (1.0 layouts): **missed** | the same layouts and figures | `make net-capacitance-part`, `-top` |
+| endpoints meeting the stage margin at global route also meet sign-off | every endpoint | partition: 0 misses of 14,452, largest optimism 0.515 ns; top: 0 misses of 27,041, largest optimism 0.770 ns (1.0 layouts) | not repeated: a new period moves both slacks alike, so R12's optimism decides it (review row 32) | `make stage-endpoints-part`, `-top` |
+| stage margins | derived from measured optimism | 1.18 ns at placement and after the tree, 1.07 ns at global route | the same (the layouts are 115 MHz builds) | R11, `make stage-margins` |
+| coverage and mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | partition 100%/100%, mutants 96.7%/95%; top 1.1 99.8%/99.4%, mutants 90%/95%; 6 of 6 mutants of the 1.1 lines caught | the same benches at 7.5 ns pass | sign-off, `make eco-mutants` |
+| strict antenna deck | ratio at most 200 (220 allowed for this deck) | no gate over the allowance; worst metal ratio 196.09 (partition), 199.96 (top, merged) | the same GDS | `make antenna-strict-part`, `-eco` |
+| size | 17,000 cells a partition, 13,000 at the top | 17,751 and 30,456 at synthesis (1.0 top 30,298), `CEP_PATHS` = 3 | the same | R01, sign-off `size` |
+| release 1.1 ECO | at most 400 cells added, none moved, at most 1,500 nets rerouted, the 1.0 die | 245 added (72 removed, none resized), 0 moved, 568 nets rerouted, die unchanged | the same layout | sign-off `frozen` and `goals` at both grades |
 
 Run records are in `runs/` (the table of runs lists them); each names the commit it was made from. The correlation
-record ("Titlis-CEP correlation record") holds the wire values, the net capacitance attempts and the measured optimism
-behind these figures.
+record ("Titlis-CEP correlation record") holds the wire values, the net capacitance attempts, the measured optimism
+and the comparison of the views with flat timing behind these figures.
 
 ## Releases
 
@@ -74,6 +84,17 @@ the ECO's configuration (`signoff/cep_top_eco.toml`) and both 1.0 levels, every 
 1.1 views from `make handoff`. R13 records the first ECO run. Like 1.0, it is not signed off by the project's own
 definition, since the net capacitance target is missed.
 
+**Release 1.2: commit 10f54ca.** It adds a 133 MHz grade (7.5 ns) to the layouts of release 1.1, which do not
+change ("Titlis-CEP plan", section "Release 1.2: the 133 MHz grade"). The grade's constraints, design descriptions and
+sign-off configurations are generated by `scripts/grade.py` from the 115 MHz files (the `clk` period in `func` and
+every `set_max_delay` at 7.5 ns), and `make grade-check` compares them with their sources and the 115 MHz constraints
+with release 1.0's. R15 measured every class of path at 7.5 ns at each level and in flat timing: none fails, the
+worst being the 1.1 counter at +0.216 ns, so no timing ECO was made and `make release-1-2` only checks that the
+shipped layouts are the 1.0 partition (96038f5c1c97) and the 1.1 top (736c824872b3). Run R17 is its release run:
+SIGNOFF PASS at both grades for both levels, the own checks at both grades and the hand-off views with an SDC for each
+grade. Like 1.0 and 1.1, it is not signed off by the project's own definition, since the net capacitance target is
+missed.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -83,11 +104,11 @@ definition, since the net capacitance target is missed.
 | `tb/` | the self-checking top testbench (`cep_top_tb`) and the partition testbench (`cep_part_tb`) |
 | `model/` | the reference model (`cep_ref.py`) and the Murphi models of the receive ordering rules |
 | `tests/cases/` | vectors and bad inputs the project writes, with their generators |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`), the 133 MHz grade's generated from them (`*_133_*.sdc`), and the SHA-256 of release 1.0's |
 | `flow/` | the layout flow's settings and Tcl hooks for both levels, the kit set-up generator, and the release 1.1 ECO stage (`functional_eco.mk`, `cep_eco/`) |
-| `scripts/` | CI steps, the floorplan check, the scan shift and reset simulations |
-| `signoff/` | sign-off configurations, locked limits and the list of open items (`pending`) |
-| `designs/` | design descriptions read by the sign-off command |
+| `scripts/` | CI steps, the grade generator (`grade.py`), the floorplan check, timing by class of path, the scan shift and reset simulations |
+| `signoff/` | sign-off configurations of both grades, locked limits and the list of open items (`pending`) |
+| `designs/` | design descriptions read by the sign-off command, the grade's with the core clock at 7.5 ns |
 | `doc/` | specification (`interface.rst`, `plan.rst`), design review, integration notes, model and check notes, and the correlation record (wire values, net capacitance, stage margins, views against sign-off) |
 | `runs/` | run records, figures and pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -102,25 +123,31 @@ The project needs the tools named in `tools/README.rst`, the IHP SG13G2 kit in `
 which runs the reference model's self-test, `signoff run --only lock,design,bench,coverage` for both levels (with
 mutants on the partition's bench), the release 1.1 patch on a copy of the sources (and a stale copy of it that must
 fail), the patched model's self-test and `signoff run --only lock,design,bench` of the release 1.1 configuration, the
-partition through global and detailed placement with its checks (unmatched constraints, unconstrained endpoints,
-macros, supplies, floorplan and scan targets, and their bad inputs), an equivalence proof of the placed partition
-against the RTL, and `signoff run --early` on the placed partition and on the top's netlist. It took 14 minutes on 8
-threads from a clean clone with an empty home folder and a bare `PATH`, with `lock` comparing the locked limits
-(commit 91c0028).
+133 MHz grade's files against their sources (and a drifted source that must fail) and `signoff run --only
+lock,design,bench` of both grade configurations with the benches at 7.5 ns, the partition through global and
+detailed placement with its checks (unmatched constraints, unconstrained endpoints, macros, supplies, floorplan and
+scan targets, and their bad inputs), an equivalence proof of the placed partition against the RTL, and `signoff run
+--early` on the placed partition and on the top's netlist. The sign-off command's bench checks run side by side. It
+took 8 minutes on 8 threads from a clean clone with an empty home folder and a bare `PATH`, with `lock`
+comparing the locked limits (commit d477252, beside a release run).
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make place-part`, `make route-part`, `make signoff-part` | partition through placement, to GDS, and its whole sign-off |
 | `make abstract-part`, `make place-top`, `make route-top`, `make signoff-top` | partition views for the top, the top through placement and to GDS, and its whole sign-off |
-| `make signoff` | both 1.0 levels from the RTL to GDS, the release 1.1 ECO on the routed top, the sign-off command on each of the three, and the project's own checks, with the strict antenna decks in the background |
-| `make eco-source`, `make eco-synth`, `make eco-top`, `make signoff-eco` | release 1.1: the patched copy of the sources, its synthesis, the ECO on the routed 1.0 top (it checks both 1.0 `final.def` hashes first) and its whole sign-off (`signoff/cep_top_eco.toml`); `make eco-top-bad` and `make eco-patch-bad` show the stage refusing bad inputs, `make eco-picture` draws the added cells |
+| `make signoff` | release 1.2 from a clean checkout: both 1.0 levels from the RTL to GDS, the release 1.1 ECO on the routed top, the sign-off command on the partition and the 1.1 top at both grades one at a time, the project's own checks at both grades, the mutants of the 1.1 lines and the hand-off views, with the strict antenna decks in the background |
+| `make signoff-part-133`, `make signoff-eco-133`, `make release-1-2` | the partition's and the 1.1 top's sign-off at 133 MHz (`signoff/cep_part_133.toml`, `cep_top_eco_133.toml`), and the check that the shipped layouts are the 1.0 partition and the 1.1 top by their DEF hashes |
+| `make own-checks-eco-133`, `make timing-classes-133`, `make grade-check` | flat timing, the IR budget and the reset check at 133 MHz; each level's timing by class of path at 7.5 ns; the grade's files against their sources (`make grade-bad` shows a drifted source refused) |
+| `make signoff-top`, `make scan-shift-top`, `make own-checks` | the superseded 1.0 top, outside `make signoff` since release 1.2 does not ship it: its whole sign-off, the scan shift of its netlist, and every own check of release 1.0 (flat timing, IR budget and strict antenna deck of the 1.0 top among them) |
+| `make eco-source`, `make eco-synth`, `make eco-top`, `make signoff-eco` | release 1.1: the patched copy of the sources, its synthesis, the ECO on the routed 1.0 top (it checks both 1.0 `final.def` hashes first, and its `[frozen]` exceptions against its table of changes at the end) and its whole sign-off (`signoff/cep_top_eco.toml`); `make eco-top-bad`, `make eco-patch-bad` and `make eco-frozen-bad` show the stage refusing bad inputs, `make eco-picture` draws the added cells |
+| `make eco-mutants` | six mutants of the lines that release 1.1 adds, each of which the patched top testbench must fail with its own message; `make eco-mutants-bad` shows an unchanged line reported as a survivor |
 | `make own-checks-eco`, `make antenna-strict-eco` | scan shift against the ECO's chain record, the four-state reset check on the patched RTL and the ECO netlist, flat timing and the IR budget of the ECO layout; the strict antenna deck on its GDS |
-| `make own-checks` | flat timing, IR budget, net capacitance, stage endpoints, the final floorplans and the strict antenna deck of release 1.0 ("Titlis-CEP checks of our own"); `make own-checks-quick` leaves out the antenna deck, and `make own-checks-bad` runs every bad input |
+| `make own-checks-layout`, `make own-checks-bad` | net capacitance, stage endpoints and the final floorplans of the 1.0 layouts, which release 1.2 keeps ("Titlis-CEP checks of our own"); every bad input of the own checks |
 | `make stage-margins` | each stage's setup margin from the optimism measured on both routed levels (`flow/stage_margins.tcl`) |
 | `make scan-shift-part`, `make scan-shift-top`, `make xcheck` | scan shift through every chain of each level; four-state reset check of both levels |
 | `make rc-fit` | per-layer wire capacitance fitted to the extraction of both routed levels (`flow/rc_fitted.tcl`) |
-| `make handoff` | hand-off views of the partition and of the release 1.1 top (the ECO layout) from the signed-off layouts, with a manifest and a comparison against sign-off ("Titlis-CEP integration notes"); `make handoff-bad` shows its checks failing on bad inputs |
+| `make handoff` | hand-off views of the partition and of the release 1.2 top (the 1.1 ECO layout) from the signed-off layouts, with an SDC of each grade, a manifest and a comparison against each grade's sign-off ("Titlis-CEP integration notes"); `make handoff-bad` shows its checks failing on bad inputs |
 | `make model` | the receive ordering models (needs `apt-get install rumur`; outside CI) |
 
 ## Open items
@@ -135,9 +162,10 @@ Other targets:
   the margin asks, so the endpoint check tests the margins only weakly. The placement and global-route estimates keep
   the platform's via resistance (a tenth of the kit's), whose share of the optimism was not measured.
 - Mutants of the top: the bench catches 27 of the whole draw's 30 and 19 of the control draw's 20, on 1.0 (R12) and
-  on the patched 1.1 sources alike (R14). The draw put no mutant into the lines that release 1.1 adds; six mutants of
-  those lines made by hand (saturation, the read that keeps a drop, the 0x010 decode, its error flag, the whole-label
-  flag and the short-drop condition) were each failed by the `drops` run in a probe outside the make targets (R14).
+  on the patched 1.1 sources alike (R14, R17). The draw put no mutant into the lines that release 1.1 adds; six
+  mutants of those lines (saturation, the clear on read, the short-packet decision, the 0x010 decode, its error flag
+  and the whole-label term of `UNKNOWN_LABEL`) are built by `make eco-mutants`, and the patched bench fails each with
+  its own message.
   Of the survivors, whole-draw 18 is proved equal to the RTL at the packetizer's ports (`make mutant-proof-put-neg`). Whole-draw
   0 and control 101 have no test and their proofs ended without an answer, and whole-draw 1 (a counter event bit
   without reset) has no test and its proof was refused or undecided, so all three stay listed survivors (R10).
@@ -150,3 +178,16 @@ Other targets:
 - Release 1.1: the equivalence tool's diagnosis once left a differing point out of its list, so the ECO's reader takes
   the sweep's own list of compare points; the stage then proves the edited database equal to the new netlist, and
   sign-off's `equiv` passes on the result.
+- Release 1.2: no timing ECO was needed, so the timing ECO stage that the plan describes (targets from the grade's
+  sign-off and flat timing, a flat timing run that stops it on a failing target) was not built, and its refusals of a
+  bad start and of a list it cannot meet were never shown.
+- Release 1.2: the top's own timing reads the partitions through their views, which are optimistic against flat
+  timing by up to 21 ps on hold from a partition to the top (slow corner) and 11 ps at the fast corner, where flat
+  timing has 0.161 ns there (R15). Flat timing runs with every sign-off at both grades.
+- Release 1.2: the margin to 7.5 ns is small in three places, the 1.1 counter (+0.216 ns), the partition's SRAM read
+  (+0.370 ns) and the reset removal into a partition (+0.487 ns, flat). The stage endpoint check is not repeated at
+  7.5 ns, since on the same layouts it cannot fail; no layout was built at the tighter clock.
+- Release 1.2: `make signoff` at the release commit 10f54ca left the top's stage endpoint check not run (R17). The
+  timing-only run of the 1.0 top that it needs was added at 6f3ab1e and run once by hand in R17's clone, but the whole
+  `make signoff` has not been run again with it.
+
