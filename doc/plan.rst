@@ -327,11 +327,11 @@ The 8.0 ns bound is shorter than one 115 MHz period, so held address and data se
 announces them has passed its synchronizer. The 133 MHz grade bounds every crossing and reset at one fast period,
 7.5 ns, in ``func`` and ``shift`` alike, because its limits allow no longer ``set_max_delay``.
 
-Both grades are signed off on the same layouts (section "Release 1.2: the 133 MHz grade"). The grade's constraints are not written by
-hand. ``scripts/grade.py`` derives them from the 115 MHz files by changing the ``clk`` period in ``func`` and every
-``set_max_delay`` bound, and nothing else, so port delays stay the same in ns: the chip's neighbours do not get faster
-with the core. Its check compares the grade's files with what their sources give and the 115 MHz files with their
-release 1.0 contents.
+Both grades are signed off on the same layouts (section "Release 1.2: the 133 MHz grade"). The grade's constraints are
+not written by hand. ``scripts/grade.py`` derives them from the 115 MHz files by changing the ``clk`` period in
+``func`` and every ``set_max_delay`` bound, and nothing else, so port delays stay the same in ns: the chip's
+neighbours do not get faster with the core. Its check compares the grade's files with what their sources give and the
+115 MHz files with their release 1.0 contents.
 
 Port budgets
 ------------
@@ -640,5 +640,4 @@ grades and the strict antenna deck reads the same GDS, so one run of each serves
 not repeated at 7.5 ns. On the same layouts a new period moves global-route and sign-off slack by the same amount,
 so R12's largest optimism (0.515 and 0.770 ns, against the 0.82 ns that the 1.07 ns margin allows) already decides
 it. Testing the flow target near its margins would need a layout built at the tighter clock, which this release does
-not make. Net capacitance keeps 1.0's figures for the same reason.
-
+not make. Net capacitance keeps 1.0's figures for the same reason. Runs R15 to R17 record release 1.2.
