@@ -107,4 +107,10 @@ R17   10f54ca    cep_part  sign-off at     +1.565   0        +0.053 0        0  
 R17   10f54ca    cep_top   sign-off at     +1.411   0        +0.045 0        0     966,554       release 1.2: SIGNOFF PASS
       (1.1 top)            both grades     +0.216                                                at both grades; own checks
                                                                                                  pass but net capacitance
+R18   741b268    both      sign-off,       +1.565   0        +0.053 0        0     497,142       release run on a new
+                           stopped in      +1.411            +0.045                966,554       machine, stopped at the
+                           the 133 MHz                                                           session limit: hashes
+                           top                                                                   match, PASS for both
+                                                                                                 grades of the partition
+                                                                                                 and 115 MHz of the top
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================

@@ -18,7 +18,7 @@ partition and for the 1.1 top at 115 MHz (`cep_part`, `cep_top-eco`) and at 133 
 pass but net capacitance and the top's stage endpoint check, and built the hand-off views with an SDC for each grade.
 The endpoint check stopped as not run, because `make signoff` no longer signed off the superseded 1.0 top whose
 timing it reads; a timing-only run of that top in the same clone let it pass with R12's figures, and commit 6f3ab1e
-adds that run to `make signoff` (no clean run with it was made). Each class of path was measured at
+adds that run to `make signoff` (no clean run with it has reached its end; R18 was stopped before it). Each class of path was measured at
 7.5 ns before anything was changed (R15), and none failed, so release 1.2 needed no timing ECO. The project counts the
 design as signed off only when one clean run also meets both flow targets, and the net capacitance target is missed
 at both levels: 70.8% of the partition's and 54.5% of the top's nets over 100 um come within 10% of extraction after
@@ -188,6 +188,9 @@ Other targets:
   (+0.370 ns) and the reset removal into a partition (+0.487 ns, flat). The stage endpoint check is not repeated at
   7.5 ns, since on the same layouts it cannot fail; no layout was built at the tighter clock.
 - Release 1.2: `make signoff` at the release commit 10f54ca left the top's stage endpoint check not run (R17). The
-  timing-only run of the 1.0 top that it needs was added at 6f3ab1e and run once by hand in R17's clone, but the whole
-  `make signoff` has not been run again with it.
+  timing-only run of the 1.0 top that it needs was added at 6f3ab1e and run once by hand in R17's clone, but no
+  whole `make signoff` with it has run to its end. R18, from a clean clone of 741b268 on a newly provisioned and slower
+  machine, rebuilt all three layouts with their hashes and gave SIGNOFF PASS for the partition at both grades and
+  the 1.1 top at 115 MHz, with R17's figures, and was stopped after 2 h 56 min in the top's 133 MHz sign-off, before
+  that step; on that machine the whole run is estimated at about 4 h 20 min.
 
