@@ -312,15 +312,18 @@ Timing budget
 item                                  115 MHz grade                    133 MHz grade
 ===================================== ================================ ================================
 core period (``clk`` in ``func``)     8.695 ns                         7.5 ns
-corners                               setup at slow (1.08 V, 125 C), hold also at fast (1.32 V, -40 C)
-on-chip variation                     5%, early and late
-uncertainty                           0.25 ns setup, 0.05 ns hold
+corners                               setup at slow (1.08 V, 125 C),   the same
+                                      hold also at fast (1.32 V,
+                                      -40 C)
+on-chip variation                     5%, early and late               the same
+uncertainty                           0.25 ns setup, 0.05 ns hold      the same
 APB period, both clocks in ``shift``  20 ns, 40 ns                     the same
 crossings and asynchronous resets     ``set_max_delay`` 8.0 ns         ``set_max_delay`` 7.5 ns
                                       with ``-ignore_clock_latency``,  in both modes
                                       no hold
-clock drivers                         ``sg13g2_buf_8``
-other drivers and loads               ``sg13g2_buf_4``, 20 fF on outputs
+clock drivers                         ``sg13g2_buf_8``                 the same
+other drivers and loads               ``sg13g2_buf_4``, 20 fF on       the same
+                                      outputs
 ===================================== ================================ ================================
 
 The 8.0 ns bound is shorter than one 115 MHz period, so held address and data settle well before the toggle that

@@ -16,8 +16,8 @@ Sign-off configuration of the top
 crossings                                                  scheme          why it is safe
 ========================================================== =============== =========================================
 ``rst_n`` and ``presetn`` into the four reset catches      reset           asserted asynchronously, released through
-(``u_core_reset``, ``u_apb_reset``, ``u_apb.u_core_catch``,                 two stages in each domain
-``u_apb.u_apb_catch``)
+(``u_core_reset``, ``u_apb_reset``,                                        two stages in each domain
+``u_apb.u_core_catch``, ``u_apb.u_apb_catch``)
 ``rst_n`` into ``u_part0`` to ``u_part3``                  other           each partition's own reset synchronizer,
                                                                            judged by the partition's crossings check
 ``u_apb.request``, ``u_apb.acknowledge``,                  synchroniser    two-stage synchronizers

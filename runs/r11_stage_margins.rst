@@ -73,16 +73,16 @@ so views extracted from it ran 41 to 48 ps early). Both levels were laid out aga
 threads, signed off for ``slack`` and ``electrical`` and timed at each stage. ``flow/stage_margins.py`` then wrote
 ``flow/stage_margins.tcl`` (``make stage-margins``), which the kit set-up reads:
 
-============== ============================ ============================= =============== =========
-stage          largest optimism, partition  largest optimism, top         margin          was
-============== ============================ ============================= =============== =========
-placement      not measured                 not measured                  1.18 ns         0.98 ns
-tree           0.290 ns                     0.920 ns                      1.18 ns         0.98 ns
+============== ============================ ============================== =============== =========
+stage          largest optimism, partition  largest optimism, top          margin          was
+============== ============================ ============================== =============== =========
+placement      not measured                 not measured                   1.18 ns         0.98 ns
+tree           0.290 ns                     0.920 ns                       1.18 ns         0.98 ns
                (``A_BM[36]`` of an SRAM)    (``u_dispatch.ing_data[255]``)
-global route   0.515 ns                     0.816 ns                      1.07 ns         0.92 ns
+global route   0.515 ns                     0.816 ns                       1.07 ns         0.92 ns
                (``u_packetizer.assembly``)  (``u_dispatch.target_header``)
-sign-off       \-                           \-                            0.25 ns         0.25 ns
-============== ============================ ============================= =============== =========
+sign-off       \-                           \-                             0.25 ns         0.25 ns
+============== ============================ ============================== =============== =========
 
 Each margin is the sign-off uncertainty plus the larger level's optimism, rounded up to 10 ps. Placement runs on
 ideal clocks, so its optimism against sign-off says little, and it takes the tree's margin as before. The top's
