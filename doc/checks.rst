@@ -480,7 +480,7 @@ target                   figure                                                 
 
 ``make eco-top-bad`` and ``make eco-patch-bad`` refused their bad inputs on the development build of the same sources, before R14.
 
-Release 1.2 ships the same layouts, and the release run R17 ran the checks of both grades on them, with the partition's
+Release 1.2 ships the same layouts, and the release run R19 ran the checks of both grades on them, with the partition's
 and the top's sign-off run of each grade:
 
 ======================== ========================================================================================= =======
@@ -499,9 +499,10 @@ target                   figure                                                 
 ``eco-mutants``          6 of 6 mutants of the 1.1 lines caught                                                    pass
 ======================== ========================================================================================= =======
 
-In R17 the top's stage endpoint check stopped as not run, because ``make signoff`` had stopped signing off the
-superseded 1.0 top whose timing it reads. A timing-only sign-off run of that top in the same clone let it pass with
-R12's figures, and ``make signoff`` now makes that run first.
+The stage endpoint checks of the 1.0 layouts ran in the same release run: 0 misses among the partition's 14,452 and
+the top's 27,041 endpoints, largest optimism 0.515 and 0.770 ns, R12's figures. The top's check reads sign-off's
+timing of the superseded 1.0 top, so ``make signoff`` makes a timing-only sign-off run of that top first. In the
+earlier release run R17, made before that step was added, the top's check stopped as not run.
 
 Every endpoint of both levels meets the margin at global route, with at least 0.68 ns to spare, so the endpoint check
 shows that no endpoint that meets the margin fails sign-off, but not that a smaller margin would fail. Every bad input

@@ -325,9 +325,9 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - A timing ECO takes the failing endpoints of the level and of flat timing at 7.5 ns as a named list of
        targets and ends with a flat timing run that stops it if a target still fails. Flat timing lists its
        failing endpoints in every mode and corner (``*.failing.txt``).
-     - ``make flat-timing-eco-133``, both modes (R15, R17): no failing endpoint at any level or in flat timing, so
-       no timing ECO was made and the stage that would refuse a list with a failing endpoint was not built. The
-       boundary classes agree between the top's view-based timing and flat timing within 39 ps.
+     - ``make flat-timing-eco-133``, both modes (R15, R17, R19): no failing endpoint at any level or in flat
+       timing, so no timing ECO was made and the stage that would refuse a list with a failing endpoint was not
+       built. The boundary classes agree between the top's view-based timing and flat timing within 39 ps.
    * - 31
      - The grade's limit holds every ``set_max_delay`` to 7.5 ns in every mode, and the top's ``shift``
        constraints bound both crossings at 8.0 ns, while the plan changed only the period and derived budgets and
@@ -335,9 +335,9 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - moderate
      - The grade has its own ``func`` and ``shift`` constraints, generated from the same sources by
        ``scripts/grade.py``, with the crossing and reset bounds at 7.5 ns in both modes.
-     - The grade's sign-off ``timing`` and ``sdc`` items in ``shift`` (R15, R17); ``make grade-check`` compares the
-       115 MHz constraints with release 1.0's by SHA-256 and ``make grade-bad`` shows a drifted source refused
-       (CI).
+     - The grade's sign-off ``timing`` and ``sdc`` items in ``shift`` (R15, R17, R19); ``make grade-check``
+       compares the 115 MHz constraints with release 1.0's by SHA-256 and ``make grade-bad`` shows a drifted source
+       refused (CI).
    * - 32
      - The plan repeated the stage endpoint check at 7.5 ns on the 1.0 global-route databases as a test near the
        margins. On the same layouts a new period moves global-route and sign-off slack alike, so the largest
@@ -351,4 +351,4 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
        copy synthesizes only the top, so the check cannot run and fails.
      - minor
      - A changed partition is compared with its own 1.0 synthesized netlist. The partition did not change.
-     - ``equiv`` of ``signoff/cep_part_133.toml``, which names the partition's own 1.0 netlist (R15, R17).
+     - ``equiv`` of ``signoff/cep_part_133.toml``, which names the partition's own 1.0 netlist (R15, R17, R19).

@@ -98,7 +98,7 @@ static drop, summed, VDD / VSS      0.15% / 0.22%                          0.17%
 
 The Liberty views serve both grades, because their arcs do not depend on the period. The 133 MHz hand-off SDC bound
 the block's crossings and resets at 7.5 ns in both modes. The figures are from the
-development build of R15, on the same ``final.def`` files as the release run R17, which repeats them.
+development build of R15, on the same ``final.def`` files as the release runs R17 and R19, which repeat them.
 
 Outline and pins
 ================
@@ -419,7 +419,7 @@ most 12 ps (``apb_psel`` setup, in the view and at sign-off alike); the cause of
 For release 1.2 the hand-off writes the SDC of both grades and compares the same views with each grade's sign-off run
 (``comparison_L_133.txt`` beside ``comparison_L.txt``). The comparison now reads the clock driver's delay at the
 view's own pin, where it had read none (section "Partition views inside the top"), so the insertion rows read
-slightly over sign-off instead of under. In the release run R17:
+slightly over sign-off instead of under. In the release run R19 (the same figures as R17):
 
 =================================== ====== ========= ========= ========= ==================
 figure (ns)                         level  corner    view      sign-off  view less sign-off

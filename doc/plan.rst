@@ -643,4 +643,4 @@ grades and the strict antenna deck reads the same GDS, so one run of each serves
 not repeated at 7.5 ns. On the same layouts a new period moves global-route and sign-off slack by the same amount,
 so R12's largest optimism (0.515 and 0.770 ns, against the 0.82 ns that the 1.07 ns margin allows) already decides
 it. Testing the flow target near its margins would need a layout built at the tighter clock, which this release does
-not make. Net capacitance keeps 1.0's figures for the same reason. Runs R15 to R17 record release 1.2.
+not make. Net capacitance keeps 1.0's figures for the same reason. Runs R15 to R19 record release 1.2.

@@ -113,4 +113,11 @@ R18   741b268    both      sign-off,       +1.565   0        +0.053 0        0  
                            top                                                                   match, PASS for both
                                                                                                  grades of the partition
                                                                                                  and 115 MHz of the top
+R19   c82dd8d    cep_part  sign-off at     +1.565   0        +0.053 0        0     497,142       release 1.2, whole run:
+                           both grades     +0.370                                                SIGNOFF PASS at 115 and
+                                                                                                 133 MHz
+R19   c82dd8d    cep_top   sign-off at     +1.411   0        +0.045 0        0     966,554       release 1.2: SIGNOFF PASS
+      (1.1 top)            both grades     +0.216                                                at both grades; own checks
+                                                                                                 pass but net capacitance;
+                                                                                                 stage endpoints pass
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
