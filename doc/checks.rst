@@ -505,12 +505,13 @@ timing of the superseded 1.0 top, so ``make signoff`` makes a timing-only sign-o
 earlier release run R17, made before that step was added, the top's check stopped as not run.
 
 Every endpoint of both levels meets the margin at global route, with at least 0.68 ns to spare, so the endpoint check
-shows that no endpoint that meets the margin fails sign-off, but not that a smaller margin would fail. Every bad input
-was rejected as it must be by ``make own-checks-bad`` on the same layouts, built from commit d1a4e61 before the clean
-run. ``flat-timing-bad`` reads the top's placed netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make
-place-top`` had been run there, and then passed (setup -20.531 ns on ideal clocks). ``eco-stage-bad`` mended its
-broken copy of these layouts with 98 changes, routed with no violation. The broken scan chain was rejected by ``make
-scan-shift-part-bad``.
+shows that no endpoint that meets the margin fails sign-off, but not that a smaller margin would fail. Every bad
+input was rejected as it must be by ``make own-checks-bad`` on the same layouts, built from commit d1a4e61 before the
+clean run, and again on the build of the release run R19, in its clone (R20, with ``eco-top-bad``, ``eco-patch-bad``,
+``handoff-bad``, ``eco-mutants-bad`` and ``scan-shift-part-bad``). ``flat-timing-bad`` reads the top's placed
+netlist, so it stopped with ``FLAT TIMING NOT RUN`` until ``make place-top`` had been run there, and then passed
+(setup -20.531 ns on ideal clocks). ``eco-stage-bad`` mended its broken copy of these layouts with 98 changes, routed
+with no violation. The broken scan chain was rejected by ``make scan-shift-part-bad``.
 
 ``eco-stage-bad`` was first run at commit 9bd98b9 on the layouts of R06, where it passed in about a minute
 on two threads. The broken copy read setup -1.639 ns at the slow corner, hold -0.289 ns (slow) and -0.127 ns (fast),

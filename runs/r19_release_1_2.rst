@@ -114,7 +114,7 @@ Not run
 
 The whole sign-off of the superseded 1.0 top (``make signoff-top``), which release 1.2 does not ship, and ``make
 own-checks-bad``, whose bad inputs ran on the development build (``eco-frozen-bad``, ``grade-bad``, ``eco-top-bad``,
-``handoff-bad``, ``eco-mutants-bad``), not in this run.
+``handoff-bad``, ``eco-mutants-bad``), not in this run. They ran after it on this run's build, in R20.
 
 Time
 ----

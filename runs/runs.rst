@@ -120,4 +120,8 @@ R19   c82dd8d    cep_top   sign-off at     +1.411   0        +0.045 0        0  
       (1.1 top)            both grades     +0.216                                                at both grades; own checks
                                                                                                  pass but net capacitance;
                                                                                                  stage endpoints pass
+R20   c82dd8d    both      bad inputs      \-       \-       \-     \-       \-    \-            every bad input refused on
+                           on R19's build                                                        the release build: own
+                                                                                                 checks 9 of 9, ECO, patch,
+                                                                                                 hand-off, mutants, scan
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================

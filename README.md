@@ -187,7 +187,8 @@ Other targets:
 - Release 1.2: the margin to 7.5 ns is small in three places, the 1.1 counter (+0.216 ns), the partition's SRAM read
   (+0.370 ns) and the reset removal into a partition (+0.487 ns, flat). The stage endpoint check is not repeated at
   7.5 ns, since on the same layouts it cannot fail; no layout was built at the tighter clock.
-- Release 1.2: the bad inputs of the own checks and of the release stages (`make own-checks-bad`, `eco-frozen-bad`,
-  `grade-bad`, `eco-top-bad`, `handoff-bad`, `eco-mutants-bad`) were refused on the development build of the same
-  sources, not in the release run R19, which does not run them.
+- Release 1.2: `make signoff` does not run the bad inputs of the own checks and of the release stages. They ran
+  after R19 on its build, in the same clone (R20, "R20: bad inputs on the release build of release 1.2"), and each
+  was refused (`make own-checks-bad`, 9 of 9; `eco-top-bad`, `eco-patch-bad`, `handoff-bad`, `eco-mutants-bad`,
+  `scan-shift-part-bad`).
 
