@@ -128,8 +128,8 @@ lock,design,bench` of both grade configurations with the benches at 7.5 ns, the 
 detailed placement with its checks (unmatched constraints, unconstrained endpoints, macros, supplies, floorplan and
 scan targets, and their bad inputs), an equivalence proof of the placed partition against the RTL, and `signoff run
 --early` on the placed partition and on the top's netlist. The sign-off command's bench checks run side by side. It
-took 7 minutes on 8 threads from a clean clone with an empty home folder and a bare `PATH`, with `lock`
-comparing the locked limits (commit 809fedc).
+took 5 minutes on 8 threads from a clean clone with an empty home folder and a bare `PATH`, with `lock`
+comparing the locked limits (commit 7e600ae, on the machine of R19).
 Other targets:
 
 | target | what it does |
