@@ -588,16 +588,17 @@ def label_of(packet, offset):
 
 
 def dispatch(packet, label_offset, paths):
-    """paths: list of (enabled, label, header_length). Return (path, CEP packet) or (None, None)."""
+    """paths: list of (enabled, label, header_length). Return (path, CEP packet, None) for a packet that is
+    sent on, or (None, None, counter) for a dropped one, where counter is "short" or "unknown"."""
     label = label_of(packet, label_offset)
     if label is None:
-        return None, None
+        return None, None, "short"
     for number, (enabled, path_label, header_length) in enumerate(paths):
         if enabled and path_label == label:
             if len(packet) < header_length + 4:
-                return None, None
-            return number, packet[header_length:]
-    return None, None
+                return None, None, "short"
+            return number, packet[header_length:], None
+    return None, None, "unknown"
 
 
 def egress_beats(template, header_length, cep_packet):
@@ -608,6 +609,75 @@ def egress_beats(template, header_length, cep_packet):
         beats.append((int.from_bytes(chunk.ljust(8, b"\0"), "little"), (1 << len(chunk)) - 1,
                       start + 8 >= len(data)))
     return beats
+
+
+# Vectors for the dispatcher's drop counters
+# The dispatcher decides on a packet's first 48 bytes, so the vectors give those and pad longer
+# packets with zeros.
+DROPS_HEAD = 48
+DROPS_VERDICTS = {None: 0, "short": 1, "unknown": 2}
+DROPS_UNKNOWN_LABELS = (0x00000, 0x7FFFE)
+
+
+def drops_configs():
+    """Label offset and (enabled, label, header_length) of paths 0 to 11 for each set of drop vectors."""
+    spanning = [(False, 0, 0)] * 12
+    spanning[0] = (True, 0x2C001, 8)
+    spanning[1] = (False, 0x2C011, 8)
+    spanning[2] = (True, 0x2C021, 40)
+    spanning[3] = (False, 0x2C031, 12)
+    spanning[4] = (True, 0x2C021, 12)
+    spanning[5] = (True, 0x2C031, 20)
+    spanning[6] = (True, 0x2C061, 4)
+    spanning[11] = (True, 0xFFFFF, 30)
+    deepest = [(False, 0, 0)] * 12
+    deepest[0] = (True, 0x5A5A5, 40)
+    deepest[1] = (True, 0x0A5A5, 4)
+    deepest[2] = (False, 0x5A5A5, 8)
+    deepest[3] = (True, 0x12345, 36)
+    deepest[9] = (True, 0x80000, 38)
+    deepest[10] = (False, 0x80001, 16)
+    return [(6, spanning), (37, deepest)]
+
+
+def drops_packet(label_offset, label, length, seed, low_nibble=0x5):
+    head = bytearray(content(seed, k) for k in range(DROPS_HEAD))
+    head[label_offset:label_offset + 3] = bytes([label >> 12, (label >> 4) & 0xFF, ((label & 0xF) << 4) | low_nibble])
+    return bytes(head[:length]) + bytes(max(0, length - DROPS_HEAD))
+
+
+def drops_expectation():
+    """Return (config, packet, verdict) for every vector packet, verdict as in DROPS_VERDICTS."""
+    result = []
+    for config, (label_offset, paths) in enumerate(drops_configs()):
+        packets = []
+        labels = sorted({label for _, label, _ in paths} | set(DROPS_UNKNOWN_LABELS))
+        for label in labels:
+            headers = [header for enabled, path_label, header in paths if path_label == label] or [8]
+            lengths = {1, label_offset + 1, label_offset + 2, label_offset + 3, 47, 48, 49, 64, 300}
+            for header in headers:
+                lengths |= {header + 3, header + 4, header + 5}
+            for length in sorted(lengths):
+                packets.append(drops_packet(label_offset, label, length, len(packets)))
+
+        # The label ignores the low nibble of its third byte, and a flipped bit of the high nibble is another label
+        first_label = paths[0][1]
+        packets.append(drops_packet(label_offset, first_label, 60, len(packets), low_nibble=0xA))
+        packets.append(drops_packet(label_offset, first_label ^ 0x1, 60, len(packets)))
+
+        # Mixed lengths and labels in a fixed pseudo-random order
+        for k in range(64):
+            draw = content(0xD0 + config, k)
+            label = labels[draw % len(labels)]
+            length = 1 + content(0xE0 + config, k) % 64
+            if draw & 0xC0 == 0xC0:
+                length += 200
+            packets.append(drops_packet(label_offset, label, length, len(packets)))
+
+        for packet in packets:
+            _, _, counter = dispatch(packet, label_offset, paths)
+            result.append((config, packet, DROPS_VERDICTS[counter]))
+    return result
 
 
 # Vectors for the transmit pointer test
@@ -830,8 +900,23 @@ def self_test():
     header = bytearray(template[:16])
     header[2:5] = bytes([0x12, 0x34, 0x50])
     packet = bytes(header) + far[0]
-    number, cep = dispatch(packet, 2, [(True, 0x99999, 16), (True, 0x12345, 16)])
-    _check(number == 1 and cep == far[0], "dispatch by label")
+    number, cep, counter = dispatch(packet, 2, [(True, 0x99999, 16), (True, 0x12345, 16)])
+    _check(number == 1 and cep == far[0] and counter is None, "dispatch by label")
+
+    # drop counters: each dropped packet in exactly one
+    paths = [(True, 0x12345, 16), (False, 0x99999, 8), (True, 0x12345, 40), (True, 0x55555, 40)]
+    _check(dispatch(packet[:4], 2, paths)[2] == "short", "ends before its label, bytes matching")
+    _check(dispatch(packet[:5], 2, paths)[2] == "short", "whole label, ends before the CEP header")
+    _check(dispatch(packet[:19], 2, paths)[2] == "short", "one byte short of the CEP header")
+    _check(dispatch(packet[:20], 2, paths)[0] == 0, "CEP header complete, lower path of a shared label")
+    disabled = packet[:2] + bytes([0x99, 0x99, 0x90]) + packet[5:]
+    _check(dispatch(disabled, 2, paths)[2] == "unknown", "label of a disabled path")
+    _check(dispatch(disabled[:5], 2, paths)[2] == "unknown", "disabled path, whole label only")
+    _check(dispatch(disabled[:4], 2, paths)[2] == "short", "disabled path, ends before the label")
+    vectors = drops_expectation()
+    for config in range(len(drops_configs())):
+        verdicts = [verdict for number, _, verdict in vectors if number == config]
+        _check(min(verdicts.count(v) for v in DROPS_VERDICTS.values()) >= 10, f"drop vectors {config} lack a kind")
     beats = egress_beats(template, 40, far[0])
     _check(len(beats) == 71 and beats[-1][1] == 0x3F and beats[-1][2], "71 beats for 566 bytes")
     print("cep_ref self-test passed")
