@@ -21,13 +21,7 @@ set_thread_count $::env(SYNTH_THREADS)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# Registers named in SYNTH_UNGATED keep their enable as a multiplexer, as a functional ECO needs
-# for registers that join a routed clock tree.
-set ungated {}
-if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
-    set ungated [list -except $::env(SYNTH_UNGATED)]
-}
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 {*}$ungated
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 # Design
 # Hardened blocks stay instances of their own, with the ports of their RTL.

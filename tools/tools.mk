@@ -13,14 +13,13 @@ PNR_EXE := $(shell command -v $(PNR_TOOL))
 PNR = $(PNR_EXE) -no_splash -threads $(THREADS) -exit
 
 # Synthesis
-# $(call synthesize,TOP,OUT,SDC,LIBS,FILES,RESETS,BLACKBOXES,UNGATED) writes OUT/synth.v with the
+# $(call synthesize,TOP,OUT,SDC,LIBS,FILES,RESETS,BLACKBOXES) writes OUT/synth.v with the
 # reports beside it. RESETS are the asynchronous reset ports. BLACKBOXES, which may be empty, are
-# hardened blocks kept as instances. UNGATED, which may be empty, names registers that get no clock
-# gate.
+# hardened blocks kept as instances.
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)' SYNTH_FILES='$(5)' \
-	SYNTH_RESETS='$(6)' SYNTH_BLACKBOXES='$(7)' SYNTH_UNGATED='$(8)' \
+	SYNTH_RESETS='$(6)' SYNTH_BLACKBOXES='$(7)' \
 	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
 	$(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -30 $(2)/synth.log; exit 1; }
@@ -71,29 +70,3 @@ SIM = $(SIM_TOOL) sim
 SIM_LIMIT ?= 600
 simulate = timeout $(SIM_LIMIT) $(SIM) --top $(1) --threads $(THREADS) -nospecify $(addprefix +define+,$(2)) \
 	$(3) > $(4) 2>&1
-
-# Register comparison of a functional ECO
-# $(call eco_compare,DIR,LIBS,CLOCKS) compares DIR/inputs/golden.v (the new netlist) with
-# DIR/inputs/candidate.v register by register, with scan_en and test_mode at 0, and keeps the
-# checker's exit code in DIR/exit.txt for tools/eco_diff_report.py. DIR must be a real path.
-define eco_compare
-	cd $(1) && tclsh $(CURDIR)/tools/eco_diff_job.tcl '$(2)' '$(3)' $(THREADS) 1800 > job.yaml
-	cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit.txt; \
-	  grep -h "Verdict:" eqcheck.log || tail -3 eqcheck.log
-endef
-ECO_DIFF_REPORT = $(PYTHON) tools/eco_diff_report.py
-
-# $(call eco_compare_bad,COMPARE_DIR,CHECK_DIR,NEW_REGISTERS,OUT) feeds the report reader three bad inputs and
-# succeeds only where it refuses each: the comparison's report with undecided points, the same report
-# taken as a proof of equality, and the check's report of equal netlists taken as a list of differences.
-define eco_compare_bad
-	sed 's/and 0 are not decided/and 3 are not decided/' $(1)/report.json > $(4)/undecided.json
-	! cmp -s $(1)/report.json $(4)/undecided.json || { echo "the undecided copy equals the report"; exit 1; }
-	! $(ECO_DIFF_REPORT) $(4)/undecided.json 2 $(3) $(4)/undecided.txt > $(4)/undecided.log
-	grep -q "^ECO DIFFERENCES NOT READ: 3 points are not decided" $(4)/undecided.log
-	! $(ECO_DIFF_REPORT) --equal $(1)/report.json $$(cat $(1)/exit.txt) > $(4)/equal.log
-	grep -q "^ECO NETLIST DIFFERS: exit 2" $(4)/equal.log
-	! $(ECO_DIFF_REPORT) $(2)/report.json $$(cat $(2)/exit.txt) $(3) $(4)/none.txt > $(4)/none.log
-	grep -q "^ECO DIFFERENCES NOT READ: the checker found the netlists equal" $(4)/none.log
-	cat $(4)/undecided.log $(4)/equal.log $(4)/none.log
-endef
