@@ -327,8 +327,8 @@ ci:
 -include scripts/checks.mk
 -include model/model.mk
 -include flow/handoff.mk
--include flow/functional_eco.mk
--include scripts/eco_mutants.mk
+-include scripts/mutants_1_1.mk
+-include scripts/interface.mk
 
 # Whole sign-off of both levels from a clean checkout, outside CI
 .PHONY: signoff

@@ -70,7 +70,8 @@
       "+test=concat",
       "+test=registers",
       "+test=resets",
-      "+test=disable"
+      "+test=disable",
+      "+test=drops"
     ]
   },
   "spec": "doc/interface.rst",

@@ -118,5 +118,10 @@ signoff-top: $(TOP_FINAL_GDS)
 signoff-group-top: $(TOP_FINAL_GDS)
 	signoff run signoff/cep_top.toml --only $(GROUP) --out $(TOP_SIGNOFF)-$(GROUP)
 
+# Sign-off of the same layout at 133 MHz, with the partition's run at that grade
+.PHONY: signoff-top-133
+signoff-top-133: $(TOP_FINAL_GDS)
+	signoff run signoff/cep_top_133.toml --out $(BUILD)/signoff/cep_top_133
+
 # Post-route ECO stage of both levels
 include flow/eco.mk

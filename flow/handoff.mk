@@ -8,23 +8,21 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Sources
-# Each level is read from the DEF and GDS that sign-off reads. A later stage that rewrites them
-# feeds the views without a change here, and any other layout can be named on the command line.
-# The top is that of release 1.1, the ECO layout with its own sign-off run, read with the partition
-# views that its sign-off used. Release 1.0's top is built with HANDOFF_TOP_DEF=$(TOP_FINAL_DEF),
-# HANDOFF_TOP_GDS=$(TOP_FINAL_GDS) and HANDOFF_TOP_SIGNOFF=$(TOP_SIGNOFF).
+# Each level is read from the DEF and GDS that sign-off reads, with the partition views that the
+# top's sign-off used. A later stage that rewrites them feeds the views without a change here, and
+# any other layout can be named on the command line.
 HANDOFF_PART_DEF ?= $(PART_FINAL_DEF)
 HANDOFF_PART_GDS ?= $(PART_FINAL_GDS)
-HANDOFF_TOP_DEF ?= $(BUILD)/cep_eco/final.def
-HANDOFF_TOP_GDS ?= $(BUILD)/cep_eco/final.gds
+HANDOFF_TOP_DEF ?= $(TOP_FINAL_DEF)
+HANDOFF_TOP_GDS ?= $(TOP_FINAL_GDS)
 HANDOFF_PART_VIEWS ?= $(VIEWS)
 HANDOFF_PART_SIGNOFF ?= $(PART_SIGNOFF)
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/cep_top-eco
+HANDOFF_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 
 # The 133 MHz grade: the same layouts and views, its own SDC, compared with its own sign-off runs
 HANDOFF_GRADE := 133
 HANDOFF_PART_133_SIGNOFF ?= $(BUILD)/signoff/cep_part_133
-HANDOFF_TOP_133_SIGNOFF ?= $(BUILD)/signoff/cep_top-eco-133
+HANDOFF_TOP_133_SIGNOFF ?= $(BUILD)/signoff/cep_top_133
 HANDOFF_PART_133_DEF = $(HANDOFF_PART_DEF)
 HANDOFF_TOP_133_DEF = $(HANDOFF_TOP_DEF)
 SRAM_GDS_DIR := $(PLATFORM_DIR)/gds

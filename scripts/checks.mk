@@ -366,96 +366,52 @@ antenna-strict-bad:
 	  && tail -n 1 $(OWN_ANTENNA_BAD)/well.log | grep -q "^ANTENNA STRICT FAIL: 1 gates or shapes over the allowance"
 	@echo "antenna strict: the copy fails the bare wire's two gates and the diode without its well, and passes the wire with a diode"
 
-# Release 1.1 ECO
-# The same checks on the ECO layout of the top, beside the unchanged partition: scan shift against
-# the ECO's own chain record, the four-state reset check on the patched RTL, flat timing and the IR
-# budget from the ECO's sign-off run, and the strict antenna deck. Net capacitance and the stage
-# endpoints read a global route, which an incremental ECO does not redo, so they keep 1.0's
-# figures.
-.PHONY: scan-shift-eco xcheck-eco flat-timing-eco ir-budget-eco antenna-strict-eco own-checks-eco
+# Routed netlists and the 133 MHz grade
+# The reset check runs on the top's and the partition's routed netlists as the scan shift check
+# wrote them, and the grade's flat timing and IR budget read the grade's own sign-off runs of the
+# same layouts.
+.PHONY: xcheck-layout xcheck-rtl-133 xcheck-layout-133 flat-timing-133 ir-budget-133 own-checks-133
 
-OWN_ECO := $(BUILD)/cep_eco
-OWN_ECO_DEF ?= $(OWN_ECO)/final.def
-OWN_ECO_GDS ?= $(OWN_ECO)/final.gds
-OWN_ECO_ODB ?= $(OWN_ECO)/final.odb
-OWN_ECO_STITCH ?= $(OWN_ECO)/scan_stitch.log
-OWN_ECO_SIGNOFF ?= $(BUILD)/signoff/cep_top-eco
-OWN_ECO_RTL = $(addprefix $(OWN_ECO)/source/,$(TOP_RTL))
-SCAN_ECO := $(SIMCHECK)/scan_eco
+OWN_PART_SIGNOFF_133 ?= $(BUILD)/signoff/cep_part_133
+OWN_TOP_SIGNOFF_133 ?= $(BUILD)/signoff/cep_top_133
 
-scan-shift-eco: $(SCAN_PART)/chains.txt
-	test -f $(OWN_ECO_STITCH) || { echo "SCAN SHIFT NOT RUN: no ECO chain record $(OWN_ECO_STITCH)"; exit 1; }
-	$(call scan_chains,$(OWN_ECO_ODB),$(SCAN_ECO),20,clk pclk,rst_n presetn,$(OWN_ECO_STITCH),$(SCAN_PART)/chains.txt)
-	$(call scan_shift,$(SCAN_ECO),$(SCAN_PART)/netlist.v $(SCAN_ECO)/netlist.v,$(SCAN_ECO)/shift.log); status=$$?; \
-	  tail -n 24 $(SCAN_ECO)/shift.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(SCAN_ECO)/shift.log | grep -q "^SCAN SHIFT PASS"
+# $(call xcheck_top_run,DEFINES,FILES,STEM) runs the top's reset testbench on FILES.
+xcheck_top_run = mkdir -p $(XCHECK); \
+	$(call simulate,xcheck_top_tb,$(MODEL_DEFINES) $(1),$(CELL_MODELS) $(SRAM_MODELS) $(2) scripts/xcheck_top_tb.sv,\
+	  $(XCHECK)/$(3).log); status=$$?; \
+	tail -n 4 $(XCHECK)/$(3).log; \
+	[ $$status -eq 0 ] && tail -n 1 $(XCHECK)/$(3).log | grep -q "^XCHECK PASS"
+xcheck_netlists = test -f $(SCAN_PART)/netlist.v && test -f $(SCAN_TOP)/netlist.v \
+	|| { echo "XCHECK NOT RUN: no routed netlists, run make scan-shift-top"; exit 1; }
 
-# The reset check runs on the patched RTL and on the ECO's routed netlist with the partition's, as
-# the scan shift check wrote them.
-# $(call xcheck_eco,DEFINES,STEM) runs the reset check on the patched RTL and on the ECO's netlists.
-xcheck_eco = test -f $(OWN_ECO)/source/.patched || { echo "XCHECK NOT RUN: no patched copy, run make eco-source"; exit 1; }; \
-	test -f $(SCAN_ECO)/netlist.v || { echo "XCHECK NOT RUN: no ECO netlist, run make scan-shift-eco"; exit 1; }; \
-	mkdir -p $(XCHECK); \
-	$(call simulate,xcheck_top_tb,$(MODEL_DEFINES) $(1),$(CELL_MODELS) $(SRAM_MODELS) $(OWN_ECO_RTL) \
-	  scripts/xcheck_top_tb.sv,$(XCHECK)/$(2).log); status=$$?; \
-	  tail -n 4 $(XCHECK)/$(2).log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(XCHECK)/$(2).log | grep -q "^XCHECK PASS" || exit 1; \
-	$(call simulate,xcheck_top_tb,$(MODEL_DEFINES) NETLIST $(1),$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_PART)/netlist.v \
-	  $(SCAN_ECO)/netlist.v scripts/xcheck_top_tb.sv,$(XCHECK)/$(2)_netlist.log); status=$$?; \
-	  tail -n 4 $(XCHECK)/$(2)_netlist.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(XCHECK)/$(2)_netlist.log | grep -q "^XCHECK PASS"
+xcheck-layout:
+	@$(xcheck_netlists); $(call xcheck_top_run,NETLIST,$(SCAN_PART)/netlist.v $(SCAN_TOP)/netlist.v,top_netlist)
 
-xcheck-eco:
-	@$(call xcheck_eco,,eco)
+# The core clock at 7.5 ns
+xcheck-rtl-133:
+	@$(call xcheck_top_run,GRADE_133,$(TOP_RTL),top_133)
 
-flat-timing-eco:
-	$(FLAT_TIMING) --out $(OWN)/flat_timing_eco --top $(OWN_ECO_DEF) $(OWN_ECO_SIGNOFF)
+xcheck-layout-133:
+	@$(xcheck_netlists); $(call xcheck_top_run,NETLIST GRADE_133,$(SCAN_PART)/netlist.v $(SCAN_TOP)/netlist.v,top_netlist_133)
 
-# The 133 MHz grade: the same flat timing with the grade's constraints of the top and the files of
-# the grade's sign-off runs, with the worst slack of each class of path and the failing endpoints
-# listed.
+# Flat timing with the grade's constraints of the top, with the worst slack of each class of path
+# and the failing endpoints listed
 FLAT_TIMING_133 = $(PYTHON) scripts/flat_timing.py --run '$(PNR)' --part $(OWN_PART_DEF) $(OWN_PART_SIGNOFF_133) \
 	--instances u_part0 u_part1 u_part2 u_part3 \
 	--libs slow '$(OWN_SLOW_LIBS)' --libs fast '$(OWN_FAST_LIBS)' --classes \
 	--mode func constraints/cep_top_133_func.sdc --mode shift constraints/cep_top_133_shift.sdc
 
-OWN_PART_SIGNOFF_133 ?= $(BUILD)/signoff/cep_part_133
-OWN_ECO_SIGNOFF_133 ?= $(BUILD)/signoff/cep_top-eco-133
+flat-timing-133:
+	$(FLAT_TIMING_133) --out $(OWN)/flat_timing_133 --top $(OWN_TOP_DEF) $(OWN_TOP_SIGNOFF_133)
 
-.PHONY: flat-timing-eco-133 ir-budget-eco-133 xcheck-eco-133 own-checks-eco-133
-flat-timing-eco-133:
-	$(FLAT_TIMING_133) --out $(OWN)/flat_timing_eco_133 --top $(OWN_ECO_DEF) $(OWN_ECO_SIGNOFF_133)
-
-# The IR budget at the grade's power, from the grade's sign-off runs
-ir-budget-eco-133:
+ir-budget-133:
 	$(PYTHON) scripts/check_ir_budget.py 3 cep_part=$(OWN_PART_SIGNOFF_133)/report.json:$(OWN_PART_DEF) \
-	  cep_top=$(OWN_ECO_SIGNOFF_133)/report.json:$(OWN_ECO_DEF)
+	  cep_top=$(OWN_TOP_SIGNOFF_133)/report.json:$(OWN_TOP_DEF)
 
-# The reset check with the core clock at 7.5 ns
-xcheck-eco-133:
-	@$(call xcheck_eco,GRADE_133,eco_133)
-
-# Scan shift runs at 25 MHz in both grades and the strict antenna deck reads the same GDS, so
-# scan-shift-eco and antenna-strict-eco serve both.
-own-checks-eco-133:
-	@$(call own_run,flat-timing-eco-133 ir-budget-eco-133 xcheck-eco-133)
-
-ir-budget-eco:
-	$(PYTHON) scripts/check_ir_budget.py 3 cep_part=$(OWN_PART_SIGNOFF)/report.json:$(OWN_PART_DEF) \
-	  cep_top=$(OWN_ECO_SIGNOFF)/report.json:$(OWN_ECO_DEF)
-
-antenna-strict-eco:
-	$(ANTENNA_STRICT) --config signoff/cep_top_eco.toml $(OWN_ECO_GDS) cep_top $(OWN)/antenna_strict_eco
-
-own-checks-eco:
-	@$(call own_run,scan-shift-eco xcheck-eco flat-timing-eco ir-budget-eco)
-
-# The strict antenna deck on the 1.0 top and then on the ECO top, both run whatever the first gave
-.PHONY: antenna-strict-tops
-antenna-strict-tops:
-	$(MAKE) --no-print-directory antenna-strict-top; top=$$?; \
-	  $(MAKE) --no-print-directory antenna-strict-eco; eco=$$?; \
-	  echo "strict antenna decks: top exit $$top, release 1.1 ECO exit $$eco"; [ $$top -eq 0 ] && [ $$eco -eq 0 ]
+# Scan shift runs at 25 MHz in both grades and the strict antenna deck reads the same GDS, so their
+# 115 MHz runs serve both.
+own-checks-133:
+	@$(call own_run,flat-timing-133 ir-budget-133 xcheck-rtl-133 xcheck-layout-133)
 
 # All of them
 # Each check runs in turn whatever the others gave. A failing check that signoff/pending lists
@@ -463,10 +419,10 @@ antenna-strict-tops:
 # The strict antenna deck takes most of an hour, so the whole sign-off starts it in the background
 # and runs the quick checks alone (own-checks-quick).
 OWN_CHECKS_QUICK := flat-timing ir-budget net-capacitance-part net-capacitance-top stage-endpoints-part \
-	stage-endpoints-top floorplan-final-part floorplan-final-top
+	stage-endpoints-top floorplan-final-part floorplan-final-top spare-cells-part spare-cells-top
 OWN_CHECKS := $(OWN_CHECKS_QUICK) antenna-strict-part antenna-strict-top
-OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad eco-frozen-bad \
-	eco-stage-bad antenna-strict-bad grade-bad
+OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad \
+	spare-cells-bad eco-stage-bad antenna-strict-bad grade-bad mutants-1-1-bad
 
 own_run = mkdir -p $(OWN); passed=0; failed=0; \
 	for target in $(1); do \
@@ -487,15 +443,6 @@ own-checks-bad:
 
 own-checks-quick:
 	@$(call own_run,$(OWN_CHECKS_QUICK))
-
-# The checks of the 1.0 layouts that release 1.2 keeps: those that read the global routes and the
-# final floorplans, which the ECO does not change
-OWN_CHECKS_LAYOUT := net-capacitance-part net-capacitance-top stage-endpoints-part stage-endpoints-top \
-	floorplan-final-part floorplan-final-top
-
-.PHONY: own-checks-layout
-own-checks-layout:
-	@$(call own_run,$(OWN_CHECKS_LAYOUT))
 
 # Proofs for mutants that survive the top's bench
 # A surviving mutant that no input can show at the ports is proved equal to the RTL instead. The
@@ -672,5 +619,5 @@ uc = $(if $(filter slow,$(1)),SLOW,FAST)
 timing-classes-133:
 	rm -rf $(CLASSES_133) && mkdir -p $(CLASSES_133)
 	$(call level_classes,cep_part,cep_part,$(OWN_PART_SIGNOFF_133),constraints/cep_part_133,,)
-	$(call level_classes,cep_top,cep_top,$(OWN_ECO_SIGNOFF_133),constraints/cep_top_133,$(VIEWS)/cep_part_slow.lib,\
+	$(call level_classes,cep_top,cep_top,$(OWN_TOP_SIGNOFF_133),constraints/cep_top_133,$(VIEWS)/cep_part_slow.lib,\
 	  $(VIEWS)/cep_part_fast.lib)

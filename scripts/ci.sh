@@ -67,21 +67,17 @@ start "sign-off function, cep_part" \
 start "sign-off function, cep_top" \
   signoff run signoff/cep_top.toml --only lock,design,bench,coverage --out "$OUT/signoff/cep_top"
 
-# Release 1.1: the patch on a copy of the released RTL, testbench and model, a stale patch that
-# must not apply, and lock, design and bench of the ECO's configuration
-step "release 1.1 patch" make --no-print-directory eco-source eco-patch-bad
-step "reference model self-test, release 1.1" python3 build/cep_eco/source/model/cep_ref.py --self-test
-start "sign-off function, release 1.1" \
-  signoff run signoff/cep_top_eco.toml --only lock,design,bench --out "$OUT/signoff/cep_top-eco"
-
 # The 133 MHz grade: its files against their sources, a drifted source that must stop the
 # generator, and lock, design and bench of the grade's configurations (the benches at 7.5 ns)
 step "133 MHz grade files" make --no-print-directory grade-check grade-bad
 start "sign-off function, cep_part at 133 MHz" \
   signoff run signoff/cep_part_133.toml --only lock,design,bench --out "$OUT/signoff/cep_part_133"
-start "sign-off function, top at 133 MHz" \
-  signoff run signoff/cep_top_eco_133.toml --only lock,design,bench --out "$OUT/signoff/cep_top-eco-133"
+start "sign-off function, cep_top at 133 MHz" \
+  signoff run signoff/cep_top_133.toml --only lock,design,bench --out "$OUT/signoff/cep_top_133"
 collect
+
+# Mutants of the release 1.1 lines on the top testbench, and an unchanged line that must survive
+step "mutants of the 1.1 lines" make --no-print-directory THREADS="$THREADS" mutants-1-1 mutants-1-1-bad
 
 # Partition through placement, its checks, equivalence and early sign-off
 step "partition flow and checks" make --no-print-directory THREADS="$THREADS" ci-part

@@ -57,14 +57,14 @@ SDC_EDITS = {
 # as the flow's. Sources and their grade copies.
 DESIGNS = {
     "designs/cep_part.json": "designs/cep_part_133.json",
-    "designs/cep_top_eco.json": "designs/cep_top_eco_133.json",
+    "designs/cep_top.json": "designs/cep_top_133.json",
 }
 
 # Sign-off configurations: the grade's own, with the grade's locked limits, design description and
 # constraints; everything else (files, macros, ports, crossings, [frozen], goals) as in the source.
 CONFIGS = {
     "signoff/cep_part.toml": "signoff/cep_part_133.toml",
-    "signoff/cep_top_eco.toml": "signoff/cep_top_eco_133.toml",
+    "signoff/cep_top.toml": "signoff/cep_top_133.toml",
 }
 
 

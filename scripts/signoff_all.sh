@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
-# Whole sign-off of release 1.2 from a clean checkout: both levels of release 1.0 to GDS, the
-# release 1.1 ECO on the routed top, the sign-off command on the partition and on the ECO top at
-# 115 MHz and at 133 MHz, the project's own checks at both grades, then the hand-off views. Every
-# step runs, and the summary line counts them. The 1.0 top, which release 1.2 does not ship, is
-# signed off outside this script (make signoff-top and its own checks).
+# Whole sign-off from a clean checkout: both levels to GDS, the sign-off command on each at 115 MHz
+# and at 133 MHz, the project's own checks at both grades, then the hand-off views. Every step
+# runs, and the summary line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -78,29 +76,21 @@ start "strict antenna deck, partition" antenna-strict-part
 step "cep_part sign-off, 115 MHz" make --no-print-directory THREADS="$THREADS" signoff-part
 step "cep_part sign-off, 133 MHz" make --no-print-directory THREADS="$THREADS" signoff-part-133
 
-# Top on the routed partition's views, to GDS, and the release 1.1 ECO on it
+# Top on the routed partition's views, to GDS, and its sign-off at both grades
 step "cep_top to GDS" make --no-print-directory THREADS="$THREADS" route-top
-step "release 1.1 ECO" make --no-print-directory THREADS="$THREADS" eco-top
-step "release 1.2 layouts" make --no-print-directory THREADS="$THREADS" release-1-2
-start "strict antenna deck, release 1.1 and 1.2 top" antenna-strict-eco
-step "top sign-off, 115 MHz" make --no-print-directory THREADS="$THREADS" signoff-eco
-step "top sign-off, 133 MHz" make --no-print-directory THREADS="$THREADS" signoff-eco-133
+start "strict antenna deck, top" antenna-strict-top
+step "cep_top sign-off, 115 MHz" make --no-print-directory THREADS="$THREADS" signoff-top
+step "cep_top sign-off, 133 MHz" make --no-print-directory THREADS="$THREADS" signoff-top-133
 
 # The project's own checks
-# Net capacitance and the stage endpoints read the 1.0 global routes, which the ECO keeps. The
-# top's endpoint check compares them with sign-off's timing of the routed 1.0 top, so that top gets
-# a timing-only run here; its whole sign-off stays outside (make signoff-top).
-step "1.0 top timing, for the stage endpoint check" \
-  signoff run signoff/cep_top.toml --only timing --out build/signoff/cep_top
-step "scan shift, partition" make --no-print-directory THREADS="$THREADS" scan-shift-part
-step "reset check, RTL of both levels" make --no-print-directory THREADS="$THREADS" xcheck
-step "own checks, 1.0 layouts" make --no-print-directory THREADS="$THREADS" own-checks-layout
-step "own checks, top at 115 MHz" make --no-print-directory THREADS="$THREADS" own-checks-eco
-step "own checks, top at 133 MHz" make --no-print-directory THREADS="$THREADS" own-checks-eco-133
-step "mutants of the 1.1 lines" make --no-print-directory THREADS="$THREADS" eco-mutants
+step "scan shift, both levels" make --no-print-directory THREADS="$THREADS" scan-shift-part scan-shift-top
+step "reset check, RTL and routed netlists" make --no-print-directory THREADS="$THREADS" xcheck xcheck-layout
+step "own checks, 115 MHz" make --no-print-directory THREADS="$THREADS" own-checks-quick
+step "own checks, 133 MHz" make --no-print-directory THREADS="$THREADS" own-checks-133
+step "mutants of the 1.1 lines" make --no-print-directory THREADS="$THREADS" mutants-1-1
 collect
 
-# Hand-off views of release 1.2, with the SDC of each grade
+# Hand-off views, with the SDC of each grade, the spare-cell lists and the comparison with release 1.2
 step "hand-off views" make --no-print-directory THREADS="$THREADS" handoff
 
 echo

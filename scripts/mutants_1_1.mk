@@ -1,13 +1,15 @@
-# Mutants of the release 1.1 lines, caught by the patched top testbench
+# Mutants of the release 1.1 lines, caught by the top testbench
+# Sign-off's mutants are a random draw over the whole RTL, which need not land in the short-packet
+# counter's lines, so these six are run on their own.
 
-.PHONY: eco-mutants eco-mutants-bad
+.PHONY: mutants-1-1 mutants-1-1-bad
 
-ECO_MUTANTS := $(BUILD)/eco_mutants
-ECO_BENCH = $(addprefix $(ECO_SOURCE)/,$(shell $(PYTHON) -c \
-	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/cep_top.json))
+ECO_MUTANTS := $(BUILD)/mutants_1_1
+ECO_BENCH = $(shell $(PYTHON) -c \
+	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/cep_top.json)
 
 # Mutants
-# Each one is a single line of the patched copy under $(ECO_SOURCE)/rtl, given by its file, its line
+# Each one is a single line under rtl/, given by its file, its line
 # number, the text on that line, the mutated text, the run of the testbench that must catch it and a
 # piece of that run's error message.
 ECO_MUTANT_NAMES := saturation read-clear short-decision address-decode error-flag unknown-whole
@@ -55,14 +57,14 @@ eco_unknown-whole_test := registers
 eco_unknown-whole_message := UNKNOWN_LABEL after packets that end before the label: register 00c reads
 
 # Run of one mutant
-# $(call eco_mutant,NAME) writes the mutated file into its own folder, runs the patched top testbench
-# with it in place of the patched file and passes only when the log ends in BENCH FAIL with the
+# $(call eco_mutant,NAME) writes the mutated file into its own folder, runs the top testbench
+# with it in place of the original and passes only when the log ends in BENCH FAIL with the
 # mutant's message. The bench reports its verdict by $display, so the simulator's exit status is
 # not used.
-eco_mutant_rtl = $(patsubst $(ECO_SOURCE)/rtl/$(eco_$(1)_file),$(ECO_MUTANTS)/$(1)/$(eco_$(1)_file),$(ECO_TOP_RTL))
+eco_mutant_rtl = $(patsubst rtl/$(eco_$(1)_file),$(ECO_MUTANTS)/$(1)/$(eco_$(1)_file),$(TOP_RTL))
 
 eco_mutant = folder=$(ECO_MUTANTS)/$(1); rm -rf $$folder && mkdir -p $$folder || exit 1; \
-	$(PYTHON) scripts/mutant_source.py $(ECO_SOURCE)/rtl/$(eco_$(1)_file) $$folder/$(eco_$(1)_file) \
+	$(PYTHON) scripts/mutant_source.py rtl/$(eco_$(1)_file) $$folder/$(eco_$(1)_file) \
 	  --edit $(eco_$(1)_line) "$(eco_$(1)_old)" "$(eco_$(1)_new)" \
 	  || { echo "ECO MUTANT NOT RUN: $(1), no mutated $(eco_$(1)_file)"; exit 1; }; \
 	$(call simulate,cep_top_tb,$(MODEL_DEFINES),$(SRAM_MODELS) $(call eco_mutant_rtl,$(1)) $(ECO_BENCH) \
@@ -80,18 +82,18 @@ eco_mutant = folder=$(ECO_MUTANTS)/$(1); rm -rf $$folder && mkdir -p $$folder ||
 
 # Targets
 # Every mutant is run even after one has been missed, and the count comes last.
-ECO_MUTANT_TARGETS := $(addprefix eco-mutant-,$(ECO_MUTANT_NAMES))
+ECO_MUTANT_TARGETS := $(addprefix mutant-1-1-,$(ECO_MUTANT_NAMES))
 
 .PHONY: $(ECO_MUTANT_TARGETS)
 
-$(ECO_MUTANT_TARGETS): eco-mutant-%: $(ECO_SOURCE)/.patched
+$(ECO_MUTANT_TARGETS): mutant-1-1-%:
 	$(call eco_mutant,$*)
 
-eco-mutants: $(ECO_SOURCE)/.patched
+mutants-1-1:
 	@caught=0; missed=; \
 	$(foreach name,$(ECO_MUTANT_NAMES),( $(call eco_mutant,$(name)) ) && caught=$$((caught + 1)) || missed="$$missed $(name)"; ) \
 	[ -z "$$missed" ] || echo "ECO MUTANTS MISSED:$$missed"; \
-	echo "eco mutants: $$caught of $(words $(ECO_MUTANT_NAMES)) caught"; [ -z "$$missed" ]
+	echo "mutants of the 1.1 lines: $$caught of $(words $(ECO_MUTANT_NAMES)) caught"; [ -z "$$missed" ]
 
 # Bad input: the saturation line written over with its own text is no mutant, so the bench passes
 # and the run must report it as a survivor.
@@ -102,10 +104,10 @@ eco_unchanged_new := $(eco_saturation_old)
 eco_unchanged_test := $(eco_saturation_test)
 eco_unchanged_message := $(eco_saturation_message)
 
-eco-mutants-bad: $(ECO_SOURCE)/.patched
+mutants-1-1-bad:
 	mkdir -p $(ECO_MUTANTS)
 	( $(call eco_mutant,unchanged) ) > $(ECO_MUTANTS)/unchanged.log 2>&1; status=$$?; \
 	  cat $(ECO_MUTANTS)/unchanged.log; [ $$status -ne 0 ] \
 	  && grep -q "^ECO MUTANT SURVIVED: unchanged (cep_regs.sv line 126) passes +test=drops" $(ECO_MUTANTS)/unchanged.log \
-	  && cmp -s $(ECO_SOURCE)/rtl/cep_regs.sv $(ECO_MUTANTS)/unchanged/cep_regs.sv
-	echo "eco mutants bad input: the unchanged line survived and failed its run"
+	  && cmp -s rtl/cep_regs.sv $(ECO_MUTANTS)/unchanged/cep_regs.sv
+	echo "mutants of the 1.1 lines, bad input: the unchanged line survived and failed its run"

@@ -1,26 +1,26 @@
 {
   "top": "cep_top",
   "files": [
-    "build/cep_eco/source/rtl/cep_pkg.sv",
-    "build/cep_eco/source/rtl/cep_sync.sv",
-    "build/cep_eco/source/rtl/cep_reset_sync.sv",
-    "build/cep_eco/source/rtl/cep_clock_gate.sv",
-    "build/cep_eco/source/rtl/cep_sram_512x64.sv",
-    "build/cep_eco/source/rtl/cep_sram_64x64.sv",
-    "build/cep_eco/source/rtl/cep_ptr_interp.sv",
-    "build/cep_eco/source/rtl/cep_packetizer.sv",
-    "build/cep_eco/source/rtl/cep_depacketizer.sv",
-    "build/cep_eco/source/rtl/cep_jitter_buffer.sv",
-    "build/cep_eco/source/rtl/cep_buffer_mgr.sv",
-    "build/cep_eco/source/rtl/cep_ptr_gen.sv",
-    "build/cep_eco/source/rtl/cep_line_out.sv",
-    "build/cep_eco/source/rtl/cep_part.sv",
-    "build/cep_eco/source/rtl/cep_apb.sv",
-    "build/cep_eco/source/rtl/cep_regs.sv",
-    "build/cep_eco/source/rtl/cep_part_regs.sv",
-    "build/cep_eco/source/rtl/cep_dispatch.sv",
-    "build/cep_eco/source/rtl/cep_egress.sv",
-    "build/cep_eco/source/rtl/cep_top.sv"
+    "rtl/cep_pkg.sv",
+    "rtl/cep_sync.sv",
+    "rtl/cep_reset_sync.sv",
+    "rtl/cep_clock_gate.sv",
+    "rtl/cep_sram_512x64.sv",
+    "rtl/cep_sram_64x64.sv",
+    "rtl/cep_ptr_interp.sv",
+    "rtl/cep_packetizer.sv",
+    "rtl/cep_depacketizer.sv",
+    "rtl/cep_jitter_buffer.sv",
+    "rtl/cep_buffer_mgr.sv",
+    "rtl/cep_ptr_gen.sv",
+    "rtl/cep_line_out.sv",
+    "rtl/cep_part.sv",
+    "rtl/cep_apb.sv",
+    "rtl/cep_regs.sv",
+    "rtl/cep_part_regs.sv",
+    "rtl/cep_dispatch.sv",
+    "rtl/cep_egress.sv",
+    "rtl/cep_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,10 +50,10 @@
   "bench": {
     "top": "cep_top_tb",
     "files": [
-      "build/cep_eco/source/tb/top_pkg.sv",
-      "build/cep_eco/source/tb/top_line_source.sv",
-      "build/cep_eco/source/tb/top_line_sink.sv",
-      "build/cep_eco/source/tb/cep_top_tb.sv"
+      "tb/top_pkg.sv",
+      "tb/top_line_source.sv",
+      "tb/top_line_sink.sv",
+      "tb/cep_top_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/cep_eco/source/model/cep_ref.py",
+  "model": "model/cep_ref.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

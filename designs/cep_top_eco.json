@@ -1,99 +1,0 @@
-{
-  "top": "cep_top",
-  "files": [
-    "build/cep_eco/source/rtl/cep_pkg.sv",
-    "build/cep_eco/source/rtl/cep_sync.sv",
-    "build/cep_eco/source/rtl/cep_reset_sync.sv",
-    "build/cep_eco/source/rtl/cep_clock_gate.sv",
-    "build/cep_eco/source/rtl/cep_sram_512x64.sv",
-    "build/cep_eco/source/rtl/cep_sram_64x64.sv",
-    "build/cep_eco/source/rtl/cep_ptr_interp.sv",
-    "build/cep_eco/source/rtl/cep_packetizer.sv",
-    "build/cep_eco/source/rtl/cep_depacketizer.sv",
-    "build/cep_eco/source/rtl/cep_jitter_buffer.sv",
-    "build/cep_eco/source/rtl/cep_buffer_mgr.sv",
-    "build/cep_eco/source/rtl/cep_ptr_gen.sv",
-    "build/cep_eco/source/rtl/cep_line_out.sv",
-    "build/cep_eco/source/rtl/cep_part.sv",
-    "build/cep_eco/source/rtl/cep_apb.sv",
-    "build/cep_eco/source/rtl/cep_regs.sv",
-    "build/cep_eco/source/rtl/cep_part_regs.sv",
-    "build/cep_eco/source/rtl/cep_dispatch.sv",
-    "build/cep_eco/source/rtl/cep_egress.sv",
-    "build/cep_eco/source/rtl/cep_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
-    },
-    {
-      "port": "pclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "cep_top_tb",
-    "files": [
-      "build/cep_eco/source/tb/top_pkg.sv",
-      "build/cep_eco/source/tb/top_line_source.sv",
-      "build/cep_eco/source/tb/top_line_sink.sv",
-      "build/cep_eco/source/tb/cep_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 36,
-    "plusargs": [
-      "+test=workload",
-      "+test=stall",
-      "+test=txptr",
-      "+test=seqjump",
-      "+test=order",
-      "+test=justify",
-      "+test=concat",
-      "+test=registers",
-      "+test=resets",
-      "+test=disable",
-      "+test=drops"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/cep_eco/source/model/cep_ref.py",
-  "macros": [
-    "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "cep_part"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/cep_top/config.mk",
-    "sdc": [
-      "constraints/cep_top_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_packet_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
