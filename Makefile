@@ -334,3 +334,6 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff_all.sh
+
+# Interface of the hand-off views against release 1.2
+-include scripts/interface.mk
