@@ -390,6 +390,46 @@ read, the short-packet decision, the 0x010 decode and its error flag, and ``UNKN
 patched copy and requires the patched top testbench to fail each with the message expected of it, since sign-off's
 mutant draw put none into those lines.
 
+Interface against release 1.2
+=============================
+
+A rebuilt level must keep the interface of release 1.2: the same outline and the same pins, with the same direction,
+use, layers and rectangles. ``scripts/interface_table.py write`` turns a level's hand-off LEF and its three Liberty
+views into a plain-text table. It holds the macro's class, origin, size and obstructions, then every pin with its
+shapes (layer and rectangle in um, sorted), and for each corner every signal pin's capacitance and limits and every
+arc (related pin, timing type, timing sense and ``sdf_cond``, so that the early and late groups of an output stay
+apart). An arc carries two figures, ``cell_rise`` and ``cell_fall`` or ``rise_constraint`` and ``fall_constraint``,
+each read at the middle index point of its table, and that point is written beside them. The report counts the arcs
+whose point moved, because their figures then no longer compare like for like.
+
+The tables of release 1.2 are in ``tests/cases/interface_1_2/``. They were written from the hand-off views of the
+release run R19 (commit c82dd8d), and the command is in each file's header. ``make interface-compare`` writes the
+table of each level from ``build/handoff/`` (``INTERFACE_PART_VIEWS`` and ``INTERFACE_TOP_VIEWS`` name other
+folders) into ``build/handoff/interface_LEVEL.txt`` and compares it with release 1.2's. Any change of outline,
+obstruction, pin set, direction, use or shape fails, and every moved pin is named with its offset. A signal pin that
+the new LEF and a new Liberty view do not share fails too. The Liberty differences are listed for the integration
+notes and never fail: arcs added and removed, and for each corner the count of changed arcs in bands of 1, 10 and 50
+ps, the largest eight changes and the pins whose capacitance or limits changed. The report goes to
+``build/handoff/interface_LEVEL_report.txt`` and ends with ``INTERFACE PASS`` or ``INTERFACE FAIL``. A missing view
+or a line that the script cannot read stops it with ``INTERFACE NOT RUN``, which fails the target.
+
+``make interface-bad`` copies the partition's LEF with ``line_in_data[0]`` moved north by one Metal3 track, whose
+pitch it reads from the kit's technology LEF (0.42 um), and compares it with the Liberty views of the same folder.
+It passes only when the comparison fails with that pin as its only difference, moved by that pitch.
+
+==================================== ==================================================================================
+run                                  result
+==================================== ==================================================================================
+``make interface-compare`` on the    ``INTERFACE PASS`` for both levels: partition 312 pins and 364 shapes, top 371 pins
+views of R19                         and 454 shapes as in release 1.2, no arc added, removed or changed at any corner
+``make interface-bad`` on the        refused as it must be: ``pin line_in_data[0] moved by dx +0.000 dy +0.420 um on
+partition's views of R19             Metal3``, ``INTERFACE FAIL: cep_part 1 difference``
+==================================== ==================================================================================
+
+Both runs take about a second. The check leaves out the antenna figures of the pins, the LEF's port grouping (a pin's
+shapes are compared as one set), every Liberty table point but the middle one, and the power and leakage groups,
+which the views do not carry.
+
 Running them
 ============
 

@@ -148,6 +148,7 @@ Other targets:
 | `make scan-shift-part`, `make scan-shift-top`, `make xcheck` | scan shift through every chain of each level; four-state reset check of both levels |
 | `make rc-fit` | per-layer wire capacitance fitted to the extraction of both routed levels (`flow/rc_fitted.tcl`) |
 | `make handoff` | hand-off views of the partition and of the release 1.2 top (the 1.1 ECO layout) from the signed-off layouts, with an SDC of each grade, a manifest and a comparison against each grade's sign-off ("Titlis-CEP integration notes"); `make handoff-bad` shows its checks failing on bad inputs |
+| `make interface-compare`, `make interface-bad` | the hand-off LEF and Liberty views of both levels against release 1.2's interface tables (`tests/cases/interface_1_2/`), failing on any change of outline, pin or pin shape and listing the Liberty differences; a partition LEF with one pin moved by a track shown refused ("Titlis-CEP checks of our own", section "Interface against release 1.2") |
 | `make model` | the receive ordering models (needs `apt-get install rumur`; outside CI) |
 
 ## Open items
