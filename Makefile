@@ -335,5 +335,3 @@ ci:
 signoff:
 	bash scripts/signoff_all.sh
 
-# Interface of the hand-off views against release 1.2
--include scripts/interface.mk

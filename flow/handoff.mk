@@ -192,6 +192,7 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) \
 	  cep_part=$(HANDOFF_PART_DEF),$(HANDOFF_PART_GDS) \
 	  cep_top=$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_GDS),$(HANDOFF_PART_VIEWS)/cep_part.lef || status=1; \
+	$(MAKE) --no-print-directory interface-compare || status=1; \
 	exit $$status
 
 # Bad inputs
@@ -228,4 +229,5 @@ handoff-bad:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_BAD)/views cep_part=$(HANDOFF_PART_DEF),$(HANDOFF_PART_GDS) \
 	  > $(HANDOFF_BAD)/manifest.log; status=$$?; cat $(HANDOFF_BAD)/manifest.log; \
 	  [ $$status -ne 0 ] && grep -q "^HANDOFF FAIL: cep_part/cep_part_typ.lib is missing or empty" $(HANDOFF_BAD)/manifest.log
-	@echo "hand-off bad inputs: the SDC writer, the comparison and the manifest each refused theirs"
+	$(MAKE) --no-print-directory interface-bad
+	@echo "hand-off bad inputs: the SDC writer, the comparison, the manifest and the interface comparison each refused theirs"
