@@ -142,7 +142,7 @@ OWN_FAST_LIBS := $(STD_FAST_LIB) $(SRAM_512_FAST_LIB) $(SRAM_64_FAST_LIB)
 # u_part3, both modes, slow and fast corners, from what each level's sign-off run wrote.
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --run '$(PNR)' --part $(OWN_PART_DEF) $(OWN_PART_SIGNOFF) \
 	--instances u_part0 u_part1 u_part2 u_part3 \
-	--libs slow '$(OWN_SLOW_LIBS)' --libs fast '$(OWN_FAST_LIBS)' \
+	--libs slow '$(OWN_SLOW_LIBS)' --libs fast '$(OWN_FAST_LIBS)' --classes \
 	--mode func constraints/cep_top_func.sdc --mode shift constraints/cep_top_shift.sdc
 
 flat-timing:
@@ -615,9 +615,17 @@ define level_classes
 endef
 uc = $(if $(filter slow,$(1)),SLOW,FAST)
 
-.PHONY: timing-classes-133
+.PHONY: timing-classes-133 timing-classes
 timing-classes-133:
 	rm -rf $(CLASSES_133) && mkdir -p $(CLASSES_133)
 	$(call level_classes,cep_part,cep_part,$(OWN_PART_SIGNOFF_133),constraints/cep_part_133,,)
 	$(call level_classes,cep_top,cep_top,$(OWN_TOP_SIGNOFF_133),constraints/cep_top_133,$(VIEWS)/cep_part_slow.lib,\
+	  $(VIEWS)/cep_part_fast.lib)
+
+# The same at 115 MHz, from the levels' own sign-off runs
+timing-classes: CLASSES_133 := $(OWN)/classes_115
+timing-classes:
+	rm -rf $(CLASSES_133) && mkdir -p $(CLASSES_133)
+	$(call level_classes,cep_part,cep_part,$(OWN_PART_SIGNOFF),constraints/cep_part,,)
+	$(call level_classes,cep_top,cep_top,$(OWN_TOP_SIGNOFF),constraints/cep_top,$(VIEWS)/cep_part_slow.lib,\
 	  $(VIEWS)/cep_part_fast.lib)
