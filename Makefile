@@ -66,7 +66,7 @@ margin_beyond = $(shell echo "$(1) - $(SIGNOFF_UNCERTAINTY)" | bc)
 PART_TIMING = CEP_SDC=constraints/cep_part_func.sdc CEP_LIBS='$(PART_LIBS)' \
 	CEP_RC=$(LAYER_PARASITICS_FILE) $(PNR) flow/report_placed.tcl
 
-$(PART_PLACED): $(PART_NETLIST) $(wildcard flow/cep_part/*) flow/export.tcl constraints/cep_part_func.sdc
+$(PART_PLACED): $(PART_NETLIST) $(wildcard flow/cep_part/*) flow/spare_cells.tcl flow/export.tcl constraints/cep_part_func.sdc
 	rm -rf $(PART)/results $(PART)/logs $(PART)/reports $(PART)/objects
 	mkdir -p $(PART_RESULTS)
 	cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
@@ -278,7 +278,7 @@ TOP_TIMING = CEP_SDC=constraints/cep_top_func.sdc CEP_LIBS='$(TOP_LIBS) $(VIEWS)
 	CEP_AFTER_SDC=flow/cep_top/partition_clock.tcl CEP_PART_VIEW=$(VIEWS)/cep_part_slow.lib \
 	CEP_RC=$(LAYER_PARASITICS_FILE) $(PNR) flow/report_placed.tcl
 
-$(TOP_PLACED): $(TOP)/synth.v $(PART_VIEWS) $(wildcard flow/cep_top/*) $(wildcard flow/cep_part/*) flow/export.tcl \
+$(TOP_PLACED): $(TOP)/synth.v $(PART_VIEWS) $(wildcard flow/cep_top/*) $(wildcard flow/cep_part/*) flow/spare_cells.tcl flow/export.tcl \
                constraints/cep_top_func.sdc
 	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
 	mkdir -p $(TOP_RESULTS)

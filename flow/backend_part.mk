@@ -25,7 +25,7 @@ PART_FINAL_GDS := $(PART)/final.gds
 # Floorplan to GDS
 # The final step's GDS carries pin shapes on the drawing and pin datatypes of every metal, as the
 # layer map gives them, and their names on the text datatype.
-$(PART_BACK_RESULTS)/6_final.gds: $(PART_NETLIST) $(wildcard flow/cep_part/*) constraints/cep_part_func.sdc \
+$(PART_BACK_RESULTS)/6_final.gds: $(PART_NETLIST) $(wildcard flow/cep_part/*) flow/spare_cells.tcl constraints/cep_part_func.sdc \
                    tools/backend.mk
 	rm -rf $(PART_BACK)/results $(PART_BACK)/logs $(PART_BACK)/reports $(PART_BACK)/objects
 	mkdir -p $(PART_BACK_RESULTS)

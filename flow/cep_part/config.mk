@@ -54,7 +54,7 @@ export PDN_TCL = $(HOOKS)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
 export SCAN_CHAINS = 4
 
 # Clock tree and repair

@@ -1,0 +1,5 @@
+# After global placement: spare cells, then the scan chains
+
+set hooks [file dirname [info script]]
+source [file join $hooks .. spare_cells.tcl]
+source [file join $hooks scan_stitch.tcl]
