@@ -121,6 +121,7 @@ set footprint [expr {$cluster_area / $site_height / 2}]
 # kept for which w/2nx + h/2ny stays within the reach. The reach is 15 um short of the rule,
 # because legalization spreads a cluster over about that much.
 set reach [expr {185.0 * $dbu}]
+set pitch [expr {[info exists ::env(SPARE_PITCH)] ? $::env(SPARE_PITCH) * $dbu : 0}]
 set lattice {}
 set shapes {}
 dict for {key stacks} $blocks {
@@ -139,6 +140,15 @@ dict for {key stacks} $blocks {
       }
     }
     lassign $best nx ny
+
+    # A block one cluster deep keeps its clusters within SPARE_PITCH of each other along its
+    # length, so that a fix anywhere along it finds four clusters within 300 um.
+    if {$pitch > 0 && $ny == 1 && $width > $pitch} {
+      set nx [expr {max($nx, int(ceil($width / $pitch)))}]
+    }
+    if {$pitch > 0 && $nx == 1 && $height > $pitch} {
+      set ny [expr {max($ny, int(ceil($height / $pitch)))}]
+    }
     lappend shapes [list $fence $x0 $y0 $x1 $y1 $nx $ny]
     for {set j [expr {$ny - 1}]} {$j >= 0} {incr j -1} {
       for {set i 0} {$i < $nx} {incr i} {

@@ -178,8 +178,9 @@ proc scan_flops {block} {
 if {$::env(CEP_LEVEL) eq "top"} {
   # Line ports at the top
   # The top passes them on buffers only, so that the partitions' west-edge registers are the
-  # port registers and the fixed latency counts at the top's pins.
-  set passing {sg13g2_buf_* sg13g2_inv_* sg13g2_antennanp}
+  # port registers and the fixed latency counts at the top's pins. Delay cells that hold repair
+  # puts on a line net are buffers too.
+  set passing {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}
   set checked 0
   foreach port [$block getBTerms] {
     if {![string match line* [$port getName]]} continue

@@ -67,6 +67,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
+# The lattice's bands one cluster deep (under and beside the template SRAM, around the slices)
+# hold a cluster every 150 um, so a fix in the register block finds four spare flops within 300 um.
+export SPARE_PITCH = 150
 export PRE_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
 
 # Scan
