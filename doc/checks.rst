@@ -278,6 +278,83 @@ between partitions may be wider than 30 um or hold a row or a cell. Every other 
 applied to the final layouts too. The last line of the check gives the utilization, or the proportions and the widest
 channel.
 
+Spare cells
+===========
+
+Release 1.3 places clusters of spare cells in the base layers of both levels, so that a later fix can be made in the
+metal layers alone. ``scripts/check_spares.tcl`` reads a level's placed or routed database and holds its spares to
+the rules below. Every fault is printed as ``SPARES FAULT <rule>: ...`` with the cell or cluster that it concerns
+(the first 20 of each rule, then their number), and the last line is ``SPARE CELLS PASS`` with the level's figures or
+``SPARE CELLS FAIL`` with the number of faults and their rules. A database that cannot be read and a level without a
+single spare fail.
+
+============== ==================================================================================================
+rule           what the check requires
+============== ==================================================================================================
+``naming``     A cluster's cells are ``spare_cNNN_<cell>_<k>``, where ``<cell>`` is the library cell without
+               ``sg13g2_`` and ``k`` counts each kind of cell from 0 within the cluster. Its ties are
+               ``spare_cNNN_tiehi`` and ``spare_cNNN_tielo`` and drive ``spare_cNNN_one`` and
+               ``spare_cNNN_zero``. The top also holds ``spare_wP_buf_4_0`` and ``spare_wP_inv_2_0`` for each
+               partition P in the west strip, with ties ``spare_wP_tiehi`` and ``spare_wP_tielo`` where it has
+               them. Any other ``spare_`` name is a fault.
+``mix``        A gate cluster holds 2 ``inv_2``, 2 ``nand2_1``, 2 ``nor2_1`` and one each of ``a21oi_1``,
+               ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4``, ``dlygate4sd3_1``, ``tiehi`` and ``tielo``. A flop
+               cluster holds one ``sdfrbpq_1`` and a second ``mux2_1`` as well. At least half the clusters,
+               rounded down, hold a flop.
+``ties``       Every input of a spare is on its own cluster's tie nets, a flop's D on the zero net and its
+               RESET_B on the one net. A flop's CLK, SCD and SCE belong to the design. A strip spare may take
+               any spare tie. A tie net drives nothing but inputs of spares.
+``outputs``    The outputs of the combinational spares drive no pin and no port.
+``clock``      A spare flop's CLK, traced back through buffers and inverters, reaches ``clk`` (``clk`` or
+               ``pclk`` at the top) with no clock gate on the way, that is no cell with a GATE pin. Before the
+               tree the trace ends on the port's net or right behind its port buffer.
+``chains``     A spare flop's SCD comes from a scan flop's Q or a ``scan_in`` port, and its Q goes to the SCD
+               of exactly one scan flop or to a ``scan_out`` port. Buffers, inverters and delay cells in the
+               chain are passed. Its SCE is on the net of the SCE of the nearest scan flop of the design.
+``dont_touch`` Set on every combinational spare and every tie, and on no spare flop.
+``coverage``   Every standard cell (fill, decap, antenna diodes and spares aside) lies within 200 um of a
+               cluster's centre, measured Manhattan from the cell's centre to the centroid of the cluster's
+               cells. At the top the cells in the west strip are exempt, and partition P's two strip spares
+               stand in the strip within 100 um, vertically, of the middle of its line port buffers.
+``sizing``     From points every 20 um along each row that holds standard cells, outside the west strip, the
+               clusters are taken nearest first until they hold 4 flops and 30 combinational spares (ties not
+               counted). The last one taken lies within 300 um for every point.
+============== ==================================================================================================
+
+The check also prints the number of gate and flop clusters, the spares by cell with their area, the farthest cell
+from a cluster and the worst point of the sizing case, and for each strip spare its distance from its partition's
+line port buffers.
+
+The west strip is the exclusive region ``west_strip`` where the database holds it. The flow takes the fences off
+before the clock tree, so a routed top has none, and the check then takes the core west of the partitions, which the
+fence covered, and says so. An antenna diode that the router puts on a tie net or on a spare's output is not counted
+as a load, since it carries no logic.
+
+================================= ====================================================================================
+target                            what it reads
+================================= ====================================================================================
+``spare-cells-placed-part``       the placed partition of this build (``3_5_place_dp.odb``), for CI
+``spare-cells-part``, ``-top``    the routed databases of both levels (``6_final.odb`` of the back ends' work folders),
+                                  or those that ``SPARE_PART_ODB`` and ``SPARE_TOP_ODB`` name
+``spare-list-part``, ``-top``     the same databases, from which ``scripts/spare_list.tcl`` writes
+                                  ``build/spares/cep_part_spares.txt`` and ``cep_top_spares.txt`` for the hand-off
+``spare-cells-bad``               a broken copy of ``SPARE_BAD_ODB`` (the placed partition unless given), at the level
+                                  that ``SPARE_BAD_LEVEL`` names (``part`` unless given)
+================================= ====================================================================================
+
+A spare list has one line for each spare with its instance, cell, cluster (``c003``, or ``w1`` for a strip spare) and
+the centre of the cell in um, under a header that names the level, the database and the script.
+
+The bad input is made at run time by ``scripts/spare_break.tcl``. In a copy of the database it moves input A of a
+``nand2_1`` spare onto the output net of a ``nand2_1`` of the design, connects a spare ``inv_2``'s output to input
+A of a ``nor2_1`` of the design, clears dont_touch on a ``buf_4`` spare and sets it on a spare flop, deletes a
+cluster's ``xor2_1``, moves another spare flop's CLK onto the output of a clock gate, and moves clusters away so that
+a cell is left uncovered. Each fault is made in a cluster of its own, and the design's cells are the first of their
+kind by name, so a run repeats. Where the clusters stand closer than 200 um, no one cluster alone covers a cell, so
+the script moves every cluster within 200 um of the cell that the fewest clusters cover, leaving the clusters that it
+broke otherwise in place. It writes what it broke into ``broken.txt``, and ``make spare-cells-bad`` passes only if
+the check fails and prints the fault of every break, with the farthest cell as the script found it.
+
 Strict antenna deck
 ===================
 

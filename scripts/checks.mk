@@ -325,6 +325,77 @@ floorplan-final-bad:
 	  && grep -q "FAULT: utilization 0.0% is more than 3 points from 52%" $(OWN)/floorplan_bad_part.log \
 	  && tail -n 1 $(OWN)/floorplan_bad_part.log | grep -q "^FLOORPLAN CHECK FAILED: .*; utilization 0.0%"
 
+# Spare cells
+# The spare clusters of a level against their rules (scripts/check_spares.tcl): the placed
+# partition of this build for CI, and the routed databases of both levels, which SPARE_PART_ODB and
+# SPARE_TOP_ODB can take from another build. The lists for the hand-off come from the same routed
+# databases.
+.PHONY: spare-cells-placed-part spare-cells-part spare-cells-top spare-cells-bad spare-list-part spare-list-top
+
+SPARES_OUT := $(BUILD)/spares
+SPARE_PART_ODB ?= $(PART_BACK_RESULTS)/6_final.odb
+SPARE_TOP_ODB ?= $(TOP_BACK_RESULTS)/6_final.odb
+
+# $(call spare_check,ODB,LEVEL,LOG)
+define spare_check
+	mkdir -p $(SPARES_OUT)
+	CEP_ODB=$(1) CEP_LEVEL=$(2) $(PNR) scripts/check_spares.tcl > $(3) 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^read\|^generated" $(3); \
+	  [ $$status -eq 0 ] && tail -n 1 $(3) | grep -q "^SPARE CELLS PASS"
+endef
+
+spare-cells-placed-part: $(PART_PLACED)
+	$(call spare_check,$(PART_RESULTS)/3_5_place_dp.odb,part,$(SPARES_OUT)/placed_part.log)
+
+spare-cells-part:
+	$(call spare_check,$(SPARE_PART_ODB),part,$(SPARES_OUT)/part.log)
+
+spare-cells-top:
+	$(call spare_check,$(SPARE_TOP_ODB),top,$(SPARES_OUT)/top.log)
+
+# $(call spare_list,ODB,LEVEL,DESIGN)
+define spare_list
+	mkdir -p $(SPARES_OUT)
+	CEP_ODB=$(1) CEP_LEVEL=$(2) CEP_OUT=$(SPARES_OUT)/$(3)_spares.txt $(PNR) scripts/spare_list.tcl \
+	  > $(SPARES_OUT)/$(3)_list.log 2>&1 || { tail -20 $(SPARES_OUT)/$(3)_list.log; exit 1; }
+	grep "^spare list" $(SPARES_OUT)/$(3)_list.log
+endef
+
+spare-list-part:
+	$(call spare_list,$(SPARE_PART_ODB),part,cep_part)
+
+spare-list-top:
+	$(call spare_list,$(SPARE_TOP_ODB),top,cep_top)
+
+# Bad input: a copy of a level with one fault of each kind, made by scripts/spare_break.tcl, which
+# names what it broke in broken.txt. A tie input on a design net, a spare output driving a design
+# pin, dont_touch off a gate and on a flop, a spare deleted, a flop behind a clock gate and the
+# clusters around one cell moved away must each be reported.
+SPARE_BAD := $(SPARES_OUT)/bad
+SPARE_BAD_ODB ?= $(PART_RESULTS)/3_5_place_dp.odb
+SPARE_BAD_LEVEL ?= part
+
+spare-cells-bad:
+	test -f $(SPARE_BAD_ODB) || { echo "SPARE CELLS NOT RUN: no database $(SPARE_BAD_ODB)"; exit 1; }
+	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	CEP_ODB=$(SPARE_BAD_ODB) CEP_OUT=$(SPARE_BAD) $(PNR) scripts/spare_break.tcl > $(SPARE_BAD)/break.log 2>&1 \
+	  || { tail -20 $(SPARE_BAD)/break.log; exit 1; }
+	grep "^spare break" $(SPARE_BAD)/break.log
+	CEP_ODB=$(SPARE_BAD)/broken.odb CEP_LEVEL=$(SPARE_BAD_LEVEL) $(PNR) scripts/check_spares.tcl \
+	  > $(SPARE_BAD)/check.log 2>&1; status=$$?; \
+	  grep "^SPARES FAULT\|^SPARE CELLS" $(SPARE_BAD)/check.log; \
+	  broken() { awk -v key=$$1 '$$1 == key { sub(/^[^ ]+ /, ""); print; exit }' $(SPARE_BAD)/broken.txt; }; \
+	  missing=0; \
+	  seen() { grep -qF -- "$$1" $(SPARE_BAD)/check.log || { echo "not reported: $$1"; missing=$$((missing + 1)); }; }; \
+	  seen "SPARES FAULT ties: $$(broken tie_pin) is on $$(broken tie_net), not on spare_$$(broken tie_group)_one"; \
+	  seen "SPARES FAULT outputs: $$(broken output_pin) drives $$(broken output_load)"; \
+	  seen "SPARES FAULT dont_touch: $$(broken untouched) is not dont_touch"; \
+	  seen "SPARES FAULT dont_touch: $$(broken touched) is a flop and must not be dont_touch"; \
+	  seen "cluster $$(broken deleted_group) holds 0 xor2_1 (not 1)"; \
+	  seen "SPARES FAULT clock: $$(broken gated)/CLK reaches clock gate $$(broken gate)"; \
+	  seen "SPARES FAULT coverage: $$(broken farthest) at "; \
+	  [ $$status -ne 0 ] && [ $$missing -eq 0 ] && tail -n 1 $(SPARE_BAD)/check.log | grep -q "^SPARE CELLS FAIL: "
+
 # Strict antenna deck
 # The kit's antenna deck takes a net as protected when any diffusion is on it, even a driver that
 # only a higher metal joins, and the top's router sees a partition only through its abstract. So
