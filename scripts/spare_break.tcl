@@ -24,12 +24,24 @@ proc spare {name} {
   return $inst
 }
 
-# A dont_touch cell refuses every change of its pins, so its flag is lifted for the edit and put back.
+# A dont_touch cell or net refuses every change of its pins, so the flags of the cell and of the
+# nets on its pins are lifted for the edit and put back.
 proc edit {inst script} {
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
+  set objects [list $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend objects [$iterm getNet]
+    }
+  }
+  set kept {}
+  foreach object [lsort -unique $objects] {
+    lappend kept $object [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
   uplevel 1 $script
-  $inst setDoNotTouch $kept
+  foreach {object flag} $kept {
+    $object setDoNotTouch $flag
+  }
 }
 
 # Design cells by name, spares aside, so that every run breaks the same pins
@@ -104,9 +116,11 @@ edit $driver {
     set net [odb::dbNet_create $block spare_break_output]
     [$driver findITerm Y] connect $net
   }
+  edit $load {
+    [$load findITerm A] disconnect
+    [$load findITerm A] connect $net
+  }
 }
-[$load findITerm A] disconnect
-[$load findITerm A] connect $net
 record output_pin "[$driver getName]/Y"
 record output_load "[$load getName]/A"
 
@@ -120,6 +134,13 @@ record touched [$touched getName]
 
 # One spare less
 set deleted [spare spare_${deleted_group}_xor2_1_0]
+edit $deleted {
+  foreach iterm [$deleted getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+}
 $deleted setDoNotTouch 0
 odb::dbInst_destroy $deleted
 record deleted_group $deleted_group

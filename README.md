@@ -144,6 +144,7 @@ Other targets:
 | `make eco-mutants` | six mutants of the lines that release 1.1 adds, each of which the patched top testbench must fail with its own message; `make eco-mutants-bad` shows an unchanged line reported as a survivor |
 | `make own-checks-eco`, `make antenna-strict-eco` | scan shift against the ECO's chain record, the four-state reset check on the patched RTL and the ECO netlist, flat timing and the IR budget of the ECO layout; the strict antenna deck on its GDS |
 | `make own-checks-layout`, `make own-checks-bad` | net capacitance, stage endpoints and the final floorplans of the 1.0 layouts, which release 1.2 keeps ("Titlis-CEP checks of our own"); every bad input of the own checks |
+| `make spare-cells-part`, `make spare-cells-top`, `make spare-list-part`, `make spare-list-top` | the spare cells of each routed level against their rules, and the spare lists for the hand-off in `build/spares/`; `make spare-cells-placed-part` checks the placed partition and `make spare-cells-bad` shows a broken copy refused ("Titlis-CEP checks of our own", section "Spare cells") |
 | `make stage-margins` | each stage's setup margin from the optimism measured on both routed levels (`flow/stage_margins.tcl`) |
 | `make scan-shift-part`, `make scan-shift-top`, `make xcheck` | scan shift through every chain of each level; four-state reset check of both levels |
 | `make rc-fit` | per-layer wire capacitance fitted to the extraction of both routed levels (`flow/rc_fitted.tcl`) |
