@@ -101,7 +101,6 @@ if {$level eq "top"} {
 # ties of its own.
 set spares {}
 set clusters {}
-set west {}
 set numbers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -133,8 +132,6 @@ foreach inst [$block getInsts] {
   dict set spares $inst [list $group $kind $role]
   if {[string index $group 0] eq "c"} {
     dict lappend clusters $group $inst
-  } else {
-    dict lappend west $group $inst
   }
 }
 dict for {key list} $numbers {
@@ -360,13 +357,11 @@ dict for {inst entry} $spares {
   lassign $entry group kind role
   if {$role ne "flop"} continue
   set name [$inst getName]
-  foreach pin {CLK SCD SCE Q} {
-    if {[$inst findITerm $pin] eq "NULL"} {
-      fault chains "$name ([[$inst getMaster] getName]) has no pin $pin"
-      continue
-    }
+  set lacking [lmap pin {CLK SCD SCE Q} { expr {[$inst findITerm $pin] eq "NULL" ? $pin : [continue]} }]
+  if {[llength $lacking]} {
+    fault chains "$name ([[$inst getMaster] getName]) has no pin [join $lacking {, }]"
+    continue
   }
-  if {[$inst findITerm Q] eq "NULL"} continue
 
   lassign [clock_source [[$inst findITerm CLK] getNet]] verdict source
   if {$verdict ne "port"} {
@@ -392,8 +387,8 @@ dict for {inst entry} $spares {
   lassign [centre $inst] x y
   set nearest ""
   set nearest_distance ""
-  foreach entry $scan_flops {
-    lassign $entry flop fx fy
+  foreach candidate $scan_flops {
+    lassign $candidate flop fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $flop
@@ -403,9 +398,12 @@ dict for {inst entry} $spares {
   set enable [[$inst findITerm SCE] getNet]
   if {$nearest eq ""} {
     fault chains "$name has no scan flop of the design to take its test enable from"
-  } elseif {$enable eq "NULL" || $enable ne [[$nearest findITerm SCE] getNet]} {
-    fault chains "$name/SCE is on [expr {$enable eq "NULL" ? "no net" : [$enable getName]}],\
-      not on the test enable of its nearest scan flop [$nearest getName]"
+  } else {
+    set expected [[$nearest findITerm SCE] getNet]
+    if {$enable eq "NULL" || $enable ne $expected} {
+      fault chains "$name/SCE is on [expr {$enable eq "NULL" ? "no net" : [$enable getName]}], not on\
+        [expr {$expected eq "NULL" ? "no net" : [$expected getName]}] with its nearest scan flop [$nearest getName]"
+    }
   }
 }
 
