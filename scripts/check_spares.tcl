@@ -530,7 +530,7 @@ set covered_count 0
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $spares $inst]} continue
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
   if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} continue
   lassign [centre $inst] x y
   lappend cells [list $inst $x $y]
