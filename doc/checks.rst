@@ -342,6 +342,13 @@ target                            what it reads
                                   that ``SPARE_BAD_LEVEL`` names (``part`` unless given)
 ================================= ====================================================================================
 
+The check leaves out:
+
+* the legality of the spares' places, which detailed placement and the router's own checks cover.
+* the timing of the spare flops, which sign-off times with every other flop.
+* the logic behind a test enable. A spare flop on another leaf of the ``scan_en`` buffer tree than its nearest scan
+  flop is a fault, although both leaves carry the same signal.
+
 A spare list has one line for each spare with its instance, cell, cluster (``c003``, or ``w1`` for a strip spare) and
 the centre of the cell in um, under a header that names the level, the database and the script.
 
