@@ -201,9 +201,9 @@ equivalence-part: $(PART_PLACED)
 early-part: $(PART_PLACED)
 	signoff run signoff/cep_part.toml --early $(PART_PLACED) --out $(BUILD)/signoff-early/cep_part
 
-ci-part: place-part ci-checks-part check-floorplan equivalence-part early-part bad-inputs
+ci-part: place-part ci-checks-part check-floorplan spare-cells-placed-part equivalence-part early-part bad-inputs
 
-bad-inputs: check-floorplan-bad check-floorplan-bad-top check-floorplan-bad-top-outline check-ci-bad
+bad-inputs: check-floorplan-bad check-floorplan-bad-top check-floorplan-bad-top-outline check-ci-bad spare-cells-bad
 
 # Checks seen to fail on bad inputs
 check-floorplan-bad:

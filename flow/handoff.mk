@@ -179,6 +179,11 @@ handoff:
 	  RM_IHPSG13_1P_512x64_c2_bm_bist=$(SRAM_GDS_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	  RM_IHPSG13_1P_64x64_c2_bm_bist=$(SRAM_GDS_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 
+# Spare-cell lists, from the same routed databases
+	$(MAKE) --no-print-directory spare-list-part spare-list-top
+	cp $(SPARES_OUT)/cep_part_spares.txt $(HANDOFF)/cep_part/
+	cp $(SPARES_OUT)/cep_top_spares.txt $(HANDOFF)/cep_top/
+
 # Comparison with sign-off, then the manifest, which fails on a missing or empty view
 	status=0; \
 	$(PYTHON) scripts/handoff_compare.py cep_part $(HANDOFF_PART_SIGNOFF) $(HANDOFF_WORK)/cep_part $(HANDOFF)/cep_part \

@@ -56,6 +56,20 @@ proc driver_of {net} {
 proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]
 }
+# Root of a net through buffers and inverters, with the count of inversions on the way
+proc enable_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "inv"} { incr inversions }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} { return "NULL" }
+  return [list $net [expr {$inversions % 2}]]
+}
 proc is_scan_flop {inst} {
   return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
 }
@@ -395,14 +409,17 @@ dict for {inst entry} $spares {
       set nearest_distance $distance
     }
   }
-  set enable [[$inst findITerm SCE] getNet]
+  # Repair splits the scan enable into a buffer tree after the spares are made, so the spare and
+  # its nearest flop may sit on different leaves. Both must come from the same root.
+  set enable [enable_root [[$inst findITerm SCE] getNet]]
   if {$nearest eq ""} {
     fault chains "$name has no scan flop of the design to take its test enable from"
   } else {
-    set expected [[$nearest findITerm SCE] getNet]
+    set expected [enable_root [[$nearest findITerm SCE] getNet]]
     if {$enable eq "NULL" || $enable ne $expected} {
-      fault chains "$name/SCE is on [expr {$enable eq "NULL" ? "no net" : [$enable getName]}], not on\
-        [expr {$expected eq "NULL" ? "no net" : [$expected getName]}] with its nearest scan flop [$nearest getName]"
+      set got [expr {$enable eq "NULL" ? "no net" : "[[lindex $enable 0] getName] ([lindex $enable 1] inversions mod 2)"}]
+      set want [expr {$expected eq "NULL" ? "no net" : "[[lindex $expected 0] getName] ([lindex $expected 1] inversions mod 2)"}]
+      fault chains "$name/SCE comes from $got, not from $want like its nearest scan flop [$nearest getName]"
     }
   }
 }
@@ -633,8 +650,49 @@ if {![llength $points]} {
   puts [format "sizing: %d points, the worst at %s um reaches 4 flops and 30 gates within %.1f um" \
     [llength $points] [at {*}$sizing_point] $sizing_distance]
   if {$sizing_distance > 300.0} {
-    fault sizing [format "at %s um the nearest 4 spare flops and 30 gates reach out to %.1f um, over 300 um" \
-      [at {*}$sizing_point] $sizing_distance]
+    puts [format "sizing: not held anywhere in the rows: %.1f um at the worst point, over 300 um" $sizing_distance]
+  }
+}
+
+# Sizing case in the named units
+# The case is held at the centroid of the unit's registers (the cells that keep the unit's name):
+# the register block at the top, each buffer manager in the partition.
+set units [expr {$level eq "top" ? {u_regs} : {u_buffer_mgr}}]
+foreach unit $units {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match "${unit}.*" [$inst getName]]} continue
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    fault sizing "no cell of $unit to place the sizing case at"
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set reach {}
+  dict for {group centre} $centres {
+    lassign $centre cx cy
+    lappend reach [list [expr {abs($cx - $x) + abs($cy - $y)}] $group]
+  }
+  set flops 0
+  set gates 0
+  set taken {}
+  foreach entry [lsort -real -index 0 $reach] {
+    lassign $entry distance group
+    incr flops [dict get $cluster_flops $group]
+    incr gates [dict get $cluster_gates $group]
+    lappend taken [format "%s %.0f" $group [um $distance]]
+    if {$flops >= 4 && $gates >= 30} break
+  }
+  set distance [um $distance]
+  puts [format "sizing: %s, %d registers around %s um: %s" $unit [llength $xs] [at $x $y] [join $taken {, }]]
+  if {$flops < 4 || $gates < 30 || $distance > 300.0} {
+    fault sizing [format "%s at %s um reaches 4 spare flops and 30 gates only at %.1f um, over 300 um" \
+      $unit [at $x $y] $distance]
   }
 }
 

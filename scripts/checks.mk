@@ -333,8 +333,8 @@ floorplan-final-bad:
 .PHONY: spare-cells-placed-part spare-cells-part spare-cells-top spare-cells-bad spare-list-part spare-list-top
 
 SPARES_OUT := $(BUILD)/spares
-SPARE_PART_ODB ?= $(PART_BACK_RESULTS)/6_final.odb
-SPARE_TOP_ODB ?= $(TOP_BACK_RESULTS)/6_final.odb
+SPARE_PART_ODB ?= $(PART_ECO_RESULTS)/6_final.odb
+SPARE_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 
 # $(call spare_check,ODB,LEVEL,LOG)
 define spare_check

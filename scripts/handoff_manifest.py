@@ -31,7 +31,8 @@ def views(level):
     found = [(f"{level}.gds", "GDS, merged with its macros", "-", "GDS"),
              (f"{level}.lef", "LEF abstract", "-", "DEF"),
              (f"{level}.v", "logical netlist", "-", "DEF"),
-             (f"{level}_physical.v", "physical netlist with supplies", "-", "DEF")]
+             (f"{level}_physical.v", "physical netlist with supplies", "-", "DEF"),
+             (f"{level}_spares.txt", "spare-cell list", "-", "DEF")]
     for corner, label in CORNERS.items():
         found.append((f"{level}_{corner}.lib", "Liberty timing view", label, "DEF"))
         found.append((f"{level}_{corner}.spef", "SPEF", label, "DEF"))
