@@ -125,3 +125,14 @@ signoff-top-133: $(TOP_FINAL_GDS)
 
 # Post-route ECO stage of both levels
 include flow/eco.mk
+
+# Pictures of both routed levels with their spare cells alone beside the macros
+.PHONY: pictures-spares
+pictures-spares: $(PART_FINAL_GDS) $(TOP_FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen CEP_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_512_LEF)' CEP_DEF=$(PART_FINAL_DEF) \
+	  CEP_OUT=$(PART)/spares.png CEP_RESOLUTION=1.0 openroad -no_splash -threads $(THREADS) -exit \
+	  flow/picture_spares.tcl > $(PART)/picture_spares.log 2>&1 || { tail -20 $(PART)/picture_spares.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen CEP_LEFS='$(TOP_LEFS)' CEP_DEF=$(TOP_FINAL_DEF) \
+	  CEP_OUT=$(TOP)/spares.png CEP_RESOLUTION=1.25 openroad -no_splash -threads $(THREADS) -exit \
+	  flow/picture_spares.tcl > $(TOP)/picture_spares.log 2>&1 || { tail -20 $(TOP)/picture_spares.log; exit 1; }
+	grep -h "^spare picture" $(PART)/picture_spares.log $(TOP)/picture_spares.log
