@@ -88,6 +88,7 @@ step "reset check, RTL and routed netlists" make --no-print-directory THREADS="$
 step "own checks, 115 MHz" make --no-print-directory THREADS="$THREADS" own-checks-quick
 step "own checks, 133 MHz" make --no-print-directory THREADS="$THREADS" own-checks-133
 step "mutants of the 1.1 lines" make --no-print-directory THREADS="$THREADS" mutants-1-1
+step "timing by class of path, both grades" make --no-print-directory THREADS="$THREADS" timing-classes timing-classes-133
 collect
 
 # Hand-off views, with the SDC of each grade, the spare-cell lists and the comparison with release 1.2
