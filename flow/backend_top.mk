@@ -22,8 +22,8 @@ TOP_BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_PLACE_HOOKS := $(addprefix flow/cep_top/,config.mk floorplan.tcl partition_clock.tcl macro_place.tcl \
 	regions.tcl units.tcl pins.tcl pdn.tcl global_place.tcl west_strip.tcl scan_stitch.tcl detail_place.tcl) \
 	$(addprefix flow/cep_part/,scan_swap.tcl tracks.tcl fastroute.tcl) flow/spare_cells.tcl constraints/cep_top_func.sdc
-TOP_TREE_HOOKS := $(addprefix flow/cep_top/,tree_prepare.tcl cts.tcl sram_clock.tcl output_buffers.tcl) \
-	flow/cep_part/port_buffers.tcl tools/backend_top.mk
+TOP_TREE_HOOKS := $(addprefix flow/cep_top/,tree_prepare.tcl cts.tcl sram_clock.tcl) \
+	$(addprefix flow/cep_part/,port_buffers.tcl output_buffers.tcl) tools/backend_top.mk
 TOP_GRT_HOOKS := $(addprefix flow/cep_top/,global_route.tcl fastroute.tcl antennas.tcl global_route_final.tcl \
 	scan_enable.tcl)
 

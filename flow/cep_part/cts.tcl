@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CEP_SDC)
 source [file join [file dirname [info script]] sram_clock.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] output_buffers.tcl]
 
 # Repair
 # The flow's own repair in this step is off, because it would run on the constraints from before

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CEP_SDC)
 source [file join $hooks sram_clock.tcl]
 source [file join $hooks .. cep_part port_buffers.tcl]
-source [file join $hooks output_buffers.tcl]
+source [file join $hooks .. cep_part output_buffers.tcl]
 
 # Clock roots within the fan-out limit
 # With few sinks the builder can make a tree one level deep, so that the port buffer above it

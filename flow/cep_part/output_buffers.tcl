@@ -1,6 +1,6 @@
 # Output port buffers
-# The scan outputs were wired to their ports after placement had buffered the ports, so a
-# partition's scan_out pin or the last flop of a top chain can meet its port bare. Every output
+# The scan outputs were wired to their ports after placement had buffered the ports, so the last
+# flop of a chain, or a partition's scan_out pin at the top, can meet its port bare. Every output
 # port whose net is driven by anything but a buffer of its own gets one beside its pin, kept out
 # of later repair. The buffer drives the port alone, so other loads of the net see no delay.
 
