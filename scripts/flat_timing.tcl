@@ -37,8 +37,9 @@ foreach instance $partitions {
 }
 
 # Drivers without parasitics
-# Unread ports have no wire, and placement's estimates leave tie cells' nets out, so neither
-# counts. Every other driver without parasitics does.
+# Unread ports and unconnected outputs (those of the spare cells) have no wire, and placement's
+# estimates leave tie cells' nets out, so none of them counts. Every other driver without
+# parasitics does.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -50,8 +51,10 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set port [get_ports -quiet $name]
+  set pin [get_pins -quiet $name]
   if {[regexp {/L_(HI|LO)$} $name] ||
-      ([llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter {direction == input}]])} {
+      ([llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter {direction == input}]]) ||
+      ([llength $pin] && ![llength [get_nets -quiet -of_objects $pin]])} {
     incr excused
   } else {
     incr unannotated
