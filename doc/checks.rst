@@ -198,8 +198,8 @@ The netlists and parasitics are those that each level's sign-off run wrote (its 
 ``parasitics/CORNER.spef``), so the extraction and its corner scaling are exactly sign-off's. Before it reads them,
 the script compares the run's copy of the layout with the level's ``final.def`` and stops if they differ. One session
 is run for each mode at the slow and the fast corner. The check fails on negative setup or hold slack in any of the
-four, on a partition instance without parasitics, or on a driver without parasitics other than a tie cell or an
-unread port.
+four, on a partition instance without parasitics, or on a driver without parasitics other than a tie cell, an
+unread port or an output with no net (the spare cells' outputs, which have no wire).
 
 ``make flat-timing-placed`` times the placed top instead, on placement's wire estimates and ideal clocks, beside the
 routed partitions. It was written to try the script before the top was routed, and is kept for that use.
@@ -310,15 +310,20 @@ rule           what the check requires
                tree the trace ends on the port's net or right behind its port buffer.
 ``chains``     A spare flop's SCD comes from a scan flop's Q or a ``scan_in`` port, and its Q goes to the SCD
                of exactly one scan flop or to a ``scan_out`` port. Buffers, inverters and delay cells in the
-               chain are passed. Its SCE is on the net of the SCE of the nearest scan flop of the design.
+               chain are passed. Its SCE, traced back through the buffers and inverters of the repaired
+               enable tree, comes from the same net with the same polarity as the SCE of the nearest scan flop
+               of the design.
 ``dont_touch`` Set on every combinational spare and every tie, and on no spare flop.
 ``coverage``   Every standard cell (fill, decap, antenna diodes and spares aside) lies within 200 um of a
                cluster's centre, measured Manhattan from the cell's centre to the centroid of the cluster's
                cells. At the top the cells in the west strip are exempt, and partition P's two strip spares
                stand in the strip within 100 um, vertically, of the middle of its line port buffers.
-``sizing``     From points every 20 um along each row that holds standard cells, outside the west strip, the
-               clusters are taken nearest first until they hold 4 flops and 30 combinational spares (ties not
-               counted). The last one taken lies within 300 um for every point.
+``sizing``     From the centroid of the registers of the register block (``u_regs``, at the top) and of the
+               buffer manager (``u_buffer_mgr``, in the partition), the clusters are taken nearest first until
+               they hold 4 flops and 30 combinational spares (ties not counted). The last one taken lies within
+               300 um. The same walk from points every 20 um along each row that holds standard cells, outside
+               the west strip, gives the worst point of the rows, which is printed and not held ("Titlis-CEP
+               plan", section "Release 1.3: full-layer revision with spare cells", shows why).
 ============== ==================================================================================================
 
 The check also prints the number of gate and flop clusters, the spares by cell with their area, the farthest cell
@@ -334,7 +339,7 @@ as a load, since it carries no logic.
 target                            what it reads
 ================================= ====================================================================================
 ``spare-cells-placed-part``       the placed partition of this build (``3_5_place_dp.odb``), for CI
-``spare-cells-part``, ``-top``    the routed databases of both levels (``6_final.odb`` of the back ends' work folders),
+``spare-cells-part``, ``-top``    the routed databases of both levels (``6_final.odb`` after the post-route stage),
                                   or those that ``SPARE_PART_ODB`` and ``SPARE_TOP_ODB`` name
 ``spare-list-part``, ``-top``     the same databases, from which ``scripts/spare_list.tcl`` writes
                                   ``build/spares/cep_part_spares.txt`` and ``cep_top_spares.txt`` for the hand-off
@@ -346,8 +351,9 @@ The check leaves out:
 
 * the legality of the spares' places, which detailed placement and the router's own checks cover.
 * the timing of the spare flops, which sign-off times with every other flop.
-* the logic behind a test enable. A spare flop on another leaf of the ``scan_en`` buffer tree than its nearest scan
-  flop is a fault, although both leaves carry the same signal.
+* the logic behind a test enable beyond buffers and inverters.
+* the sizing case away from the two named units. Its worst point in the rows is printed (519 um in the partition and
+  571 um at the top in R21) and is an open item.
 
 A spare list has one line for each spare with its instance, cell, cluster (``c003``, or ``w1`` for a strip spare) and
 the centre of the cell in um, under a header that names the level, the database and the script.
@@ -401,78 +407,52 @@ gates of the first and an ``sg13g2_antennanp`` drawn without its NWell on Ant.i.
 The partition takes about 10 minutes and the merged top about 40, on one core, since the net rules run in KLayout's
 deep mode. The deck logs nothing after it starts its last rule, Ant.i, and writes its report only as it ends.
 
-Checks on the release 1.1 ECO
+Checks on the routed netlists
 =============================
 
-Release 1.1 is a functional ECO on the routed 1.0 top ("Titlis-CEP plan", section "Changes after freeze"). The same
-scripts run on its layout, beside the unchanged partition, each under a target of its own, and read the ECO's sign-off
-run in ``build/signoff/cep_top-eco`` (``OWN_ECO_SIGNOFF`` names another):
-
-================================= ======================================================================================
-target                            what it runs
-================================= ======================================================================================
-``scan-shift-eco``                the scan shift simulation on the ECO's routed netlist with the partition's, against
-                                  the chain record that the ECO wrote when it lengthened chain 18; it stops as not run
-                                  when that record is missing, so the 1.0 stitch record can never stand in for it
-``xcheck-eco``                    the four-state reset check on the patched RTL and on the ECO's routed netlist with
-                                  the partition's, as the scan shift check wrote them
-``flat-timing-eco``               flat timing of the ECO top with the four partitions, both modes, slow and fast
-``ir-budget-eco``                 the partition's drop and the ECO top's, added rail by rail
-``antenna-strict-eco``            the strict antenna deck on the ECO's GDS, merged with its partitions and SRAMs
-================================= ======================================================================================
-
-``make own-checks-eco`` runs the first four in turn, and ``make signoff`` starts the antenna deck in the background.
-Each script is the one described above, so its bad input above is also the bad input of its ECO target; no bad input
-of its own was made for an ECO target. The stage's own refusals have theirs: ``make eco-top-bad`` gives the guard the
-partition's DEF in place of the top's, and gives the reader of the register comparison an undecided point, a proof
-read as a list of differences and a list of differences read as a proof, and each must stop; ``make eco-patch-bad``
-changes one context line of the patch, which must then stop the patched copy.
-
-Net capacitance at global route and the endpoint check compare a global route with extraction. The ECO routes only
-the nets it changed, by the router's incremental mode on the 1.0 global route, and does not run global routing
-again, so there is no new global route to compare: both checks keep the figures of the 1.0 layouts (R12), net
-capacitance with its rows in ``signoff/pending``, and neither runs on the ECO. The final floorplan check is not run on the ECO either,
-since the ECO keeps the 1.0 outline and placement, which its sign-off's ``frozen`` check compares with the 1.0 top.
+The four-state reset check also runs on the routed netlists of both levels, as the scan shift check writes them from
+the final databases: ``make xcheck-layout`` puts the top's netlist and the partition's under the top's reset testbench
+(``NETLIST`` defined), after ``make scan-shift-top``. Until release 1.2 this ran only on the 1.1 ECO's netlist
+(``xcheck-eco``). The 1.1 ECO's own checks (``scan-shift-eco``, ``flat-timing-eco``, ``ir-budget-eco``,
+``antenna-strict-eco`` and the ``[frozen]`` comparison) left the flow with the ECO stage in release 1.3, since the
+1.1 change is now part of the sources; they stand in commit c82dd8d with release 1.2.
 
 Checks at the 133 MHz grade
 ===========================
 
-Release 1.2 signs the 1.0 partition and the 1.1 top off at 133 MHz as well as at 115 MHz, on the same layouts
-("Titlis-CEP plan", section "Release 1.2: the 133 MHz grade"). The grade's own checks read the grade's sign-off runs
-in ``build/signoff/cep_part_133`` and ``build/signoff/cep_top-eco-133`` (``OWN_PART_SIGNOFF_133`` and
-``OWN_ECO_SIGNOFF_133`` name others):
+Both levels are signed off at 133 MHz as well as at 115 MHz, on the same layouts ("Titlis-CEP plan", section "Release
+1.2: the 133 MHz grade"). The grade's own checks read the grade's sign-off runs in ``build/signoff/cep_part_133`` and
+``build/signoff/cep_top_133`` (``OWN_PART_SIGNOFF_133`` and ``OWN_TOP_SIGNOFF_133`` name others):
 
 ================================= ======================================================================================
 target                            what it runs
 ================================= ======================================================================================
-``flat-timing-eco-133``           flat timing of the 1.1 top with the four partitions under the grade's constraints of
-                                  the top, both modes, slow and fast, with the worst setup slack of each class of path
-                                  and the failing endpoints of each mode and corner listed
-``ir-budget-eco-133``             the partition's drop and the top's at the grade's power, added rail by rail
-``xcheck-eco-133``                the four-state reset check on the patched RTL and the ECO netlist with the core clock
-                                  at 7.5 ns
+``flat-timing-133``               flat timing of the top with the four partitions under the grade's constraints of the
+                                  top, both modes, slow and fast, with the worst setup slack of each class of path and
+                                  the failing endpoints of each mode and corner listed
+``ir-budget-133``                 the partition's drop and the top's at the grade's power, added rail by rail
+``xcheck-rtl-133``,               the four-state reset check on the RTL and on the routed netlists with the core clock
+``xcheck-layout-133``             at 7.5 ns
 ``timing-classes-133``            each level's own timing by class of path, the top through the partitions' views, in
-                                  both modes at both corners (a report, with no verdict of its own beyond running)
+                                  both modes at both corners (a report, with no verdict of its own beyond running);
+                                  ``timing-classes`` gives the same at 115 MHz
 ``grade-check``                   the grade's constraints, design descriptions and configurations against what
                                   ``scripts/grade.py`` derives from the 115 MHz files, and the 115 MHz constraints
                                   against release 1.0's by SHA-256
 ================================= ======================================================================================
 
-``make own-checks-eco-133`` runs the first three. Scan shift runs at 25 MHz in both grades and the strict antenna deck
-reads the same GDS, so ``scan-shift-eco`` and ``antenna-strict-eco`` serve both grades. The stage endpoint check and
-net capacitance keep 1.0's figures. On the same layouts a new period moves the slack at global route and at sign-off
-alike, so the optimism per endpoint, and with it the endpoint check's verdict, does not change, and a test near the
-margins would need a layout built at the tighter clock ("Titlis-CEP correlation record", section "The 133 MHz
-grade"). Flat timing and the IR budget at the grade use the same scripts as at 115 MHz, so their bad inputs above
-serve the grade too; ``grade-bad`` is the generator's own.
+``make own-checks-133`` runs the first four. Scan shift runs at 25 MHz in both grades and the strict antenna deck
+reads the same GDS, so their 115 MHz runs serve both grades. The stage endpoint check and net capacitance read the
+global route of the 115 MHz build, which both grades share. On the same layouts a new period moves the slack at
+global route and at sign-off alike, so the optimism per endpoint, and with it the endpoint check's verdict, does not
+change with the grade ("Titlis-CEP correlation record", section "The 133 MHz grade"). Flat timing and the IR budget at
+the grade use the same scripts as at 115 MHz, so their bad inputs above serve the grade too; ``grade-bad`` is the
+generator's own.
 
-Two checks belong to the release 1.1 ECO stage and were added with release 1.2. ``make eco-top`` compares the
-``[frozen]`` exceptions of ``signoff/cep_top_eco.toml``, which are kept by hand, with the edit's table of changes:
-every new register, new clock buffer and removed cell must be excepted and every exception must match one of them.
-``make eco-mutants`` builds six mutants of the lines that the 1.1 patch adds (the counter's saturation, its clear on
-read, the short-packet decision, the 0x010 decode and its error flag, and ``UNKNOWN_LABEL``'s whole-label term) in the
-patched copy and requires the patched top testbench to fail each with the message expected of it, since sign-off's
-mutant draw put none into those lines.
+``make mutants-1-1`` builds six mutants of the lines that release 1.1 added (the counter's saturation, its clear on
+read, the short-packet decision, the 0x010 decode and its error flag, and ``UNKNOWN_LABEL``'s whole-label term) in
+the folded RTL and requires the top testbench to fail each with the message expected of it, since sign-off's mutant
+draw puts none into those lines. It runs in CI and in ``make signoff``.
 
 Interface against release 1.2
 =============================
@@ -506,8 +486,8 @@ run                                  result
 ==================================== ==================================================================================
 ``make interface-compare`` on the    ``INTERFACE PASS`` for both levels: partition 312 pins and 364 shapes, top 371 pins
 views of R19                         and 454 shapes as in release 1.2, no arc added, removed or changed at any corner
-``make interface-bad`` on the        refused as it must be: ``pin line_in_data[0] moved by dx +0.000 dy +0.420 um on
-partition's views of R19             Metal3``, ``INTERFACE FAIL: cep_part 1 difference``
+``make interface-bad`` on the        refused as it must be, with ``line_in_data[0]`` moved by 0.420 um north on Metal3
+partition's views of R19             and ``INTERFACE FAIL: cep_part 1 difference``
 ==================================== ==================================================================================
 
 Both runs take about a second. The check leaves out the antenna figures of the pins, the LEF's port grouping (a pin's
@@ -550,17 +530,50 @@ bad input                         how it is made and what must happen
 ``antenna-strict-bad``            the wires of ``tests/cases/antenna_wire.py`` (above): the kit's deck must pass them, and
                                   the strict copy must fail the two gates of the net without a diode at a ratio of 491
                                   and a diode cell without its NWell on Ant.i.
-``eco-frozen-bad``                the ECO configuration with one removed gate (``_24479_``) left out of its exceptions
-                                  and one unchanged cell (``_28585_``) added must stop the comparison with both named.
+``spare-cells-bad``               ``scripts/spare_break.tcl`` makes one fault of each kind in a copy of the placed
+                                  partition (section "Spare cells"), and the check must report every one of them.
 ``grade-bad``                     a copy of the sources whose top ``func`` period line reads 8.69 ns must stop the
                                   generator, because its period line no longer matches.
-``eco-mutants-bad``               a "mutant" that writes the saturation line over with its own text must be reported
-                                  as a survivor, since the testbench passes it (``make eco-mutants-bad``, outside
-                                  ``own-checks-bad``).
+``mutants-1-1-bad``               a "mutant" that writes the saturation line over with its own text must be reported
+                                  as a survivor, since the testbench passes it.
 ================================= ======================================================================================
 
 Results
 =======
+
+Release 1.3 is checked on its own layouts, built from a clean checkout in the release run R22 (``final.def``
+80a55497feec partition, 57596c67c9c5 top), with the whole sign-off run of each level at each grade:
+
+======================== ========================================================================================= =======
+target                   figure                                                                                    result
+======================== ========================================================================================= =======
+``flat-timing``          ``func``: setup +0.849 ns (slow); hold +0.069 ns (``shift``, fast); no failing endpoint    pass
+``flat-timing-133``      ``func``: setup +0.349 ns (slow), the reset into ``u_part3``; hold +0.069 ns               pass
+``ir-budget``            VDD 0.05% + 0.06% = 0.11%, VSS 0.06% + 0.07% = 0.13%                                       pass
+``ir-budget-133``        VDD 0.12%, VSS 0.15%, summed, at the grade's power                                        pass
+``net-capacitance-part`` total +0.2%, 69.5% of 3,965 nets over 100 um within 10%                                   FAIL
+``net-capacitance-top``  total -3.3%, 57.1% of 10,022 nets over 100 um within 10%                                  FAIL
+``stage-endpoints-part`` 0 misses among 14,482 endpoints, largest optimism +0.706 ns (0.956 ns would cover it)      pass
+``stage-endpoints-top``  0 misses among 27,175 endpoints, largest optimism +0.773 ns (1.023 ns would cover it)      pass
+``floorplan-final-part`` utilization 54.4%                                                                         pass
+``floorplan-final-top``  outline 0.81 wide per tall, three channels of 20.00 um, 53.7% of the top's rows           pass
+``spare-cells-part``     30 clusters, 480 spares of 6,641 um2, farthest cell 182.5 um, buffer manager 253 um       pass
+``spare-cells-top``      73 clusters and 4 strip sets, 1,184 spares of 16,304 um2, farthest cell 184.9 um,          pass
+                         register block 228 um
+``scan-shift-part``      4 chains, 4,838 flops                                                                     pass
+``scan-shift-top``       20 chains, 29,111 flops, the spare flops among them                                       pass
+``xcheck``,              the RTL of both levels, and the routed netlists under the top's testbench (70,097 checks   pass
+``xcheck-layout``        over 4,297 core cycles); at 7.5 ns 70,374 checks over 4,329 cycles
+``antenna-strict-part``  no marker, worst metal ratio 194.25                                                       pass
+``antenna-strict-top``   no marker, worst metal ratio 199.98, merged with the partitions' and SRAMs' GDS           pass
+``mutants-1-1``          6 of 6 mutants of the 1.1 lines caught                                                    pass
+``interface-compare``    outline, 312 and 371 pins and their shapes as in release 1.2; every Liberty arc kept,     pass
+                         all with new figures
+======================== ========================================================================================= =======
+
+In R21, the same layouts, flat timing failed at both grades with its slack met: it counted the 2,517 unconnected
+outputs of the spare cells as drivers without parasitics. It now excuses a driver without a net. The figures of the
+releases before 1.3 follow.
 
 The figures below come from the layouts of run R12, built from a clean checkout of commit dbe0b4c, and from the
 whole sign-off runs of those layouts, which the checks read. The layouts are named by the first 12 hex digits of the

@@ -527,6 +527,29 @@ view's lumped pin capacitance (0.114 pF) rather than the routed net behind its r
 larger than the partition's own timing does, and the comparison's insertion rows now read slightly over sign-off
 instead of under (section "Comparison with sign-off" of the integration notes gives the figures of the release run).
 
+Release 1.3: the flow targets on the new global routes
+======================================================
+
+Release 1.3 rebuilds both levels with the spare cells, so both flow targets were measured anew on new global routes,
+in R21 (commit 68e3124, ``final.def`` 80a55497feec and 57596c67c9c5), with the wire values and margins of release 1.2:
+
+=============================================== ======================== ========================
+figure                                          cep_part                 cep_top
+=============================================== ======================== ========================
+net capacitance at global route, total          +0.2% (+0.7% in R12)     -3.3% (-4.3%)
+long nets within 10%                            69.5% of 3,965 (70.8%)   57.1% of 10,022 (54.5%)
+largest optimism at global route                0.706 ns (0.515)         0.773 ns (0.770)
+margin that would cover every endpoint          0.956 ns                 1.023 ns
+least setup slack at sign-off among them        +1.622 ns                +1.389 ns
+endpoints that meet the 1.07 ns margin          14,482, none fails       27,175, none fails
+=============================================== ======================== ========================
+
+Net capacitance keeps its listed miss at both levels, with the share within 1.3 and 2.6 points of R12's. The
+partition's largest optimism grew from 0.515 to 0.706 ns, at a clock gate's enable (``clockgate$_659/GATE``, +4.286 ns
+at global route and +3.580 ns at sign-off), and now stands 0.11 ns under the 0.82 ns that the 1.07 ns margin allows
+for. The cause was not read. Every endpoint of both levels has more than 1.3 ns of setup slack at sign-off, so the check
+still tests the margin itself only weakly.
+
 Not measured
 ============
 

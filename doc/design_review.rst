@@ -8,7 +8,8 @@ while closing release 1.0, and rows 24 to 28 are the findings of the review of r
 adds ``SHORT_PACKETS`` (plan, section "Changes after freeze"); their runs are those of the ECO's configuration
 (``signoff/cep_top_eco.toml``), whose bench is the patched copy's. Rows 29 to 33 are the findings of the review of
 release 1.2, the 133 MHz grade (plan, section "Release 1.2: the 133 MHz grade"), covered by the grade's
-configurations. Each fix stands in "Titlis-CEP
+configurations. Rows 34 to 38 are the findings of the review of release 1.3, the full-layer revision with spare cells (plan,
+section "Release 1.3: full-layer revision with spare cells"), covered by the release run R21 on the folded sources. Each fix stands in "Titlis-CEP
 plan" or "Titlis-CEP interfaces", and no target was eased. The last column names the testbench runs (top bench
 ``cep_top_tb`` and partition bench ``cep_part_tb``, by their ``+test`` names) and the flow runs (records R01 to R06 in
 ``runs/``) that cover each row; all the runs named pass on the RTL of the commit that adds this column, unless the row
@@ -352,3 +353,55 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - minor
      - A changed partition is compared with its own 1.0 synthesized netlist. The partition did not change.
      - ``equiv`` of ``signoff/cep_part_133.toml``, which names the partition's own 1.0 netlist (R15, R17, R19).
+   * - 34
+     - The partition's free rows are a band 358 um tall across the core and three columns beside the strips (130, 101
+       and 190 um wide). A 150 um coverage rule needs a square lattice at 150 um pitch, 50 clusters once the points
+       inside the strips are dropped. At 250 um2 a cluster that is 12,520 um2, and with the tree buffers for 100
+       spare flops the partition's utilization reaches 55.01%, over the floorplan check's bound of 3 points above
+       52% (1.2 stands at 53.6%).
+     - serious
+     - Gate clusters of about 140 um2 on a 200 um coverage rule, and a budget of at most 0.8 point in the partition
+       (about 7,400 um2) with the tree buffers counted. The flow derives the count from the real row shapes (30 in
+       the partition). Every cluster carries a flop, where the review proposed every second one, because a fix of four
+       flops needs four clusters close by.
+     - ``make floorplan-final-part``: 54.4% routed, 0.77 point over 1.2; ``make spare-cells-part``: 30 clusters,
+       every cell within 183 um (R21).
+   * - 35
+     - The top's 88 line port buffers stand in the west strip, a 10.56 um exclusive fence. The channels have no rows
+       and the north band stops at x = 1,031 um, so partition 0's buffers are about 1,350 um from the nearest other
+       row. A cluster within reach would have to stand in the fence, where ``sdfrbpq_1`` (16.8 um wide) cannot be
+       placed and the fence admits only line buffers: legalization fails, or the spare-cell check fails on 88 cells.
+     - serious
+     - The west strip gets a spare ``buf_4`` and ``inv_2`` of its own, with their ties, beside each partition's line
+       ports inside its fence, and the coverage rule applies to the top's other rows.
+     - ``make spare-cells-top`` by region: each strip set within 8 um of the middle of its partition's line
+       buffers; ``make floorplan-final-top`` with its fence and line-net rules (R21).
+   * - 36
+     - 71% of the partition's flops and 85% of the top's sit behind clock gates, so a spare flop taken by an ECO needs
+       an enable multiplexer, as the 1.1 counter did. A cluster of two flops, one multiplexer, one XOR and no delay
+       cell cannot hold even a small enable-qualified change, and a hold fix at the top's +0.045 ns fast-corner slack
+       has no delay cell to use.
+     - moderate
+     - The mix is sized from a typical metal-only fix (up to 4 flops and about 30 gates in one unit): a multiplexer
+       beside every spare flop and a delay cell in every cluster. The plan maps that case onto the nearest clusters
+       of the register block (228 um) and of a buffer manager (253 um). The same case anywhere in the rows is not
+       held (519 and 571 um), and the plan shows it cannot be inside the partition's budget.
+     - The spare-cell check's mix and the mapped case, which it holds to 300 um (R21). A metal-only ECO on this
+       base is the next release's job.
+   * - 37
+     - If a timing ECO is made for the 133 MHz grade on a routed level, the stage endpoint check finds the final
+       database different in cells from the global-route one and stops as not run, which fails; R17 failed so on the
+       1.1 top.
+     - moderate
+     - ``make signoff`` then gives the routed level before the ECO a timing-only sign-off run, as release 1.2 did
+       for the 1.0 top.
+     - The stage endpoint check in the release run R21. No timing ECO was needed, so both levels' endpoint checks
+       read their own whole sign-off runs.
+   * - 38
+     - The grade generator maps only ``cep_part`` and ``cep_top_eco``. With the ECO's configurations gone it either
+       stops on a missing source, failing the grade check in CI, or writes ``cep_top_eco_133`` with the 1.0 top's
+       ``[frozen]`` table, and no ``cep_top_133`` run exists.
+     - minor
+     - The generator's sources are ``designs/cep_top.json`` and ``signoff/cep_top.toml``, and the 1.1 ECO's grade
+       files left with the ECO.
+     - ``make grade-check`` in CI; the ``cep_top_133`` sign-off (R21).

@@ -20,6 +20,72 @@ Figures marked "hand-off of the R12 layouts" were measured by ``make handoff`` o
 Release 1.2 ships the layouts of release 1.1 unchanged, signed off at 115 MHz and at 133 MHz. Section "Release 1.2:
 two grades" gives what differs between the grades.
 
+Release 1.3 rebuilds both levels with the 1.1 change folded into the sources and spare cells in the base layers, and
+keeps the pins, outline and constraints of release 1.2. Section "Release 1.3" gives what changes for the chip and the
+figures of its release run R22. It is the release to integrate; the sections after it keep the figures of the
+releases they name.
+
+Release 1.3
+===========
+
+At the pins nothing changes. ``make handoff`` compares each level's LEF with release 1.2's (``make
+interface-compare``, "Titlis-CEP checks of our own", section "Interface against release 1.2"): the outline, the 371
+pins of the top and the 312 of the partition, their directions, layers and shapes are the same. The register map
+is release 1.1's (``SHORT_PACKETS`` at 0x010 and ``UNKNOWN_LABEL`` for whole labels only, section "Release 1.1").
+
+What is new for the chip:
+
+* Each level's views come with a spare-cell list, ``cep_top_spares.txt`` and ``cep_part_spares.txt``, one line per
+  spare with its instance, cell, cluster and centre in um. The top has 73 clusters and a buffer and an inverter beside
+  each partition's line ports, and each partition 30 clusters. A cluster holds 2 ``inv_2``, 2 ``nand2_1``, 2
+  ``nor2_1``, ``a21oi_1``, ``o21ai_1``, 2 ``mux2_1``, ``xor2_1``, ``buf_4``, ``dlygate4sd3_1`` and an
+  ``sdfrbpq_1``, with its own ties. A later metal-only fix reads these lists ("Titlis-CEP plan", section "Release
+  1.3: full-layer revision with spare cells").
+* The spare flops are on the scan chains: the 20 chains hold 29,111 flops (28,918 in 1.1), and each partition's 4
+  chains 4,838 (4,808). The ports and the chain count are unchanged.
+* The Liberty views changed in their figures, not in their arcs: the same 734 arcs of the top and 615 of the
+  partition at each corner, with new delays and constraints. The largest changes at the slow corner, by group of
+  ports (a negative setup change asks less of the chip):
+
+  ======================== ================================== ==================================
+  ports                    top                                partition
+  ======================== ================================== ==================================
+  ``line*``                setup -116 ps, hold +123 ps,       setup -101 ps, hold +108 ps,
+                           clock to output +116 ps            clock to output +81 ps
+  ``pkt_*``                setup -210 ps, hold +216 ps,       \-
+                           clock to output +352 ps
+  ``apb_*``                setup -198 ps, hold +184 ps,       \-
+                           clock to output +358 ps
+  ``ing_*``, ``egr_*``,    \-                                 up to +125 ps setup, +92 ps clock to
+  ``cfg_*``                                                   output; ``cfg_*`` setup -297 ps,
+                                                              hold +281 ps
+  ``evt_*``                \-                                 clock to output -577 ps
+  ``scan_*``               up to +988 ps clock to output,     up to +516 ps clock to output,
+                           hold +682 ps                       hold +356 ps
+  ``clk`` insertion        latest +80 ps, earliest +47 ps     latest +67 ps, earliest +38 ps
+  ======================== ================================== ==================================
+
+  The scan ports move most because the chains were stitched again with the spare flops. The top's hold requirement
+  on its inputs grew by up to 0.22 ns on the functional ports, which the chip's own hold check must see with the new
+  views. The top's own sign-off meets the port budgets of section "Port budgets" at both grades. ``build/handoff/interface_LEVEL_report.txt`` lists the
+  changes arc by arc.
+
+Figures of release 1.3 from its release run R22, on one ``final.def`` per level (80a55497feec partition,
+57596c67c9c5 top):
+
+=================================== ====================================== ======================================
+figure                              115 MHz grade                          133 MHz grade
+=================================== ====================================== ======================================
+setup WNS, top / partition / flat   +1.355 / +1.622 / +0.849 ns            +0.444 / +0.427 / +0.349 ns
+hold WNS, top / partition / flat    +0.085 / +0.070 / +0.069 ns            the same
+power, typical, workload            94.22 mW (each partition 18.20 mW)     109.18 mW (each partition 21.11 mW)
+static drop, summed, VDD / VSS      0.11% / 0.13%                          0.12% / 0.15%
+cells at synthesis, top             30,447 (30,456 in 1.1)                 the same
+cell area, top / partition          981,826 / 504,285 um2                  the same
+sign-off configurations             ``signoff/cep_top.toml``,              ``signoff/cep_top_133.toml``,
+                                    ``signoff/cep_part.toml``              ``signoff/cep_part_133.toml``
+=================================== ====================================== ======================================
+
 Release 1.1
 ===========
 

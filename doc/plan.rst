@@ -644,3 +644,122 @@ not repeated at 7.5 ns. On the same layouts a new period moves global-route and 
 so R12's largest optimism (0.515 and 0.770 ns, against the 0.82 ns that the 1.07 ns margin allows) already decides
 it. Testing the flow target near its margins would need a layout built at the tighter clock, which this release does
 not make. Net capacitance keeps 1.0's figures for the same reason. Runs R15 to R19 record release 1.2.
+
+Release 1.3: full-layer revision with spare cells
+=================================================
+
+Releases 1.1 and 1.2 ship the 1.0 top with a functional ECO, and neither level has a spare cell, so any later change
+of function would need new base layers. Release 1.3 is the next full-layer revision. The 1.1 change is folded into
+the sources, both levels are rebuilt by the one flow, and spare cells go into the base layers of both levels, so that
+a later fix can be made in metal alone. Function, pins, outline, floorplan, power grid, clock structure, the
+constraints of both grades and the limits are those of release 1.2.
+
+Sources
+-------
+
+``rtl/``, ``tb/`` and ``model/`` are the release 1.0 files with the 1.1 patch applied and nothing else changed, and
+they match the locked RTL and testbench. The top's bench runs the 1.1 case (``+test=drops``) with the others. The 1.1
+stage (``make eco-top``, the patch, ``flow/functional_eco.mk``, ``flow/cep_eco/`` and the ECO's sign-off
+configurations) has left the flow; releases 1.0 to 1.2 are built from their own commits. Synthesis now gives
+``SHORT_PACKETS`` a clock gate like every other register: the top has 1,852 gates over 8,275 bits, against 1,848 over
+8,259 in 1.0. The grade generator takes ``designs/cep_top.json`` and ``signoff/cep_top.toml`` as its sources and
+writes ``cep_top_133``, and the six mutants of the 1.1 lines run on the folded RTL (``make mutants-1-1``).
+
+Spare cells
+-----------
+
+A metal-only fix is usually small: a sticky status bit with its qualifier and a corrected decode, up to 4 flops and
+about 30 gates in one unit. Most registers sit behind clock gates (3,403 of the partition's 4,808 flops), so a flop
+that a fix takes is clocked from an ungated leaf and gets its enable from a spare multiplexer, as the 1.1 counter
+did. Each cluster therefore holds a spare flop with a multiplexer beside it, and a delay cell for hold, since the
+top's fast-corner hold slack is only about 0.05 ns.
+
+======================== ===========================================================================================
+cluster                  cells
+======================== ===========================================================================================
+gates                    2 ``inv_2``, 2 ``nand2_1``, 2 ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``,
+                         ``buf_4`` and ``dlygate4sd3_1``, with a ``tiehi`` and a ``tielo`` of its own (139 um2)
+flop                     ``sdfrbpq_1`` and a second ``mux2_1`` (82 um2)
+west strip, top only     ``buf_4`` and ``inv_2`` beside each partition's line ports, with their own ties (36 um2)
+======================== ===========================================================================================
+
+Every cluster carries the flop part, where the first draft had it in every second one. With flops in alternate
+clusters the partition's worst row point found its fourth spare flop about 1,100 um away on a model of the lattice,
+against 519 um with a flop in every cluster. At 221 um2 a cluster this still fits the budget below.
+
+``flow/spare_cells.tcl`` runs at both levels from the hook after the first global placement, before the scan
+stitch and the clock tree. It reads the rows, splits them where a fence starts or ends, and joins the segments that
+touch into blocks. A block of w by h gets nx by ny clusters, the fewest for which w/2nx + h/2ny stays within 185 um,
+which puts every point of the block within that distance of a cluster centre. The 15 um below the coverage rule
+allow for legalization, which spreads a cluster over about that much. A block narrower than a cluster (the top's
+west strip) and a single row left where a fence edge cuts a row get none. At the top, a block one cluster deep also
+keeps its clusters within 150 um of each other along its length (``SPARE_PITCH``), so that the register block beside
+the template SRAM finds four spare flops within 300 um. The clusters are legalized with every other cell.
+
+============ ================================================================= ===========
+level        blocks of rows                                                    clusters
+============ ================================================================= ===========
+partition    band between the strip rows, 2,030 x 355 um                       11 x 2
+partition    west, middle and east columns beside the strips, north and south  1, 1 and 2
+             (130, 100 and 190 um wide, about 198 um tall)                     each side
+partition    total                                                             30
+top          four slice fences, 540 x 560 um                                   3 x 3 each
+top          dispatcher rows beside the slices, 475 x 673 um, and its fence    4 x 3, 1 x 4
+             65 x 673 um
+top          free rows south and north of the slices, 540 x 87 and 98 um       3 and 3
+top          band under the template SRAM, 1,575 x 34 um, and east of it,      10 and 5
+             780 x 76 um
+top          total                                                             73, and 4
+                                                                               strip sets
+============ ================================================================= ===========
+
+Every input of a spare is on its cluster's own ``tielo``, except the flop's ``RESET_B``, which is on its
+``tiehi``, so an ECO can lift one input and keep the rest tied. Outputs are unconnected, except the flop's ``Q``,
+which the scan stitch takes. A spare flop's clock is the root of the clock of the flops nearest to it (``clk`` for
+all of them, at both levels), so the tree builder hangs it on an ungated leaf, and its scan enable is that of its
+nearest flop; the stitch then puts it on a chain by location like any other flop. The combinational spares, the ties
+and the tie nets are ``dont_touch``. A tie net carries up to 27 loads, over the library's fan-out of 8, and without
+the mark the repairs would split it (they report that they left it, RSZ-9918). The flops carry no mark, because the
+tree builder must connect them.
+
+The spares cost 6,641 um2 in the partition and 16,304 um2 at the top. Routed, the partition stands at 54.4%
+against 53.6% in release 1.2, 0.77 point with the tree and hold cells that came with them, inside the budget of
+0.8 point and the floorplan check's bound of 55%. The top's rows stand at 53.7% against 52.8%, 0.92 point of the
+1 point allowed. Every standard cell lies within 183 um of a cluster in the partition and 185 um at the top.
+
+The sizing case is mapped onto the register block at the top and onto the partition's buffer manager, at the
+centroid of each unit's registers. Clusters are taken nearest first until they hold 4 flops and 30 gates:
+
+============================ ================================================================================
+unit                         nearest clusters and Manhattan distance
+============================ ================================================================================
+``u_regs`` (top, 638 regs)   c009 72 um, c010 106 um, c000 148 um, c008 228 um
+``u_buffer_mgr`` (partition) c011 108 um, c022 176 um, c010 186 um, c021 253 um
+============================ ================================================================================
+
+Both units find the case within 300 um. The rule that the case finds its cells within 300 um from any point of the
+rows is not held: the worst point is 519 um from its fourth flop in the partition (the north piece of the middle
+column) and 571 um at the top (the west end of the band under the template SRAM). It cannot be held inside the
+partition's budget with this mix. Eight points of the partition's rows lie more than 600 um apart from one another
+(the outer corners of the six column pieces and two points of the band), so their 300 um reaches do not overlap and
+each needs four clusters of its own. That is 32 clusters, 7,072 um2, before the tree and hold cells that come with
+them, against the 7,400 um2 of the budget.
+
+The spare flops on the partition's ``clk`` lengthen its tree. Its insertion delay grew by about 55 ps at the slow
+corner and 40 ps at the fast one, and the top's hold repair then put three delay cells on line nets
+(``line0_out_frame``, ``line0_out_req`` and ``line3_out_req``). The floorplan check holds the line nets to buffers,
+so that no register stands between a line port and its partition, and a delay cell is a buffer in that sense, so the
+check now allows it.
+
+Timing and sign-off
+-------------------
+
+The flow's settings, stage margins and constraints are those of release 1.2, and the layouts are built at 115 MHz and
+signed off at both grades on the same ``final.def``. Every class of path was measured at both grades, at each level
+and in flat timing, before anything was changed (R21). None fails. The worst at 133 MHz are the reset removal into a
+partition in flat timing (+0.349 ns), the partition's SRAM read (+0.427 ns) and the top's template SRAM read
+(+0.445 ns); the 1.1 counter, now an ordinary gated register, is no longer among them. So no timing ECO was made, and
+the stage endpoint check reads each level's own whole sign-off run. Net capacitance and the stage endpoints were
+measured anew on the new global routes: the endpoint check passes with a largest optimism of 0.706 ns (partition) and
+0.773 ns (top), and net capacitance keeps its listed miss (69.5% and 57.1% of the long nets within 10%). Runs R21 and
+R22 record release 1.3.
