@@ -521,17 +521,23 @@ bad input                         how it is made and what must happen
 ``floorplan-final-bad``           the broken outlines of ``tests/cases/floorplan_bad_top_outline`` (1,100 by 800 um, a
                                   74 um channel) and ``tests/cases/floorplan_bad`` (two cells in the core) must fail on
                                   the outline, the channel and the utilization.
-``eco-stage-bad``                 ``scripts/eco_break.tcl`` takes the 150 delay cells in front of the SRAMs' data
-                                  inputs out of a copy of the routed partition, makes eight buffers of its worst setup
-                                  path delay cells and removes one fan-out buffer, then routes the copy again. The ECO
-                                  stage must read setup, hold and fan-out misses in ``func``, mend each with changes of
-                                  its own in the table, route with no violation, pass its final check in both modes and
-                                  stream a GDS, and the endpoint check must refuse the result as not run.
+``eco-stage-bad``                 ``scripts/eco_break.tcl`` takes every delay cell of the design (the spares aside, and
+                                  those in front of the SRAMs' data inputs among them) out of a copy of the routed
+                                  partition, makes up to eight buffers of the setup path with the most buffers among
+                                  the 200 worst the slowest delay cell and removes one fan-out buffer, then routes the
+                                  copy again. The ECO stage must read setup, hold and fan-out misses in ``func``, mend
+                                  hold and fan-out with changes of their own in the table and change every slowed
+                                  cell, route with no violation, pass its final check in both modes and stream a GDS,
+                                  and the endpoint check must refuse the result as not run. Until release 1.3 it took
+                                  out only the delay cells in front of the SRAMs and slowed the worst path's first
+                                  eight buffers; on the 1.3 partition that left 14 delay cells to take and a path of
+                                  two buffers, and the copy still met setup and hold.
 ``antenna-strict-bad``            the wires of ``tests/cases/antenna_wire.py`` (above): the kit's deck must pass them, and
                                   the strict copy must fail the two gates of the net without a diode at a ratio of 491
                                   and a diode cell without its NWell on Ant.i.
 ``spare-cells-bad``               ``scripts/spare_break.tcl`` makes one fault of each kind in a copy of the placed
-                                  partition (section "Spare cells"), and the check must report every one of them.
+                                  partition, or of the routed one in a build without a placement (section "Spare
+                                  cells"), and the check must report every one of them.
 ``grade-bad``                     a copy of the sources whose top ``func`` period line reads 8.69 ns must stop the
                                   generator, because its period line no longer matches.
 ``mutants-1-1-bad``               a "mutant" that writes the saturation line over with its own text must be reported

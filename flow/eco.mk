@@ -77,12 +77,14 @@ eco_unchanged = if [ -f $(1)/eco.txt ] && grep -q "^eco [a-z]*: changed" $(1)/ec
 	after the ECO, not the routed one before any repair"; exit 1; \
 	elif [ -f $(1)/eco.txt ]; then echo "the ECO stage changed nothing ($(1)/eco.txt)"; fi
 
-# Bad input: a routed copy of the partition without the delay cells in front of its SRAMs' data
-# inputs, with eight buffers of its worst setup path made delay cells and one fan-out buffer taken
-# out (scripts/eco_break.tcl). It goes through the whole stage in a work folder of its own. The ECO
-# must read the setup, hold and fan-out misses in func, mend each of them with a change of its own
-# in the table, route the edit without a violation, pass its final check in both modes and stream
-# a GDS. The stage margin check must then refuse the changed layout as not run.
+# Bad input: a routed copy of the partition without its delay cells (those in front of its SRAMs'
+# data inputs among them), with up to eight buffers of a long setup path made delay cells and one
+# fan-out buffer taken out (scripts/eco_break.tcl). It goes through the whole stage in a work folder
+# of its own. The ECO must read the setup, hold and fan-out misses in func, mend hold and fan-out with
+# changes of their own in the table and change every slowed cell, route the edit without a
+# violation, pass its final check in both modes and stream a GDS. The stage margin check must then
+# refuse the changed layout as not run. The slowed cells may go back in the stage's first, electrical
+# step, so their changes are found by name rather than by reason.
 ECO_BAD := $(BUILD)/extras/checks/eco_stage_bad
 ECO_BAD_RESULTS := $(ECO_BAD)/work/results/ihp-sg13g2/cep_part
 
@@ -102,9 +104,15 @@ eco-stage-bad:
 	  $(ECO_BAD_RESULTS)/eco/func.log || { echo "the broken copy was not read as missing setup, hold and fan-out"; exit 1; }
 	grep -q "^eco func: changed, .*; after: .* 0 slew, 0 capacitance and 0 fan-out violations; 0 router and 0 antenna violations" \
 	  $(ECO_BAD_RESULTS)/eco/eco.txt || { echo "the ECO left a limit or a router violation"; exit 1; }
-	for reason in setup hold fan-out; do \
+	for reason in hold fan-out; do \
 	  awk -F'\t' -v reason=$$reason '$$6 ~ reason { found = 1 } END { exit !found }' $(ECO_BAD_RESULTS)/eco/func.changes.tsv \
 	    || { echo "no $$reason change in $(ECO_BAD_RESULTS)/eco/func.changes.tsv"; exit 1; }; \
+	done
+	slowed=$$(sed -n 's/^eco break: [0-9]* buffers on one of the worst setup paths made delay cells: //p' $(ECO_BAD)/break.log \
+	  | tr -d ','); test -n "$$slowed" || { echo "no slowed cells in $(ECO_BAD)/break.log"; exit 1; }; \
+	for cell in $$slowed; do \
+	  awk -F'\t' -v cell=$$cell '$$3 == cell { found = 1 } END { exit !found }' $(ECO_BAD_RESULTS)/eco/func.changes.tsv \
+	    || { echo "the slowed cell $$cell has no change in $(ECO_BAD_RESULTS)/eco/func.changes.tsv"; exit 1; }; \
 	done
 	[ $$(grep -c "^eco [a-z]*: final check passed" $(ECO_BAD_RESULTS)/eco/eco.txt) -eq 2 ] && test -s $(ECO_BAD)/final.gds
 	( $(call eco_unchanged,$(ECO_BAD_RESULTS)/eco,STAGE ENDPOINTS) ) > $(ECO_BAD)/guard.log; status=$$?; \

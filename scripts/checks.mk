@@ -370,9 +370,10 @@ spare-list-top:
 # Bad input: a copy of a level with one fault of each kind, made by scripts/spare_break.tcl, which
 # names what it broke in broken.txt. A tie input on a design net, a spare output driving a design
 # pin, dont_touch off a gate and on a flop, a spare deleted, a flop behind a clock gate and the
-# clusters around one cell moved away must each be reported.
+# clusters around one cell moved away must each be reported. The placed partition is broken where
+# the build has one (CI), the routed one otherwise.
 SPARE_BAD := $(SPARES_OUT)/bad
-SPARE_BAD_ODB ?= $(PART_RESULTS)/3_5_place_dp.odb
+SPARE_BAD_ODB ?= $(firstword $(wildcard $(PART_RESULTS)/3_5_place_dp.odb) $(PART_ECO_RESULTS)/6_final.odb)
 SPARE_BAD_LEVEL ?= part
 
 spare-cells-bad:

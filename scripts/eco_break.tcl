@@ -23,47 +23,56 @@ source $::env(CEP_FASTROUTE)
 global_route -start_incremental
 
 # Hold
-# Every delay cell that hold repair put in front of an SRAM's data input goes, so those inputs
-# miss hold at the fast corner.
+# Every delay cell that hold repair put in front of an SRAM's data input goes, and every other
+# delay cell of the design with it (the spares aside), so hold misses at the fast corner whatever
+# margin a layout was built with.
 set delays {}
+set sram_delays 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lappend delays [$inst getName]
     foreach load [[$iterm getNet] getITerms] {
       if {[string match *u_macro [[$load getInst] getName]] && [string match A_DIN* [[$load getMTerm] getName]]} {
-        lappend delays [$inst getName]
+        incr sram_delays
       }
     }
   }
 }
 set delays [lsort -unique $delays]
-if {![llength $delays]} {
+if {!$sram_delays} {
   error "eco break: no delay cell drives an SRAM data input"
 }
 remove_buffers {*}$delays
-puts "eco break: removed [llength $delays] delay cells before SRAM data inputs"
+puts "eco break: removed [llength $delays] delay cells, $sram_delays of them before SRAM data inputs"
 
 # Setup
-# The first eight buffers on the worst setup path become the slowest delay cell.
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+# Of the 200 worst setup paths, the one with the most buffers has up to eight of them made the
+# slowest delay cell.
 set slowed {}
-foreach point [get_property $path points] {
-  set pin [get_property $point pin]
-  if {[get_property $pin direction] ne "output"} continue
-  set cell [get_cells -of_objects $pin]
-  if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
-    lappend slowed [get_full_name $cell]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1] {
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      lappend buffers [get_full_name $cell]
+    }
+  }
+  if {[llength $buffers] > [llength $slowed]} {
+    set slowed $buffers
   }
 }
 set slowed [lrange $slowed 0 7]
 if {![llength $slowed]} {
-  error "eco break: no buffer on the worst setup path"
+  error "eco break: no buffer on the worst setup paths"
 }
 foreach name $slowed {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 }
-puts "eco break: [llength $slowed] buffers on the worst setup path made delay cells: [join $slowed {, }]"
+puts "eco break: [llength $slowed] buffers on one of the worst setup paths made delay cells: [join $slowed {, }]"
 
 # Fan-out
 # The fan-out buffer whose loads, added to those of its driver's net, make the largest net goes, so
