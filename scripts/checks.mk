@@ -373,13 +373,16 @@ spare-list-top:
 # clusters around one cell moved away must each be reported. The placed partition is broken where
 # the build has one (CI), the routed one otherwise.
 SPARE_BAD := $(SPARES_OUT)/bad
-SPARE_BAD_ODB ?= $(firstword $(wildcard $(PART_RESULTS)/3_5_place_dp.odb) $(PART_ECO_RESULTS)/6_final.odb)
+SPARE_BAD_ODB ?=
 SPARE_BAD_LEVEL ?= part
 
 spare-cells-bad:
-	test -f $(SPARE_BAD_ODB) || { echo "SPARE CELLS NOT RUN: no database $(SPARE_BAD_ODB)"; exit 1; }
 	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
-	CEP_ODB=$(SPARE_BAD_ODB) CEP_OUT=$(SPARE_BAD) $(PNR) scripts/spare_break.tcl > $(SPARE_BAD)/break.log 2>&1 \
+	odb='$(SPARE_BAD_ODB)'; [ -n "$$odb" ] || odb=$(PART_RESULTS)/3_5_place_dp.odb; \
+	  [ -f $$odb ] || [ -n '$(SPARE_BAD_ODB)' ] || odb=$(PART_ECO_RESULTS)/6_final.odb; \
+	  test -f $$odb || { echo "SPARE CELLS NOT RUN: no database $$odb"; exit 1; }; \
+	  echo "spare break: from $$odb"; \
+	  CEP_ODB=$$odb CEP_OUT=$(SPARE_BAD) $(PNR) scripts/spare_break.tcl > $(SPARE_BAD)/break.log 2>&1 \
 	  || { tail -20 $(SPARE_BAD)/break.log; exit 1; }
 	grep "^spare break" $(SPARE_BAD)/break.log
 	CEP_ODB=$(SPARE_BAD)/broken.odb CEP_LEVEL=$(SPARE_BAD_LEVEL) $(PNR) scripts/check_spares.tcl \
