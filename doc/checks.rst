@@ -578,8 +578,9 @@ target                   figure                                                 
 ======================== ========================================================================================= =======
 
 In R21, the same layouts, flat timing failed at both grades with its slack met: it counted the 2,517 unconnected
-outputs of the spare cells as drivers without parasitics. It now excuses a driver without a net. The figures of the
-releases before 1.3 follow.
+outputs of the spare cells as drivers without parasitics. It now excuses a driver without a net. After R22, every bad input above ran on its build and
+was refused (``make own-checks-bad`` 10 of 10, ``simcheck-bad``, ``handoff-bad``). The figures of the releases before
+1.3 follow.
 
 The figures below come from the layouts of run R12, built from a clean checkout of commit dbe0b4c, and from the
 whole sign-off runs of those layouts, which the checks read. The layouts are named by the first 12 hex digits of the

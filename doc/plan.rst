@@ -518,7 +518,9 @@ Changes after freeze
 A change asked for after freeze, whether a timing fix or a change of function, is made as an ECO on the signed-off
 layout. The frozen RTL, testbenches, reference model, constraints and flow scripts stay exactly as they are, so that
 ``make`` still rebuilds the frozen layouts bit for bit, and the ECO is a scripted stage that starts from them. Release
-1.1 is the first, and the procedure below is what it does. Its parts are:
+1.1 is the first, and the procedure below is what it does. Release 1.3 folded the 1.1 change into the sources and
+took this stage out of the flow (section "Release 1.3: full-layer revision with spare cells"); its files stand in
+commit c82dd8d, from which release 1.2 is built. Its parts were:
 
 ============================== ======================================================================================
 file                           contents

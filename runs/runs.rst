@@ -124,4 +124,15 @@ R20   c82dd8d    both      bad inputs      \-       \-       \-     \-       \- 
                            on R19's build                                                        the release build: own
                                                                                                  checks 9 of 9, ECO, patch,
                                                                                                  hand-off, mutants, scan
+R21   68e3124    cep_part  sign-off at     +1.622   0        +0.070 0        0     504,285       release 1.3 first run,
+      (1.3)                both grades     +0.427                                                spares: SIGNOFF PASS at
+                                                                                                 115 and 133 MHz; no class
+                                                                                                 fails at either grade
+R21   68e3124    cep_top   sign-off at     +1.355   0        +0.085 0        0     981,826       FAIL on record alone (1.0
+      (1.3)                both grades     +0.444                                                figures); flat timing
+                                                                                                 counted spare outputs
+R22   de10d1e    both      sign-off at     +1.622   0        +0.070 0        0     504,285       release 1.3: SIGNOFF PASS
+      (1.3)                both grades     +1.355            +0.085                981,826       for both levels at 115 and
+                                                                                                 133 MHz; own checks pass
+                                                                                                 but net capacitance
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
