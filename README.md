@@ -142,7 +142,7 @@ mutants of the 1.1 lines on the top bench (and an unchanged line that must survi
 detailed placement with its checks (unmatched constraints, unconstrained endpoints, macros, supplies, floorplan, scan
 and spare-cell targets, and their bad inputs), an equivalence proof of the placed partition against the RTL, and
 `signoff run --early` on the placed partition and on the top's netlist. The sign-off command's bench checks run side
-by side. It took 4 minutes (260 s) on 6 threads from a clean clone of commit de10d1e with an empty home folder and a bare `PATH`, beside the release run R22, with `lock` comparing the locked limits.
+by side. It took 4 minutes (251 s) on 8 threads from a clean clone of commit d12aafc with an empty home folder and a bare `PATH`, with `lock` comparing the locked limits (and 260 s on 6 threads at de10d1e, beside the release run R22).
 Other targets:
 
 | target | what it does |
