@@ -302,6 +302,16 @@ at the first byte of a three-byte group. The J1
 is played at the next SPE position of the line output. The pointer value is that position's offset, and the next
 H1 and H2 carry it with NDF enabled; later frames carry it with a normal NDF. Each later SPE byte is played in turn.
 
+While the path plays, the J1 of each written packet whose structure pointer gives one is compared with the J1s being
+played, modulo the SPE length. A J1 at another place is followed once the next written packet that gives a J1 agrees
+with it: two packets in a row, in the order they are written, where packets without a J1 (``0xFFF``) do not count and
+one that agrees with the J1s being played ends the run. The J1 followed is the second packet's. When the play-out point
+reaches it, it is played as at a start: at the next payload-area position of the path that is not a stuff byte, for a
+VC-4 the first byte of a three-byte group. The positions of the path before it are sent as ``0xFF`` outside the SPE
+(and an H3 that a decrement gives to data in that time as 0). No byte is skipped. That position's offset becomes the
+pointer value, the next H1 and H2 carry it with NDF enabled and later frames with a normal NDF, and J1 is marked on the
+new cadence from then on. A restart of the path drops a J1 not yet followed.
+
 The fill is sampled at each played SPE byte and averaged over two frames (1,566 samples for an STS-1 and 4,698 for a
 VC-4). At the end of each two-frame window the manager asks for a negative justification if the average is above
 ``cfg_centre + cfg_window`` and for a positive one if it is below ``cfg_centre - cfg_window``. The pointer generator
@@ -322,15 +332,19 @@ The framer requests byte ``n`` at ``clk`` edge ``t`` (``line_out_req`` sampled h
 position                                     data                            spe    j1
 ============================================ =============================== ====== =====
 H1, H2 of a playing path                     pointer word                    0      0
-H1 .. H3 and payload of a path not playing   ``0xFF`` (path AIS; H3 0)       0      0
-Y bytes of a VC-4                            ``1001SS11``, ``0xFF`` while    0      0
-                                             the path is not playing
+H1 .. H3 of a path in path AIS               ``0xFF``                        0      0
+payload-area byte of a path not playing      ``0xFF``                        0      0
+Y bytes of a VC-4                            ``1001SS11``, ``0xFF`` in path  0      0
+                                             AIS
 ``0xFF`` bytes of a VC-4 (columns 4, 5)      ``0xFF``                        0      0
-H3                                           0, or SPE data in a decrement   0 or 1 0 or 1
-payload-area byte of a playing path          SPE byte, 0 in an increment's   1 or 0 J1 only
-                                             stuff byte
+H3 of a playing path                         0, or SPE data in a decrement   0 or 1 0 or 1
+payload-area byte of a playing path          SPE byte; 0 in an increment's   1 or 0 J1 only
+                                             stuff byte; ``0xFF`` before a
+                                             followed J1
 other transport overhead                     0                               0      0
 ============================================ =============================== ====== =====
+
+A path is in path AIS for a whole frame, from its H1 on, when it is not playing as the frame's first H1 is sent.
 
 The top
 =======
