@@ -25,6 +25,7 @@ port        frequency  notes
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the
 reset synchronizers, so that scan controls every flip-flop reset. In functional operation both are held at 0.
+``test_mode`` changes only while both resets are asserted.
 
 Reset of one domain alone
 -------------------------
@@ -176,7 +177,7 @@ payload area, counted the same way from row 3 column 9.
 Pointer word
 ------------
 
-H1 and H2 hold ``NNNN SS II DIDIDIDI`` as in GR-253 and G.707: NDF ``NNNN`` (``0110`` normal, ``1001`` new data), the
+H1 and H2 hold ``NNNN SS ID IDIDIDID`` as in GR-253 and G.707: NDF ``NNNN`` (``0110`` normal, ``1001`` new data), the
 SS bits, and a 10-bit pointer value whose bits 9, 7, 5, 3 and 1 are the I bits and 8, 6, 4, 2 and 0 the D bits.
 
 * An increment (positive justification) is sent as the previous pointer value with all I bits inverted. In that frame
@@ -211,7 +212,11 @@ AIS              8 invalid pointers in a row                                    
 
 An NDF counts as normal or enabled when 3 of its 4 bits match (G.707). A value that is neither and not all ones is
 invalid. H1 and H2 all ones count toward AIS and not as an invalid pointer. Leaving LOP or AIS and taking a new value
-both count as pointer changes for the 3-frame rule. After reset,
+both count as pointer changes for the 3-frame rule. "In a row" means in consecutive frames. An NDF-enabled valid
+pointer in LOP or AIS leaves neither state and does not count as invalid. This departs from G.707, where it ends AIS,
+so here AIS lasts until the third equal normal pointer. An increment or decrement less than 3 frames after a pointer
+change is not a justification: it counts as a normal value toward the 3-frame rule, or as invalid above 782. The SS
+bits are not checked. After reset,
 after a change of ``cfg_vc4`` and while a path is disabled, its interpreter is in LOP. Entering LOP or AIS from a
 frame's pointer pulses ``evt_pointer_alarm``; the forced LOP of reset, disable or a ``cfg_vc4`` change does not. In NORM every SPE byte and the J1 byte are marked; in LOP and AIS every payload-area
 byte of the path counts as an SPE byte of value ``0xFF`` (path AIS), so the packet rate does not change.
@@ -230,14 +235,14 @@ byte   bits    field
 0      6       R: the path's receive side is not playing out (before play-out starts, or re-centring)
 0      5       N: a negative justification was read in this payload (H3 carried a data byte of it)
 0      4       P: a positive justification was read in this payload (a stuff byte stood among its bytes)
-0..1   11:0    structure pointer: offset of the J1 byte within the payload, or ``0xFFF`` if it holds none
+0..1   11:0    structure pointer: offset of the first J1 byte within the payload, or ``0xFFF`` if it holds none
 2..3   15:0    sequence number, most significant byte first
 ====== ======= =================================================================================================
 
 The sequence number of a path starts at 0 when the path is enabled and goes up by one for each payload, modulo 65,536.
 P is set in the payload that holds the first SPE byte after the stuff byte, and N in the payload that holds the data
-bytes carried in H3. R is taken when the payload's last byte arrives. A change of ``cfg_long`` applies from the next
-payload.
+bytes carried in H3. R is taken when the payload's last byte arrives. A payload's size is taken when the payload before it
+completes.
 
 The TX buffer holds two halves of 66 words for each path. A packet is queued for sending when its half is full. If a
 half fills while the path's other half still holds an unsent packet, one packet is dropped and ``evt_tx_dropped``
@@ -248,7 +253,9 @@ stays used, so the far end sees a lost packet.
 Full packets of the partition's paths leave on ``egr_*`` one after the other, oldest first, with no gap between words
 while ``egr_ready`` allows. ``evt_tx_packet`` pulses once for each packet sent, when its last word leaves. A packet
 counts as started for the drop rule once it is picked for sending. Packets discarded because a path is disabled or
-``cfg_vc4`` changes raise no ``evt_tx_dropped``.
+``cfg_vc4`` changes raise no ``evt_tx_dropped``. After a long stall on ``pkt_out_*``, at most two packets that a
+partition started before it still leave ahead of its newest packet: one already at the port and one picked on
+``egr_*``.
 
 Receive ordering
 ----------------
@@ -272,15 +279,17 @@ Each packet is classified once, by its header, in this order:
    up to ``L`` bytes and the rest is discarded. A packet that is written but not received leaves its place to be
    concealed, and counts only as lost when that place is played.
 
-A packet with the L bit set is written as ``L`` bytes of ``0xFF`` and follows the same length rule. The received N and
+A packet with the L bit set is written as ``L`` bytes of ``0xFF`` and follows the same length rule. Its place is
+played inside a valid pointer, so the line carries an all-ones SPE and not path AIS. This departs from RFC 4842, which
+has the receiving end send path AIS (H1, H2 and H3 all ones as well) for a packet with the L bit set. The received N and
 P bits are not used. The classification uses the play-out point as it stands when the header is taken, and the fill
 counts a packet's place from then on, whatever its length turns out to be.
 
 Three late or too-early packets in a row resynchronize the path if its buffer holds no received packet ahead of the
 play-out point when the third (or a later one in the same run) arrives (the received packet being played counts
 while any of its bytes is still to be played): that packet is then taken as the first of a new
-stream (rule 2), the buffer is flushed, play-out restarts as after enable, and ``evt_rx_resync`` pulses (that packet
-gives no other event). Any packet in the window ends the run, duplicates and wrong-length packets included. While the
+stream (rule 2), the buffer is flushed, play-out restarts as after enable, and ``evt_rx_resync`` pulses (its classification
+gives no other event; rule 6 applies to it as to any first packet). Any packet in the window ends the run, duplicates and wrong-length packets included. While the
 buffer still holds received data, such packets are only dropped and counted. A path that is still waiting for its
 centre (see below) when the third packet of such a run arrives starts play-out at once with what it holds, so it runs
 empty and the next packet of the run resynchronizes it. If no J1 position is known yet, it cannot play what it holds
@@ -295,9 +304,10 @@ as ``0xFF`` and ``evt_rx_lost`` pulses once. A place that is only skipped (while
 not counted.
 
 The fill is the number of bytes from the play-out point to the end of the furthest packet written. After a (re)start the
-path plays path AIS until the fill reaches ``cfg_centre`` and a J1 position is known from a received structure
-pointer. Play-out then begins at the first J1 byte at or after the play-out point, and bytes before that J1 are
-skipped. While no J1 is known, the oldest bytes are skipped to hold the fill at the centre. For a VC-4 the J1 is played
+path plays path AIS until the fill reaches ``cfg_centre`` and a J1 position is known from the structure
+pointer in the header of a packet that is written. Play-out then begins at the first J1 byte at or after the play-out
+point, and bytes before that J1 are skipped. While it skips, the path plays path AIS and the point moves one byte
+every 2 ``clk`` cycles. While no J1 is known, the oldest bytes are skipped to hold the fill at the centre. For a VC-4 the J1 is played
 at the first byte of a three-byte group. The J1
 is played at the next SPE position of the line output. The pointer value is that position's offset, and the next
 H1 and H2 carry it with NDF enabled; later frames carry it with a normal NDF. Each later SPE byte is played in turn.
@@ -368,6 +378,12 @@ starts in lane 0. Every other packet is dropped whole and counted in exactly one
 If two enabled paths have the same label, the lower path number takes the packet. ``pkt_in_tready`` is 0 while the core is in reset, while the dispatcher's 8-word queue is full (for
 example while a label match is pending, or behind a packet for a partition whose link is full).
 
+A packet of ``n`` words for a path takes about 2.2 ``n`` + 5 ``clk`` cycles, since a word whose bytes straddle two
+jitter-buffer words is written in two cycles and line reads of the same SRAM go first. A dropped packet takes about
+``n`` + 4 cycles. Back-to-back short packets therefore hold ``pkt_in_tready`` low most of the time. The planned peak
+load, every path of the four lines at the OC-3 rate in 261-byte payloads behind 40-byte headers, is 36 packets of 39
+words every 125 us, about 3,300 of the 14,375 ``clk`` cycles at 115 MHz.
+
 Egress
 ------
 
@@ -406,8 +422,9 @@ a path re-enabled                                          sequence numbers rest
                                                            the first packet as a new stream
 ``cfg_vc4`` changed while traffic runs                     as if every path of the partition were disabled and
                                                            enabled again
-``cfg_long`` changed while traffic runs                    transmit: from the next payload; receive: the path
-                                                           restarts as after enable
+``cfg_long`` changed while traffic runs                    transmit: from the first payload whose size is taken
+                                                           after the change; receive: the path restarts as after
+                                                           enable
 ========================================================= =====================================================
 
 Registers
@@ -416,8 +433,11 @@ Registers
 Registers are 32 bits wide and live in the core domain. Unused bits read 0 and ignore writes. An access to an unused
 address (0x014 to 0x1FF and 0x700 to 0xFFF) completes with ``apb_pslverr`` = 1. Writes to read-only and counter
 registers are ignored without an error. Counters clear when read and saturate (16-bit) or wrap (32-bit). A write of
-``LABEL_OFFSET`` above 37 is stored as 37, and of ``HEADER_LENGTH`` above 40 as 40. An access that is in flight when
-``rst_n`` falls completes with ``apb_pslverr``; a template write inside it may or may not have been done. A counter
+``LABEL_OFFSET`` above 37 is stored as 37, and of ``HEADER_LENGTH`` above 40 as 40. An access that meets no reset completes
+within 13 ``pclk`` cycles of its setup cycle (a per-path register of partition 3 takes longest). An access that is in
+flight when ``rst_n`` falls completes with ``apb_pslverr``, unless the core had already done it. Then it completes
+normally within 4 ``pclk`` cycles of the fall. A template write answered with the error may or may not have been
+done. A counter
 read in flight when ``presetn`` falls may clear the counter although its value is not returned.
 
 Global registers
@@ -458,7 +478,7 @@ offset name               access reset function
 0x00   ``PATH_CTRL``      RW     0     [0] enable, [1] VC-4 (path 0 of a partition only; this sets
                                        ``cfg_vc4``), [2] 522-byte payload
 0x04   ``LABEL``          RW     0     [19:0] pseudowire label
-0x08   ``HEADER_LENGTH``  RW     0     [5:0] transport header bytes, 4 to 40
+0x08   ``HEADER_LENGTH``  RW     0     [5:0] transport header bytes, 0 to 40
 0x0C   ``JB_CENTRE``      RW     2048  [13:0] jitter buffer centre in bytes
 0x10   ``JB_WINDOW``      RW     64    [11:0] half width of the justification window in bytes
 0x14   ``TX_PACKETS``     RC     0     32-bit count of packets sent
@@ -474,7 +494,13 @@ offset name               access reset function
 0x3C   ``POINTER_ALARMS`` RC     0     [15:0] entries into LOP or AIS on the line input
 ====== ================== ====== ===== =================================================================
 
-A setting reaches its partition within 8 ``clk`` cycles of the APB access completing.
+Values 0 to 3 of ``HEADER_LENGTH`` are used as written: that many template bytes are sent on egress and stripped on
+ingress. While a partition carries a VC-4, its paths 1 and 2 send and play nothing even when enabled, and a packet
+that matches one of their labels is dispatched and then dropped in the partition with no event.
+
+A setting reaches partition ``p`` 3 + ``p`` ``clk`` cycles before the core's answer starts back across the crossing,
+and that answer raises ``apb_pready`` 3 to 4 ``pclk`` cycles later. At 115 MHz the setting therefore arrives between
+9 and 16 ``clk`` cycles before ``apb_pready`` rises, and never after the access completes.
 
 Releases
 ========
