@@ -329,6 +329,7 @@ ci:
 -include flow/handoff.mk
 -include scripts/mutants_1_1.mk
 -include scripts/interface.mk
+-include scripts/tpl_reset.mk
 
 # Whole sign-off of both levels from a clean checkout, outside CI
 .PHONY: signoff

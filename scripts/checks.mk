@@ -494,10 +494,11 @@ own-checks-133:
 # The strict antenna deck takes most of an hour, so the whole sign-off starts it in the background
 # and runs the quick checks alone (own-checks-quick).
 OWN_CHECKS_QUICK := flat-timing ir-budget net-capacitance-part net-capacitance-top stage-endpoints-part \
-	stage-endpoints-top floorplan-final-part floorplan-final-top spare-cells-part spare-cells-top
+	stage-endpoints-top floorplan-final-part floorplan-final-top spare-cells-part spare-cells-top \
+	tpl-reset-check-layout
 OWN_CHECKS := $(OWN_CHECKS_QUICK) antenna-strict-part antenna-strict-top
 OWN_CHECKS_BAD := flat-timing-bad ir-budget-bad net-capacitance-bad stage-endpoints-bad floorplan-final-bad \
-	spare-cells-bad eco-stage-bad antenna-strict-bad grade-bad mutants-1-1-bad
+	spare-cells-bad eco-stage-bad antenna-strict-bad grade-bad mutants-1-1-bad tpl-reset-check-bad
 
 own_run = mkdir -p $(OWN); passed=0; failed=0; \
 	for target in $(1); do \

@@ -85,6 +85,9 @@ step "partition flow and checks" make --no-print-directory THREADS="$THREADS" ci
 # Top synthesis and early sign-off on its netlist
 step "top synthesis and early sign-off" make --no-print-directory THREADS="$THREADS" early-top
 
+# Reset clears behind the template SRAM's inputs, on the top's netlist and on a bad input
+step "template reset check" make --no-print-directory THREADS="$THREADS" tpl-reset-check tpl-reset-check-bad
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
