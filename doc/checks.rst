@@ -407,6 +407,26 @@ gates of the first and an ``sg13g2_antennanp`` drawn without its NWell on Ant.i.
 The partition takes about 10 minutes and the merged top about 40, on one core, since the net rules run in KLayout's
 deep mode. The deck logs nothing after it starts its last rule, Ant.i, and writes its report only as it ends.
 
+Reset clears behind the template SRAM
+=====================================
+
+The template SRAM keeps its contents through ``rst_n``, and a template write that a reset meets is done whole at its
+own word or not at all. A simulation without delays cannot show a reset that reaches two leaves of its tree at
+different times, so ``scripts/check_template_reset.py`` checks the structure in a gate-level netlist. It traces the
+macro's enables, write enable, address, byte mask and data back through combinational cells to the registers that
+drive them (the capture registers), and from each of those through its data pin and any clock gate's enable to the
+registers behind it (the sources). Pin directions, clear and set pins, data pins and clock-gate enables come from the
+Liberty files. A capture register with a clear or set fails, and so do two or more sources with one, counted over all
+the pins together. Only ``tpl_pending`` may have one, since ``tpl_read``, which selects the address, changes only on a
+clock edge. A netlist with no macro, two macros, no capture register, an unparsed line or a net without a known driver
+fails as not run.
+
+``make tpl-reset-check`` reads the top's synthesized netlist (in CI) and ``make tpl-reset-check-layout`` the routed
+top's netlist from its sign-off run. The synthesized netlist of the RTL before ``tpl_read`` and ``tpl_addr`` lost their
+clear failed with eight cleared sources, ``u_egress.tpl_read``, ``u_egress.tpl_addr[0..5]`` and
+``u_regs.tpl_pending``. The check looks one register stage behind the capture registers. That a mix of clears further
+back can only give a stray read, because ``tpl_read`` blocks the write, rests on reading the RTL.
+
 Checks on the routed netlists
 =============================
 
@@ -542,6 +562,9 @@ bad input                         how it is made and what must happen
                                   generator, because its period line no longer matches.
 ``mutants-1-1-bad``               a "mutant" that writes the saturation line over with its own text must be reported
                                   as a survivor, since the testbench passes it.
+``tpl-reset-check-bad``           ``tests/cases/template_reset_bad.v``, a small netlist with the egress's template read
+                                  registers cleared from a second reset leaf and a clear on the SRAM's enable register,
+                                  must fail on both, with ``tpl_read`` found behind the mask register's clock gate.
 ================================= ======================================================================================
 
 Results
