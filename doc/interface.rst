@@ -315,10 +315,11 @@ H1 and H2 carry it with NDF enabled; later frames carry it with a normal NDF. Ea
 While the path plays, the J1 of each written packet whose structure pointer gives one is compared with the J1s being
 played, modulo the SPE length. A J1 at another place is followed once the next written packet that gives a J1 agrees
 with it: two packets in a row, in the order they are written, where packets without a J1 (``0xFFF``) do not count and
-one that agrees with the J1s being played ends the run. The J1 followed is the second packet's. When the play-out point
+one that agrees with the J1s being played, or with a J1 still waiting to be followed, ends the run. A new pair at a
+third place replaces the J1 waiting to be followed. The J1 followed is the second packet's. When the play-out point
 reaches it, it is played as at a start: at the next payload-area position of the path that is not a stuff byte, for a
 VC-4 the first byte of a three-byte group. The positions of the path before it are sent as ``0xFF`` outside the SPE
-(and an H3 that a decrement gives to data in that time as 0). No byte is skipped. That position's offset becomes the
+(an increment's stuff byte and an H3 that a decrement gives to data in that time as 0). No byte is skipped. That position's offset becomes the
 pointer value, the next H1 and H2 carry it with NDF enabled and later frames with a normal NDF, and J1 is marked on the
 new cadence from then on. A restart of the path drops a J1 not yet followed.
 
