@@ -371,6 +371,9 @@ class ReceivePath:
         self.sample_sum = 0
         self.request = 0
         self.lost_slot = None
+        self.j1_next = None
+        self.candidate = None
+        self.follow = None
 
     def furthest(self):
         if not self.slots:
@@ -429,7 +432,22 @@ class ReceivePath:
         self.slots[slot] = (good, data, None if flag_l else pointer)
         if good:
             self.events["rx_packet"] += 1
+        if self.playing and pointer is not None and pointer < self.length:
+            self._compare_j1(slot * self.length + pointer)
         return "rx_resync" if resync else ("rx_packet" if good else "written")
+
+    def _compare_j1(self, place):
+        """A written packet's J1 against the J1s played. Two in a row at one other place are followed."""
+        spe = spe_length(self.vc4)
+        if place < self.play:
+            return
+        if (place - self.j1_next) % spe == 0:
+            self.candidate = None
+        elif self.candidate is not None and (place - self.candidate) % spe == 0:
+            self.follow = place
+            self.candidate = None
+        else:
+            self.candidate = place
 
     def _next_j1(self):
         """Return the first J1 byte at or after the play-out point, from received structure pointers."""
@@ -453,6 +471,9 @@ class ReceivePath:
         self.samples = 0
         self.sample_sum = 0
         self.lost_slot = None
+        self.j1_next = self.play
+        self.candidate = None
+        self.follow = None
 
     def play_byte(self):
         """Play the next SPE byte. Return (value, events of this byte)."""
@@ -474,6 +495,8 @@ class ReceivePath:
         if underrun:
             self.events["underrun"] += 1
             self.playing = False
+            self.candidate = None
+            self.follow = None
         window_samples = 2 * spe_length(self.vc4)
         if self.playing and self.samples == window_samples:
             average = self.sample_sum / self.samples
@@ -483,6 +506,8 @@ class ReceivePath:
                 self.events["overrun"] += 1
                 self.play = self.furthest() - self.centre
                 self.playing = False
+                self.candidate = None
+                self.follow = None
             elif average > self.centre + self.window:
                 self.request = -1
             elif average < self.centre - self.window:
@@ -505,6 +530,8 @@ class LineOutput:
         self.frames_since = [4] * count
         self.justify = [0] * count
         self.words = [0] * count
+        # Path AIS is decided at each frame's H1 and holds for H1 to H3 and the Y bytes
+        self.ais = [True] * count
 
     def position(self, row, column):
         """Return (byte, spe, j1) for one requested position."""
@@ -523,24 +550,37 @@ class LineOutput:
                 self.frames_since[path] = 0
                 receive.events["justification"] += 1
             self.words[path] = self._word(path)
-            return (self.words[path] >> 8 if receive.playing else 0xFF), 0, 0
+            self.ais[path] = not receive.playing
+            return (0xFF if self.ais[path] else self.words[path] >> 8), 0, 0
         if role == "h2":
-            if not receive.playing:
+            if self.ais[path] or not receive.playing:
                 return 0xFF, 0, 0
             self.new_data[path] = False
             return self.words[path] & 0xFF, 0, 0
-        # While a VC-4 is not playing, the Y bytes are sent as all ones like the rest of the pointer.
+        # In path AIS the Y bytes are all ones like the rest of the pointer, as in AU-AIS.
         if role == "y":
-            return ((0x9 << 4) | (self.ss << 2) | 0x3) if receive.playing else 0xFF, 0, 0
+            return (0xFF if self.ais[path] else (0x9 << 4) | (self.ss << 2) | 0x3), 0, 0
         if role == "ff":
             return 0xFF, 0, 0
         if role == "h3":
+            if self.ais[path]:
+                return 0xFF, 0, 0
+            if receive.playing and self.justify[path] < 0 and receive.follow == receive.play:
+                return 0, 0, 0
             if receive.playing and self.justify[path] < 0:
                 return self._play(path, None)
             return 0, 0, 0
         if role == "payload":
             if receive.playing and self.justify[path] > 0 and number < unit:
                 return 0, 0, 0
+            # A followed J1 goes out as at a start, with 0xFF outside the SPE up to a VC-4 triple
+            if receive.playing and receive.follow == receive.play:
+                if number % unit != 0:
+                    return 0xFF, 0, 0
+                receive.j1_next = receive.follow
+                receive.follow = None
+                self.new_data[path] = True
+                self.pointer[path] = number // unit
             if not receive.playing:
                 # A VC-4 J1 must open a triple, so a start waits for the next one.
                 if receive.ready_to_start() and number % unit == 0:
@@ -570,8 +610,9 @@ class LineOutput:
 
     def _play(self, path, number):
         receive = self.paths[path]
-        entry = receive.slots.get(receive.play // receive.length)
-        j1 = entry is not None and entry[0] and entry[2] == receive.play % receive.length
+        j1 = receive.play == receive.j1_next
+        if j1:
+            receive.j1_next += spe_length(self.vc4)
         value, _ = receive.play_byte()
         return value, 1, int(j1)
 
@@ -798,7 +839,7 @@ def _play_stream(receive, line_output, frames, schedule):
                     sequence = (header[2] << 8) | header[3]
                     receive.arrive(sequence, packet[4:], header[0] >> 7, pointer)
                 value, spe, j1 = line_output.position(row, column)
-                frame_bytes.append((row, column, value))
+                frame_bytes.append((row, column, value, spe, j1))
                 if spe:
                     played.append((value, j1))
                 step += 1
@@ -806,17 +847,81 @@ def _play_stream(receive, line_output, frames, schedule):
     return played, words
 
 
-def _far_end_packets(seed, vc4, length, count, first_sequence=0, offset=0):
+def _far_end_packets(seed, vc4, length, count, first_sequence=0, offset=0, phase=0):
     packets = []
     spe = spe_length(vc4)
     for k in range(count):
         start = offset + k * length
         payload = bytes(content(seed, start + j) for j in range(length))
-        j1 = next((j for j in range(length) if (start + j) % spe == 0), None)
+        j1 = next((j for j in range(length) if (start + j - phase) % spe == 0), None)
         pointer = SP_NONE if j1 is None else j1
         sequence = (first_sequence + k) % SEQ_MOD
         packets.append(bytes([pointer >> 8, pointer & 0xFF, sequence >> 8, sequence & 0xFF]) + payload)
     return packets
+
+
+def _follow_case(vc4, move):
+    """A playing path whose far end moves J1 by move bytes from packet 20 on."""
+    length = 261
+    spe = spe_length(vc4)
+    unit = 3 if vc4 else 1
+    receive = ReceivePath(vc4, length, centre=1200, window=1000)
+    output = LineOutput(vc4, [receive] if vc4 else [receive, None, None])
+    far = _far_end_packets(11, vc4, length, 20)
+    far += _far_end_packets(11, vc4, length, 50, first_sequence=20, offset=20 * length, phase=move)
+    period = length * ROWS * COLUMNS // spe
+    schedule = [(k * period, far[k]) for k in range(70 if vc4 else 50)]
+    played, frames = _play_stream(receive, output, 8 if vc4 else 18, schedule)
+    positions = [entry for frame in frames for entry in frame if position_role(entry[0], entry[1], vc4)[0] == 0]
+    first = next(i for i, (_, j1) in enumerate(played) if j1)
+    marks = [first + i for i, (_, j1) in enumerate(played[first:]) if j1]
+    moved = [i for i in marks if (i - first - move) % spe == 0]
+    followed = next(place for place in range(20 * length, 50 * length) if (place - move) % spe == 0) + spe
+    return {
+        "continuous": all(content(11, j) == v for j, (v, _) in enumerate(played[first:])),
+        "marks_before": [i - first for i in marks if i not in moved],
+        "marks_after": [i - first for i in moved],
+        "followed": followed,
+        "spe": spe,
+        "unit": unit,
+        "positions": positions,
+    }
+
+
+def _follow_check(vc4, move, fill):
+    case = _follow_case(vc4, move)
+    spe = case["spe"]
+    kind = "VC-4" if vc4 else "STS-1"
+    _check(case["continuous"], f"{kind} follow: a byte lost or repeated")
+    _check(case["marks_after"] and case["marks_after"][0] == case["followed"],
+           f"{kind} follow: first J1 on the new cadence at {case['marks_after'][:1]}, expected {case['followed']}")
+    _check(all(i < case["followed"] for i in case["marks_before"]) and
+           case["marks_before"][-1] > case["followed"] - spe, f"{kind} follow: old J1s {case['marks_before'][-3:]}")
+
+    # The followed J1's position, the 0xFF before it, and the pointer words after it
+    positions = case["positions"]
+    count = 0
+    spot = None
+    for index, (row, column, value, spe_flag, j1) in enumerate(positions):
+        if j1 and count == case["followed"]:
+            spot = index
+            break
+        count += spe_flag
+    _check(spot is not None, f"{kind} follow: J1 not found")
+    row, column = positions[spot][:2]
+    offset = position_role(row, column, vc4)[2] // case["unit"]
+    before = positions[spot - fill - 1:spot]
+    _check(before[0][3] == 1 and all(p[2:] == (0xFF, 0, 0) for p in before[1:]),
+           f"{kind} follow: {fill} positions of 0xFF outside the SPE before J1, found {before}")
+    words = []
+    for row, column, value, _, _ in positions[spot:]:
+        role = position_role(row, column, vc4)[1]
+        if role == "h1":
+            words.append(value << 8)
+        elif role == "h2":
+            words[-1] |= value
+    _check(words[0] == pointer_word(NDF_NEW, 2, offset) and words[1] == pointer_word(NDF_NORMAL, 2, offset),
+           f"{kind} follow: pointer words {words[0]:04x} {words[1]:04x} after J1 at offset {offset}")
 
 
 def self_test():
@@ -894,6 +999,22 @@ def self_test():
     played, _ = _play_stream(receive, output, 34, schedule)
     ev = receive.events
     _check(ev["rx_resync"] == 1 and ev["underrun"] == 1 and ev["rx_late"] >= 2, f"resync {ev}")
+
+    # path AIS: H1 to H3 and the Y bytes are all ones, a playing path's H3 is 0
+    sts1 = LineOutput(False, [ReceivePath(False, 261, 1044, 64) for _ in range(3)])
+    _check([sts1.position(3, c) for c in range(9)] == [(0xFF, 0, 0)] * 9, "STS-1 H1 to H3 in path AIS")
+    vc4_output = LineOutput(True, [ReceivePath(True, 261, 2088, 64)])
+    _check([vc4_output.position(3, c) for c in range(9)] == [(0xFF, 0, 0)] * 9, "VC-4 H1 to H3 in path AIS")
+    receive = ReceivePath(False, 522, centre=1566, window=280)
+    output = LineOutput(False, [receive, None, None])
+    _, frames = _play_stream(receive, output, 6, [(k * 1620, far[k]) for k in range(12)])
+    h3 = [entry[2] for frame in frames for entry in frame if entry[:2] == (3, 6)]
+    _check(h3[0] == 0xFF and h3[-1] == 0, f"path 0 H3 over the frames {h3}")
+
+    # a moved J1 is followed once two written packets agree, with NDF and no byte lost
+    _follow_check(False, 400, 0)
+    _follow_check(True, 400, 2)
+    _follow_check(True, 500, 1)
 
     # dispatch and egress framing
     template = bytes(range(0x40, 0x68))
