@@ -441,7 +441,9 @@ class ReceivePath:
         spe = spe_length(self.vc4)
         if place < self.play:
             return
-        if (place - self.j1_next) % spe == 0:
+        # A J1 already chosen counts with the ones played, or a deep buffer would keep moving it on
+        if (place - self.j1_next) % spe == 0 or \
+                (self.follow is not None and (place - self.follow) % spe == 0):
             self.candidate = None
         elif self.candidate is not None and (place - self.candidate) % spe == 0:
             self.follow = place
