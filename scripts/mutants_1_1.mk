@@ -43,7 +43,7 @@ eco_address-decode_test := registers
 eco_address-decode_message := read of unused address 014 without PSLVERR
 
 eco_error-flag_file := cep_regs.sv
-eco_error-flag_line := 236
+eco_error-flag_line := 239
 eco_error-flag_old := rsp_error <= local_answer && !in_global && !short_address && !in_path_block;
 eco_error-flag_new := rsp_error <= local_answer && !in_global && !in_path_block;
 eco_error-flag_test := registers
