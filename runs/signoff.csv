@@ -1,30 +1,30 @@
 name,figure,value
-cep_part,cell_area_um2,504285
+cep_part,cell_area_um2,529961
 cep_part,core_area_um2,1.52731e+06
 cep_part,die_area_um2,1.54995e+06
 cep_part,excepted_endpoints,6
 cep_part,exceptions,6
-cep_part,hold_slack_ns,0.069498
+cep_part,hold_slack_ns,0.039197
 cep_part,max_delays_ns,8
 cep_part,period_ns,8.695
-cep_part,power_mw,18.2039
-cep_part,setup_slack_ns,1.62196
-cep_part,synth_cells,17751
-cep_part,timed_endpoints,28963
-cep_part,wire_length_um,1.59669e+06
-cep_part_133,cell_area_um2,504285
+cep_part,power_mw,19.4317
+cep_part,setup_slack_ns,1.58977
+cep_part,synth_cells,18406
+cep_part,timed_endpoints,30739
+cep_part,wire_length_um,1.69444e+06
+cep_part_133,cell_area_um2,529961
 cep_part_133,core_area_um2,1.52731e+06
 cep_part_133,die_area_um2,1.54995e+06
 cep_part_133,excepted_endpoints,6
 cep_part_133,exceptions,6
-cep_part_133,hold_slack_ns,0.069498
+cep_part_133,hold_slack_ns,0.039197
 cep_part_133,max_delays_ns,7.5
 cep_part_133,period_ns,7.5
-cep_part_133,power_mw,21.1056
-cep_part_133,setup_slack_ns,0.426959
-cep_part_133,synth_cells,17751
-cep_part_133,timed_endpoints,28963
-cep_part_133,wire_length_um,1.59669e+06
+cep_part_133,power_mw,22.5291
+cep_part_133,setup_slack_ns,0.39477
+cep_part_133,synth_cells,18406
+cep_part_133,timed_endpoints,30739
+cep_part_133,wire_length_um,1.69444e+06
 cep_top,bench_line_latency_cycles,7
 cep_top,bench_packet_cycles,71
 cep_top,cell_area_um2,981826
