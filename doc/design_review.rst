@@ -9,7 +9,8 @@ adds ``SHORT_PACKETS`` (plan, section "Changes after freeze"); their runs are th
 (``signoff/cep_top_eco.toml``), whose bench is the patched copy's. Rows 29 to 33 are the findings of the review of
 release 1.2, the 133 MHz grade (plan, section "Release 1.2: the 133 MHz grade"), covered by the grade's
 configurations. Rows 34 to 38 are the findings of the review of release 1.3, the full-layer revision with spare cells (plan,
-section "Release 1.3: full-layer revision with spare cells"), covered by the release run R21 on the folded sources. Each fix stands in "Titlis-CEP
+section "Release 1.3: full-layer revision with spare cells"), covered by the release run R21 on the folded sources. Rows 39 to 42 are faults found in release 1.3's RTL and repaired
+in release 1.4 (plan, section "Release 1.4: RTL repairs on a new layout"), covered by the release run R24. Each fix stands in "Titlis-CEP
 plan" or "Titlis-CEP interfaces", and no target was eased. The last column names the testbench runs (top bench
 ``cep_top_tb`` and partition bench ``cep_part_tb``, by their ``+test`` names) and the flow runs (records R01 to R06 in
 ``runs/``) that cover each row; all the runs named pass on the RTL of the commit that adds this column, unless the row
@@ -405,3 +406,37 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - The generator's sources are ``designs/cep_top.json`` and ``signoff/cep_top.toml``, and the 1.1 ECO's grade
        files left with the ECO.
      - ``make grade-check`` in CI; the ``cep_top_133`` sign-off (R21).
+   * - 39
+     - A playing path never follows a move of the far end's J1. The buffer manager learned the J1 phase from a
+       structure pointer only before play-out, and the pointer generator took a pointer only at a start, so after a
+       far-end NDF every J1 mark and H1/H2 kept the old cadence until an underrun or overrun.
+     - serious
+     - Two written packets in a row that give a J1 elsewhere are followed: the manager keeps the second one's
+       sequence number and offset, and the line output plays that J1 as at a start, with a new pointer and NDF in
+       the next H1/H2 ("Titlis-CEP interfaces", section "Concealment, play-out and justification").
+     - ``cep_part_tb`` ``rx_sts1`` (three STS-1 moves) and ``rx_vc4`` (two VC-4 moves landing inside a group); the
+       reference model's self-test (R24).
+   * - 40
+     - A change of ``cfg_long`` or ``cfg_vc4`` dropped the path for one cycle while its state still read playing, so
+       a line request in that cycle was played. The late consumption wrapped the fill to 16,383 and let play-out
+       start below the centre, and after a switch to a VC-4 one byte was read with the new mode's SRAM select.
+     - serious
+     - Every view of a path (playing, armed, waiting, J1 known, has data, next J1, R bit, justification request) is
+       cleared in the cycle the manager drops it, and the rest of a packet in flight is discarded.
+     - ``cep_part_tb`` ``reset_cfg``, which sweeps each change over 12 cycles of the request cadence (also alone as
+       ``restart_long`` and ``restart_vc4``) (R24).
+   * - 41
+     - ``sram_write`` and ``sram_addr`` in front of the template SRAM sampled ``tpl_pending`` (cleared in the register
+       block) and ``tpl_read`` and ``tpl_addr`` (cleared in the egress, on another reset leaf). A core reset near an
+       edge could write the pending template word into another path's header, silently and through the reset.
+     - serious
+     - ``tpl_read`` and ``tpl_addr`` have no clear, so ``tpl_pending`` is the only cleared register behind the
+       macro's inputs.
+     - ``make tpl-reset-check`` on the synthesized top in CI and ``tpl-reset-check-layout`` on the routed top; the
+       previous RTL fails with eight cleared sources (R24).
+   * - 42
+     - H3 of a path in path AIS was sent as 0, while STS path AIS and AU-AIS are all ones in H1, H2 and H3.
+     - moderate
+     - H3 is a fill byte while the pointer generator shows the path inactive for the frame.
+     - ``cep_part_tb`` ``tx_sts1`` and ``tx_vc4`` count the AIS H3 bytes; every run of both benches checks the new
+       table (R24).

@@ -765,3 +765,20 @@ the stage endpoint check reads each level's own whole sign-off run. Net capacita
 measured anew on the new global routes: the endpoint check passes with a largest optimism of 0.706 ns (partition) and
 0.773 ns (top), and net capacitance keeps its listed miss (69.5% and 57.1% of the long nets within 10%). Runs R21 and
 R22 record release 1.3.
+
+Release 1.4: RTL repairs on a new layout
+========================================
+
+Release 1.4 repairs four faults of release 1.3's RTL ("Titlis-CEP design review", rows 39 to 42) and changes nothing
+else. A playing path now follows a far-end J1 that moved, a path dropped by a change of ``cfg_long`` or ``cfg_vc4`` is
+seen as dropped by every unit in that cycle, the template SRAM's inputs have only one cleared register behind them,
+and H3 of a path in path AIS is all ones. The interfaces page states the new rules.
+
+The repairs add 285 registers to each partition (5,093 against 4,808 at synthesis), most of them sequence numbers and
+offsets of learned J1s on their way to the manager and of the J1 waiting to be followed, for each path. A partition holds 30 spare flops, so the change cannot be made in metal alone,
+and both levels are rebuilt from the RTL by the release 1.3 flow with its settings, margins, constraints and spare-cell
+lattice unchanged. Pins and outline are those of release 1.2.
+
+The partition's cell area grows by about 5% inside the same outline, so its utilization on the routed layout is 57.2%,
+over the target of 52% within 3 points (``signoff/pending``). The outline was kept, since a larger one would move the
+pins and the top's floorplan, which this release does not change.
