@@ -506,7 +506,11 @@ and that answer raises ``apb_pready`` 3 to 4 ``pclk`` cycles later. At 115 MHz t
 Releases
 ========
 
-This page describes release 1.1. Release 1.0 differs only in the dispatcher's counters. It has no ``SHORT_PACKETS``
+This page describes release 1.4. Releases 1.1 to 1.3 differ from it in four rules: a playing path keeps the J1
+cadence it started with and never follows a moved J1, a line request that meets the one cycle in which a change of
+``cfg_long`` or ``cfg_vc4`` drops its path can still be played, a core reset near a ``clk`` edge can write a pending
+template word into another word, and H3 of a path in path AIS is 0. Release 1.0 differs from release 1.1 only in the
+dispatcher's counters. It has no ``SHORT_PACKETS``
 register, so a read or write of 0x010 completes with ``apb_pslverr`` = 1 and read data 0, as at any unused address.
 Its ``UNKNOWN_LABEL`` counts every packet that the dispatcher drops, the short ones included. Every other port,
-register and rule is the same in both releases, and the partitions are the same.
+register and rule is the same in releases 1.0 and 1.1, and the partitions are the same.
