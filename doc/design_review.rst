@@ -10,7 +10,7 @@ adds ``SHORT_PACKETS`` (plan, section "Changes after freeze"); their runs are th
 release 1.2, the 133 MHz grade (plan, section "Release 1.2: the 133 MHz grade"), covered by the grade's
 configurations. Rows 34 to 38 are the findings of the review of release 1.3, the full-layer revision with spare cells (plan,
 section "Release 1.3: full-layer revision with spare cells"), covered by the release run R21 on the folded sources. Rows 39 to 42 are faults found in release 1.3's RTL and repaired
-in release 1.4 (plan, section "Release 1.4: RTL repairs on a new layout"), covered by the release run R24. Each fix stands in "Titlis-CEP
+in release 1.4 (plan, section "Release 1.4: RTL repairs on a new layout"), covered by run R23, the whole sign-off of both levels at both grades on the development build. Each fix stands in "Titlis-CEP
 plan" or "Titlis-CEP interfaces", and no target was eased. The last column names the testbench runs (top bench
 ``cep_top_tb`` and partition bench ``cep_part_tb``, by their ``+test`` names) and the flow runs (records R01 to R06 in
 ``runs/``) that cover each row; all the runs named pass on the RTL of the commit that adds this column, unless the row
@@ -415,7 +415,7 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
        sequence number and offset, and the line output plays that J1 as at a start, with a new pointer and NDF in
        the next H1/H2 ("Titlis-CEP interfaces", section "Concealment, play-out and justification").
      - ``cep_part_tb`` ``rx_sts1`` (three STS-1 moves) and ``rx_vc4`` (two VC-4 moves landing inside a group); the
-       reference model's self-test (R24).
+       reference model's self-test (R23).
    * - 40
      - A change of ``cfg_long`` or ``cfg_vc4`` dropped the path for one cycle while its state still read playing, so
        a line request in that cycle was played. The late consumption wrapped the fill to 16,383 and let play-out
@@ -424,7 +424,7 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - Every view of a path (playing, armed, waiting, J1 known, has data, next J1, R bit, justification request) is
        cleared in the cycle the manager drops it, and the rest of a packet in flight is discarded.
      - ``cep_part_tb`` ``reset_cfg``, which sweeps each change over 12 cycles of the request cadence (also alone as
-       ``restart_long`` and ``restart_vc4``) (R24).
+       ``restart_long`` and ``restart_vc4``) (R23).
    * - 41
      - ``sram_write`` and ``sram_addr`` in front of the template SRAM sampled ``tpl_pending`` (cleared in the register
        block) and ``tpl_read`` and ``tpl_addr`` (cleared in the egress, on another reset leaf). A core reset near an
@@ -433,10 +433,10 @@ flow or its checks, never the RTL, which stays frozen, and no target was eased.
      - ``tpl_read`` and ``tpl_addr`` have no clear, so ``tpl_pending`` is the only cleared register behind the
        macro's inputs.
      - ``make tpl-reset-check`` on the synthesized top in CI and ``tpl-reset-check-layout`` on the routed top; the
-       previous RTL fails with eight cleared sources (R24).
+       previous RTL fails with eight cleared sources (R23).
    * - 42
      - H3 of a path in path AIS was sent as 0, while STS path AIS and AU-AIS are all ones in H1, H2 and H3.
      - moderate
      - H3 is a fill byte while the pointer generator shows the path inactive for the frame.
      - ``cep_part_tb`` ``tx_sts1`` and ``tx_vc4`` count the AIS H3 bytes; every run of both benches checks the new
-       table (R24).
+       table (R23).

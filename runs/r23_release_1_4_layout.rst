@@ -29,3 +29,44 @@ Against release 1.3 (R22), the partition has 655 more synthesized cells (+3.7%) 
 0.03 ns lower at both grades (+1.590 and +0.395 ns) and hold 0.030 ns lower (+0.039 ns). The top's setup is
 higher (+1.572 and +0.580 ns); its paths were not read. The partition's routed utilization is 57.2%
 against 52% within 3 points, which ``make floorplan-final-part`` fails; ``signoff/pending`` lists it.
+
+Whole sign-off and own checks
+-----------------------------
+
+On the same build, the whole sign-off of each level ran at each grade, one at a time but for the partition's 115 MHz
+run, which overlapped the top's layout, and the own checks followed (``make xcheck scan-shift-part scan-shift-top
+xcheck-layout own-checks-quick timing-classes own-checks-133 timing-classes-133 handoff``, with both strict antenna
+decks):
+
+::
+
+  SIGNOFF PASS cep_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS cep_part_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS cep_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS cep_top_133: 31 passed; not applicable: frozen, rebuilt, faults
+  SCAN SHIFT PASS: 4 chains, 5123 flops          SCAN SHIFT PASS: 20 chains, 30251 flops
+  XCHECK PASS: cep_top, 70097 checks over 4297 core cycles after reset, 13 APB accesses   (routed netlists)
+  flat-timing: pass: setup WNS +1.180 ns (func slow); hold WNS +0.040 ns (func fast)
+  flat-timing-133: pass: setup WNS +0.395 ns (func slow); hold WNS +0.040 ns (func fast)
+  ir-budget: pass: VDD 0.15%, VSS 0.17%            ir-budget-133: pass: VDD 0.18%, VSS 0.19%
+  net-capacitance-part: FAIL (listed): total +0.0%, 68.5% of 4136 nets over 100 um within 10%
+  net-capacitance-top: FAIL (listed): total -4.6%, 53.1% of 9935 nets over 100 um within 10%
+  stage-endpoints-part: pass: 0 misses among 15370 endpoints; largest optimism +1.060 ns
+  stage-endpoints-top: pass: 0 misses among 27168 endpoints; largest optimism +0.932 ns
+  floorplan-final-part: FAIL (listed): utilization 57.2%, target 52% within 3 points
+  floorplan-final-top: pass: outline 0.81 wide per tall, widest channel 20.00 um, 53.7% of the top's rows
+  spare-cells-part: pass: 30 clusters, farthest cell 182.6 um, sizing case 532.7 um
+  spare-cells-top: pass: 73 clusters, farthest cell 184.9 um, sizing case 572.9 um
+  tpl-reset-check-layout: pass: 136 capture registers, cleared source registers: 1 (u_regs.tpl_pending)
+  timing classes, 115 and 133 MHz: failing_endpoints 0 in every mode and corner of both levels
+  ANTENNA STRICT PASS: worst metal ratio 194.71 in cep_part, 199.74 in cep_top
+  HANDOFF COMPARISON FAIL cep_part: 46 of 63 figures within bounds, view within 0.038 ns of the layout
+  HANDOFF COMPARISON PASS cep_top: 66 of 66 figures within bounds
+  INTERFACE PASS: cep_part outline, 312 pins and 364 pin shapes as in the reference
+  INTERFACE PASS: cep_top outline, 371 pins and 454 pin shapes as in the reference
+
+The partition's hand-off views are up to 0.038 ns off its layout where the comparison allows 0.03 ns, so ``make
+handoff`` exits non-zero after writing the views; the cause was not read. The partition's largest optimism at global
+route (1.060 ns) is 0.01 ns under the 1.07 ns margin. The mutant draws left new survivors in the repaired lines (top
+whole-draw 3 and control 108, partition control 91 and 93), listed in the README with no test yet. The bad inputs of
+the own checks and of the hand-off were not run on this build.

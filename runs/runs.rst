@@ -135,4 +135,13 @@ R22   de10d1e    both      sign-off at     +1.622   0        +0.070 0        0  
       (1.3)                both grades     +1.355            +0.085                981,826       for both levels at 115 and
                                                                                                  133 MHz; own checks pass
                                                                                                  but net capacitance
+R23   10972ea    cep_part  sign-off at     +1.590   0        +0.039 0        0     529,961       release 1.4 layout of the
+      (1.4)                both grades     +0.395                                                repaired RTL: SIGNOFF PASS
+                                                                                                 at both grades; records;
+                                                                                                 utilization 57.2% missed
+R23   10972ea    cep_top   record at       +1.572   0        +0.076 0        0     980,596       figures recorded at both
+      (1.4)                both grades     +0.580                                                grades for R24
+R24   7ec918c    cep_part  sign-off,       +1.590   0        +0.039 0        0     529,961       clean checkout: same
+      (1.4)                115 MHz                                                               partition hash, PASS;
+                                                                                                 stopped before the top
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================

@@ -7,52 +7,57 @@ line bytes into CEP packets and plays received packets back onto the line with a
 (`cep_top`) dispatches ingress packets by label, adds transport headers from a template SRAM on egress and holds the
 APB registers and counters.
 
-![Release 1.3: the routed partition with its spare cells alone beside the four SRAM strips, 30 clusters on the lattice of its free rows (run R21, the layout that R22 rebuilt to the hash)](runs/cep_part_spares.png)
+![Release 1.4: the routed partition, the four SRAM strips north and south of its logic (run R23, the layout that R24 rebuilt)](runs/cep_part_routed_1_4.png)
 
-![Release 1.3: the routed top with its spare cells alone beside the partitions and the template SRAM, 73 clusters in the east column and the north band, and a buffer and an inverter beside each partition's line ports in the west strip (run R21)](runs/cep_top_spares.png)
+![Release 1.4: the routed top with the four partitions, the template SRAM and the east column (run R23)](runs/cep_top_routed_1_4.png)
 
-Release 1.3 (commit de10d1e) is a full-layer revision of both levels: the release 1.1 change is folded into the
-sources, both levels are rebuilt by the one flow, and 30 clusters of spare cells in each partition and 73 at the top,
-with a buffer and an inverter beside each partition's line ports, are placed in the base layers so that a later fix
-can be made in metal alone ("Titlis-CEP plan", section "Release 1.3: full-layer revision with spare cells"). Pins,
-outline, floorplan, power grid, clock structure, constraints of both grades and the limits are those of release 1.2.
-`make signoff` in a fresh clone of that commit (run R22, "R22: release 1.3 run from a clean checkout") rebuilt both
-levels from the RTL to GDS and gave SIGNOFF PASS for the partition and the top at 115 MHz (`cep_part`, `cep_top`)
-and at 133 MHz (`cep_part_133`, `cep_top_133`), on one `final.def` per level. It then ran the project's own checks at
-both grades, which all pass but net capacitance, and built the hand-off views with an SDC for each grade, the
-spare-cell lists and the comparison with release 1.2's views, in 59 min (3,561 s) on 8 threads. Each class of path was measured
-at both grades before anything was changed (R21), and none failed, so no timing ECO was made. The project counts the
-design as signed off only when one clean run also meets both flow targets, and the net capacitance target is missed
-at both levels after three recorded attempts (see "Open items" and `signoff/pending`).
+Release 1.4 (commit 7ec918c) repairs four faults of release 1.3's RTL and changes nothing else ("Titlis-CEP design
+review", rows 39 to 42). A playing path now follows a far-end J1 that moved, with a new pointer and NDF. A path that a
+change of `cfg_long` or `cfg_vc4` drops is seen as dropped by every unit in that cycle. Only one cleared register
+stands behind the template SRAM's inputs, so a core reset can no longer send a pending template write to another
+word. H3 of a path in path AIS is all ones. Each repair has a test that fails on release 1.3's RTL: runs of the
+partition bench, and a structural check of the top's netlist for the template SRAM, which no simulation without
+delays can show. The repairs add 285 registers a partition against its 30 spare flops, so both levels were rebuilt
+from the RTL by the release 1.3 flow with its settings, constraints, pins and outline ("Titlis-CEP plan", section
+"Release 1.4: RTL repairs on a new layout"). `make signoff` in a fresh clone of that commit (run R24, "R24: release
+1.4 run from a clean checkout") rebuilt the partition to the same hash and signed it
+off at 115 MHz, and was then stopped, since the whole run would have ended after the session's time limit. The
+sign-offs of both levels at both grades were made on the development build of the same sources (run R23, "R23:
+release 1.4, first layout of the repaired RTL and its recorded figures"): SIGNOFF PASS for `cep_part`, `cep_top`,
+`cep_part_133` and `cep_top_133`, the project's own checks at both grades, and the hand-off views, whose partition
+comparison fails (below). So release 1.4 has no clean-checkout run of its top yet. The project counts the design as signed off only when one clean run
+also meets both flow targets. The net capacitance target is missed at both levels after three recorded attempts, and
+the partition's routed utilization is now 57.2% against 52% within 3 points (see "Open items" and `signoff/pending`).
 
 ## Targets
 
-Figures are from the release run R22 (commit de10d1e), on the layouts of release 1.3, which are those of R21 to the
-hash. Where the grades share a figure, the 133 MHz column says so.
+Figures are from run R23, the development build of release 1.4 (layouts 557280e306e0 and 134578949e08, the
+partition's rebuilt to the hash from a clean checkout in R24), with the whole sign-off of each level at each grade.
+Where the grades share a figure, the 133 MHz column says so.
 
 | target | required | 115 MHz grade | 133 MHz grade | from |
 |---|---|---|---|---|
-| core clock, slow corner with 5% OCV | 8.695 ns or 7.5 ns, 0.25 ns setup and 0.05 ns hold uncertainty | partition: setup WNS +1.622 ns, hold +0.070 ns; top: setup +1.355 ns, hold +0.085 ns | partition: setup +0.427 ns; top: setup +0.444 ns; hold the same | sign-off, every mode and corner |
-| crossings and resets | `set_max_delay` at most 8.0 ns or 7.5 ns, both modes | 8.0 ns, met | 7.5 ns, met (worst +0.349 ns, `rst_n` into a partition, flat) | sign-off `sdc`, `slack`; flat timing |
-| flat timing across the hierarchy | both modes, slow and fast | setup +0.849 ns (func, slow), hold +0.069 ns (shift, fast) | setup +0.349 ns (func, slow), hold +0.069 ns | `make flat-timing`, `flat-timing-133` |
+| core clock, slow corner with 5% OCV | 8.695 ns or 7.5 ns, 0.25 ns setup and 0.05 ns hold uncertainty | partition: setup WNS +1.590 ns, hold +0.039 ns; top: setup +1.572 ns, hold +0.076 ns | partition: setup +0.395 ns; top: setup +0.580 ns; hold the same | sign-off, every mode and corner |
+| crossings and resets | `set_max_delay` at most 8.0 ns or 7.5 ns, both modes | 8.0 ns, met | 7.5 ns, met | sign-off `sdc`, `slack`; flat timing |
+| flat timing across the hierarchy | both modes, slow and fast | setup +1.180 ns (func, slow), hold +0.040 ns (func, fast) | setup +0.395 ns (func, slow), hold +0.040 ns | `make flat-timing`, `flat-timing-133` |
 | line byte latency | 7 cycles for every byte | 7 on every byte of the workload (`FIGURE line_latency_cycles 7`) | 7, the bench at 7.5 ns | top bench `+test=workload` |
 | 522-byte payload with its header on `pkt_out_*` | at most 71 cycles | 71 (`FIGURE packet_cycles 71`) | 71 | top bench `+test=workload` |
-| full scan | every flop on a chain, shift at 25 MHz | 20 chains, 29,111 flops through the partitions, spare flops included; partition 4 chains, 4,838 flops | the same (shift runs at 25 MHz in both grades) | `make scan-shift-part`, `scan-shift-top` |
+| full scan | every flop on a chain, shift at 25 MHz | 20 chains, 30,251 flops through the partitions, spare flops included; partition 4 chains, 5,123 flops | the same (shift runs at 25 MHz in both grades) | `make scan-shift-part`, `scan-shift-top` |
 | four-state reset check | no X on a control output after reset | pass on the RTL of both levels and on the routed netlists (4,297 core cycles) | pass at 7.5 ns (4,329 core cycles) | `make xcheck`, `xcheck-layout`, `own-checks-133` |
-| clock gating | gated enables | 726 gates over 3,403 bits (partition), 1,852 over 8,275 (top, `SHORT_PACKETS` gated) | the same | synthesis (`tools/README.rst`) |
-| partition utilization | 52% | 54.4% routed (within the check's 3 points; 53.6% in 1.2) | the same | `make floorplan-final-part` |
-| spare cells | clusters on a 200 um rule, the sizing case within 300 um, at most 0.8 point (partition) and 1 point (top) | 30 clusters in the partition, 73 and 4 strip sets at the top; every cell within 185 um; the case within 253 um (buffer manager) and 228 um (register block); +0.77 and +0.92 point | the same | `make spare-cells-part`, `-top` |
-| outline and pins | about 4 wide by 5 tall; die area goals of 1,565,000 um2 (partition) and 8,505,000 um2 (top); the pins of release 1.2 | 2,610 x 3,228 um (0.81); 1,549,951 and 8,426,168 um2; every pin and the outline as in 1.2 | the same | sign-off `goals`, `make floorplan-final-top`, `make interface-compare` |
+| clock gating | gated enables | 759 gates over 3,553 bits (partition), 1,852 over 8,275 (top) | the same | synthesis (`tools/README.rst`) |
+| partition utilization | 52% | 57.2% routed: **missed** (listed; 54.4% in 1.3) | the same | `make floorplan-final-part` |
+| spare cells | clusters on a 200 um rule, the sizing case within 300 um, at most 0.8 point (partition) and 1 point (top) | 30 clusters in the partition, 73 and 4 strip sets at the top; every cell within 185 um; the case within 300 um at the register block and the buffer manager, not anywhere (532.7 and 572.9 um) | the same | `make spare-cells-part`, `-top` |
+| outline and pins | about 4 wide by 5 tall; die area goals of 1,565,000 um2 (partition) and 8,505,000 um2 (top); the pins of release 1.2 | 2,610 x 3,228 um (0.81); 1,549,951 and 8,426,168 um2; pins and outline as in 1.2 | the same | sign-off `goals`, `make floorplan-final-top`, `make interface-compare` |
 | channels between partitions | at most 30 um | 20 um, no cells | the same | `make floorplan-final-top` |
 | routing layers | signals Metal1 to Metal5; partition grid Metal5 and TopMetal1, top grid TopMetal2 | sign-off routing, DRC and LVS pass | the same | sign-off |
-| power, typical corner, workload | reported | 94.22 mW (partitions 18.20 mW each) | 109.18 mW (partitions 21.11 mW each) | sign-off `power` |
-| static IR drop | under 3% per rail, shared 2.0% partition and 0.9% top | summed 0.11% (VDD) and 0.13% (VSS) | summed 0.12% and 0.15% | sign-off, `make ir-budget`, `ir-budget-133` |
-| net capacitance after global route | within 5% in total, 10% on 95% of nets over 100 um | total +0.2% (partition) and -3.3% (top); 69.5% of 3,965 and 57.1% of 10,022 long nets within 10%: **missed** | the same layouts and figures | `make net-capacitance-part`, `-top` |
-| endpoints meeting the stage margin at global route also meet sign-off | every endpoint | partition: 0 misses of 14,482, largest optimism 0.706 ns; top: 0 misses of 27,175, largest optimism 0.773 ns | not repeated: a new period moves both slacks alike | `make stage-endpoints-part`, `-top` |
+| power, typical corner, workload | reported | 98.85 mW (partitions 19.43 mW each) | 114.55 mW (partitions 22.53 mW each) | sign-off `power` |
+| static IR drop | under 3% per rail, shared 2.0% partition and 0.9% top | summed 0.15% (VDD) and 0.17% (VSS) | summed 0.18% and 0.19% | sign-off, `make ir-budget`, `ir-budget-133` |
+| net capacitance after global route | within 5% in total, 10% on 95% of nets over 100 um | total +0.0% (partition) and -4.6% (top); 68.5% of 4,136 and 53.1% of 9,935 long nets within 10%: **missed** | the same layouts and figures | `make net-capacitance-part`, `-top` |
+| endpoints meeting the stage margin at global route also meet sign-off | every endpoint | partition: 0 misses of 15,370, largest optimism 1.060 ns; top: 0 misses of 27,168, largest optimism 0.932 ns | not repeated: a new period moves both slacks alike | `make stage-endpoints-part`, `-top` |
 | stage margins | derived from measured optimism | 1.18 ns at placement and after the tree, 1.07 ns at global route | the same (the layouts are 115 MHz builds) | R11, `make stage-margins` |
-| coverage and mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | partition 100%/100%, mutants 96.7%/95%; top 99.8%/99.4%, mutants 90%/95%; 6 of 6 mutants of the 1.1 lines caught | the same benches at 7.5 ns pass | sign-off, `make mutants-1-1` |
-| strict antenna deck | ratio at most 200 (220 allowed for this deck) | no gate over the allowance; worst metal ratio 194.25 (partition), 199.98 (top, merged) | the same GDS | `make antenna-strict-part`, `-top` |
-| size | 17,000 cells a partition, 13,000 at the top | 17,751 and 30,447 at synthesis, `CEP_PATHS` = 3 | the same | sign-off `size` |
+| coverage and mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | partition 100%/100%, mutants 96.7%/90%; top 99.2%/98.8%, mutants 90%/90%; 6 of 6 mutants of the 1.1 lines caught | the same benches at 7.5 ns pass | sign-off, `make mutants-1-1` |
+| strict antenna deck | ratio at most 200 (220 allowed for this deck) | no gate over the allowance; worst metal ratio 194.71 (partition), 199.74 (top, merged) | the same GDS | `make antenna-strict-part`, `-top` |
+| size | 17,000 cells a partition, 13,000 at the top | 18,406 and 30,430 at synthesis, `CEP_PATHS` = 3 | the same | sign-off `size` |
 
 Run records are in `runs/` (the table of runs lists them); each names the commit it was made from. The correlation
 record ("Titlis-CEP correlation record") holds the wire values, the net capacitance attempts, the measured optimism
@@ -111,6 +116,17 @@ check but net capacitance, and the hand-off views with both SDCs, the spare-cell
 1.2. Like the releases before it, it is not signed off by the project's own definition, since the net capacitance
 target is missed.
 
+**Release 1.4: commit 7ec918c.** It repairs four faults of release 1.3's RTL: a playing path follows a far-end J1
+that moved, a path dropped by a change of `cfg_long` or `cfg_vc4` is seen as dropped by every unit in that cycle,
+`tpl_read` and `tpl_addr` lost their clear so that a core reset cannot send a pending template write to another
+word, and H3 of a path in path AIS is all ones ("Titlis-CEP interfaces", section "Releases"). The partition bench's
+runs `rx_sts1`, `rx_vc4`, `reset_cfg`, `tx_sts1` and `tx_vc4` test the first, second and fourth, and fail on release
+1.3's RTL, and `make tpl-reset-check` fails on its netlist. The change adds 285 registers to each partition, far more
+than its 30 spare flops, so no metal-only change was possible and both levels were laid out anew by the release 1.3
+flow (R23); no ECO script or patch belongs to this release. R23 signs both levels off at both grades on the
+development build; the clean-checkout run R24 was stopped after the partition's 115 MHz sign-off, and the partition's
+hand-off comparison fails. Like the releases before it, it is not signed off by the project's own definition.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -141,8 +157,8 @@ fail) and `signoff run --only lock,design,bench` of both grade configurations wi
 mutants of the 1.1 lines on the top bench (and an unchanged line that must survive), the partition through global and
 detailed placement with its checks (unmatched constraints, unconstrained endpoints, macros, supplies, floorplan, scan
 and spare-cell targets, and their bad inputs), an equivalence proof of the placed partition against the RTL, and
-`signoff run --early` on the placed partition and on the top's netlist. The sign-off command's bench checks run side
-by side. It took 4 minutes (251 s) on 8 threads from a clean clone of commit d12aafc with an empty home folder and a bare `PATH`, with `lock` comparing the locked limits (and 260 s on 6 threads at de10d1e, beside the release run R22).
+`signoff run --early` on the placed partition and on the top's netlist, and the check of the reset clears behind the
+template SRAM on the top's netlist with its bad input. The sign-off command's bench checks run side by side. It took 4 minutes (251 s) on 8 threads from a clean clone of commit d12aafc with an empty home folder and a bare `PATH`, with `lock` comparing the locked limits (and 260 s on 6 threads at de10d1e, beside the release run R22).
 Other targets:
 
 | target | what it does |
@@ -154,6 +170,7 @@ Other targets:
 | `make own-checks-133`, `make timing-classes`, `make timing-classes-133`, `make grade-check` | flat timing, the IR budget and the reset check at 133 MHz; each level's timing by class of path at each grade; the grade's files against their sources (`make grade-bad` shows a drifted source refused) |
 | `make own-checks`, `make own-checks-quick`, `make own-checks-bad` | the own checks of "Titlis-CEP checks of our own" (flat timing, IR budget, net capacitance, stage endpoints, final floorplans, spare cells, and the strict antenna decks in the first); every bad input of the own checks |
 | `make spare-cells-part`, `make spare-cells-top`, `make spare-list-part`, `make spare-list-top`, `make pictures-spares` | the spare cells of each routed level against their rules, the spare lists for the hand-off in `build/spares/`, and a picture of each level with its spares alone; `make spare-cells-placed-part` checks the placed partition and `make spare-cells-bad` shows a broken copy refused |
+| `make tpl-reset-check`, `make tpl-reset-check-layout`, `make tpl-reset-check-bad` | the registers behind the template SRAM's enables, address, mask and data, in the top's synthesized and routed netlists: none in front of the macro and at most one behind them may have a clear; a hand-written netlist with a second reset leaf refused |
 | `make mutants-1-1` | six mutants of the lines that release 1.1 added, each of which the top testbench must fail with its own message; `make mutants-1-1-bad` shows an unchanged line reported as a survivor |
 | `make stage-margins` | each stage's setup margin from the optimism measured on both routed levels (`flow/stage_margins.tcl`) |
 | `make scan-shift-part`, `make scan-shift-top`, `make xcheck`, `make xcheck-layout` | scan shift through every chain of each level; four-state reset check of both levels' RTL and of the routed netlists |
@@ -163,21 +180,21 @@ Other targets:
 
 ## Open items
 
-- Net capacitance after global route misses its share at both levels (69.5% and 57.1% of the nets over 100 um within
-  10% on the 1.3 layouts, against 95%; totals +0.2% and -3.3% within 5%). Coupling to neighbouring wires is half or
+- Net capacitance after global route misses its share at both levels (68.5% and 53.1% of the nets over 100 um within
+  10% on the 1.4 layouts, against 95%; totals +0.0% and -4.6% within 5%). Coupling to neighbouring wires is half or
   more of the extracted capacitance and its spread per micron carries the misses. Per-layer values (R06), an estimate
   with coupling from the global router's usage (R07, not adopted) and long nets routed at twice the spacing in the
   partition (R08, kept) were tried. The top's east column cannot hold the spacing rule. So the design is not signed
   off by its own definition (`signoff/pending`, "Titlis-CEP correlation record").
 - The sizing case of the spare cells (4 flops and 30 gates within 300 um) is held at the register block (228 um) and
-  the partition's buffer manager (253 um), not anywhere in the rows: the worst points are 519 um (partition) and
-  571 um (top) from their fourth spare flop. Inside the partition's budget of 0.8 point it cannot be held everywhere,
+  the partition's buffer manager (253 um), not anywhere in the rows: the worst points are 532.7 um (partition) and
+  572.9 um (top) from their fourth spare flop on the 1.4 layouts. Inside the partition's budget of 0.8 point it cannot be held everywhere,
   since eight points of its rows need four clusters each of their own ("Titlis-CEP plan", section "Release 1.3"). The
   spare-cell check reports the figure and does not hold it.
 - The spare flops lengthened the partition's clock tree by about 55 ps. The top's hold repair then put three delay
-  cells on line nets, which the floorplan check now admits as buffers. The reset removal into a partition lost 0.14 ns
-  against release 1.2 (+0.349 ns at 133 MHz, flat), with the cause not read. The partition's largest optimism at global
-  route grew from 0.515 to 0.706 ns, 0.11 ns under what the margin allows, also not read.
+  cells on line nets, which the floorplan check now admits as buffers. The partition's largest optimism at global
+  route grew from 0.515 ns (1.2) and 0.706 ns (1.3) to 1.060 ns on the 1.4 layout, 0.01 ns under the 1.07 ns margin,
+  with the cause not read; the next layout change may miss the margin.
 - The stage margins are met, but every endpoint has more than 1.3 ns of setup slack at sign-off, so the endpoint check
   tests the margins only weakly. The placement and global-route estimates keep the platform's via resistance (a tenth
   of the kit's), whose share of the optimism was not measured.
@@ -186,12 +203,37 @@ Other targets:
   equal to the RTL at the packetizer's ports (`make mutant-proof-put-neg`). Whole-draw 0 and control 101 have no test
   and their proofs ended without an answer, and whole-draw 1 (a counter event bit without reset) has no test and its
   proof was refused or undecided, so all three stay listed survivors (R10). The six mutants of the 1.1 lines are caught
-  (`make mutants-1-1`).
+  (`make mutants-1-1`). The draws of release 1.4 (R23) left new survivors in the repaired lines, and none has a test yet
+  for want of time: at the top, whole-draw 3 (the state test of the buffer manager's candidate J1 inverted) and control
+  108 (the candidate never kept), since the top bench moves no J1; in the partition, control 91 (the learn pipeline's
+  `a_valid` inverted) and 93 (the live test of a packet in flight stuck at 1), and whole-draw 27 in the packetizer.
+  The partition's control draw is at 90% and the top's at 90%, both over the 70% asked.
+- The hand-off comparison of the partition fails at 115 MHz (R23, `make handoff`; its 133 MHz comparison did not run
+  after that): 46 of its 63 figures are
+  within bounds. Its views are up to 0.038 ns off the layout where 0.03 ns is allowed, up to 0.031 ns optimistic on
+  input setup at the slow corner and up to 0.165 ns pessimistic on outputs against sign-off. The cause was not read.
+  The top's comparison passes (66 of 66), and the views and manifest were written.
+- The partition's routed utilization is 57.2% against 52% within 3 points (`make floorplan-final-part` fails, listed
+  in `signoff/pending`). The repairs of release 1.4 add about 5% of cell area inside release 1.2's outline, which
+  this release keeps. It took 35 minutes to GDS against 7 in release 1.3.
+- The new rules have gaps that the tests do not reach. A J1 that the play-out point has already passed when its second
+  packet is learned (possible only with the fill below one payload) is dropped at the end of its place, a packet
+  learned in the cycle in which a follow starts is compared with the old J1, and a follow replaced in the last cycle of
+  its place can stay pending. No test mixes packets with the L bit or of the wrong length into a follow, and the top
+  bench has no follow of its own. The partition bench holds its 12 sign-off runs, so the two sweeps of the restarts
+  run inside `reset_cfg` (`+test=restart_long` and `restart_vc4` run them alone, outside sign-off), and the window in
+  which a byte of the left stream may still be played around a restart (8 cycles) is the bench's own choice.
+- The template reset check looks one register stage behind the macro's capture registers. That a mix of clears
+  further back can only give a stray read, and that the one cleared register (`tpl_pending`) is harmless, rests on
+  reading the RTL.
+- The bounds that the interfaces page gives for an APB access (13 `pclk` cycles without a reset, 4 after `rst_n`
+  falls) and for when a setting reaches its partition were derived from the RTL's registers, the ingress rate comes
+  from one observed run that is not among the project's records, and no test checks any of them.
 - The top is 2.3 times its planned size, and the die is 2,610 by 3,228 um instead of about 2,370 by 2,850.
 - The locked planned cell counts are twice the specification's; see `signoff/pending`.
 - The drops are static, at the typical corner, with ideal supplies over every top strap.
 - The top's own timing reads the partitions through their views, which were optimistic against flat timing by up to
-  21 ps on hold in release 1.2 (R15); that comparison was not repeated on the 1.3 layouts. Flat timing runs with every
+  21 ps on hold in release 1.2 (R15); that comparison was not repeated on the 1.3 or 1.4 layouts. Flat timing runs with every
   sign-off at both grades.
 - The 1.1 ECO's figures (cells added, nets rerouted) and the timing ECO stage that release 1.2's plan described are
   history: release 1.3 needed no timing ECO, so that stage was never built and its refusals never shown.
