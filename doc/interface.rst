@@ -307,7 +307,8 @@ The fill is the number of bytes from the play-out point to the end of the furthe
 path plays path AIS until the fill reaches ``cfg_centre`` and a J1 position is known from the structure
 pointer in the header of a packet that is written. Play-out then begins at the first J1 byte at or after the play-out
 point, and bytes before that J1 are skipped. While it skips, the path plays path AIS and the point moves one byte
-every 2 ``clk`` cycles. While no J1 is known, the oldest bytes are skipped to hold the fill at the centre. For a VC-4 the J1 is played
+every 2 ``clk`` cycles. A skip never takes the fill below one payload, except for a waiting path that three late or
+too-early packets start at once. While no J1 is known, the oldest bytes are skipped to hold the fill at the centre. For a VC-4 the J1 is played
 at the first byte of a three-byte group. The J1
 is played at the next SPE position of the line output. The pointer value is that position's offset, and the next
 H1 and H2 carry it with NDF enabled; later frames carry it with a normal NDF. Each later SPE byte is played in turn.
