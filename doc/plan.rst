@@ -474,6 +474,9 @@ top testbench, resets                                   each reset alone in mid-
                                                         first cycle after it ends, accesses in core reset
 top testbench, ``+test=disable``                        a path disabled around the first word of a packet,
                                                         which leaves whole or not at all
+top testbench, ``+test=follow``                         the far end moves J1 on all four lines (two VC-4 and
+                                                        six STS-1 paths); each line output follows it once,
+                                                        with one pointer with NDF enabled
 scan shift simulation                                   a pattern through every chain
 four-state simulation                                   no control output unknown after reset
 flat timing across the hierarchy                        both levels together at both corners
