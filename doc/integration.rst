@@ -22,8 +22,48 @@ two grades" gives what differs between the grades.
 
 Release 1.3 rebuilds both levels with the 1.1 change folded into the sources and spare cells in the base layers, and
 keeps the pins, outline and constraints of release 1.2. Section "Release 1.3" gives what changes for the chip and the
-figures of its release run R22. It is the release to integrate; the sections after it keep the figures of the
-releases they name.
+figures of its release run R22. Release 1.4 repairs four faults of the RTL and lays both levels out anew with the
+same flow, pins, outline and constraints (section "Release 1.4"). It is the release to integrate; the sections after
+it keep the figures of the releases they name.
+
+Release 1.4
+===========
+
+At the pins nothing changes: ``make handoff`` finds the outline and every pin of both levels as in release 1.2 (R23).
+The behaviour changes in the four rules that "Titlis-CEP interfaces", section "Releases", names: a playing path
+follows a far-end J1 that moved, a path dropped by a change of ``cfg_long`` or ``cfg_vc4`` plays nothing of the old
+stream in that cycle, a core reset cannot send a pending template write to another word, and H3 of a path in path AIS
+is all ones. Each partition has 285 more registers; the scan chains hold 30,251 flops at the top and 5,123 in each
+partition, in the same 20 and 4 chains.
+
+The layouts are known by the SHA-256 of their ``final.def``: 557280e306e0 (partition) and 134578949e08 (top). The
+development build (R23) and ``make signoff`` from a clean checkout (R25) made the same files. Figures from R23's
+sign-offs, which R25 repeated within the recorded bounds:
+
+=================================== ====================================== ======================================
+figure                              115 MHz grade                          133 MHz grade
+=================================== ====================================== ======================================
+setup WNS, top / partition / flat   +1.572 / +1.590 / +1.180 ns            +0.580 / +0.395 / +0.395 ns
+hold WNS, top / partition / flat    +0.076 / +0.039 / +0.040 ns            the same
+power, typical, workload            98.85 mW (each partition 19.43 mW)     114.55 mW (each partition 22.53 mW)
+static drop, summed, VDD / VSS      0.15% / 0.17%                          0.18% / 0.19%
+cell area, top / partition          980,596 / 529,961 um2                  the same
+=================================== ====================================== ======================================
+
+The partition's views are off its layout at the slow corner by up to 0.038 ns, where the hand-off comparison allows
+0.03 ns (46 of its 63 figures within bounds; the top's 66 of 66). Every clocked figure moves the same way: input setup
+slack up to 0.032 ns larger than on the layout and hold up to 0.035 ns smaller, output setup slack up to 0.038 ns
+smaller and hold up to 0.032 ns larger, as if the view's clock came about 33 ps late. The cause is the partition's
+``clk`` net. It runs from the pin on the east edge (2,040, 380) to the root buffer of the tree (``clkbuf_0_clk``, at
+1,114, 457), 0.120 pF of wire behind its resistance, and the view gives the pin that whole capacitance as a lumped
+0.137 pF, so a cell that drives the pin is slower against the view than against the wire. With the driving cell of
+the hand-off SDC replaced by a 0.124 ns transition at the pin, view and layout agree within 3 ps on 18 of the 20
+slow-corner port figures (``cfg_enable[0]`` then moves to 0.041 ns off). At the top, the last buffer of the top's tree drives
+each partition's ``clk`` pin and is timed against the same lumped load, so by the same mechanism the top's own timing
+would take the partitions' inputs as optimistic on setup and their outputs as optimistic on hold by a similar amount;
+that was not measured on release 1.4. Flat timing, which reads the partition's netlist and parasitics, passes with
++1.180 ns setup and +0.040 ns hold. A clock buffer beside the partition's ``clk`` pin
+would make the pin's load small; that needs a new layout and is not in release 1.4.
 
 Release 1.3
 ===========

@@ -144,4 +144,8 @@ R23   10972ea    cep_top   record at       +1.572   0        +0.076 0        0  
 R24   7ec918c    cep_part  sign-off,       +1.590   0        +0.039 0        0     529,961       clean checkout: same
       (1.4)                115 MHz                                                               partition hash, PASS;
                                                                                                  stopped before the top
+R26   e53f537    both      bench,          \-       \-       \-     \-       \-    \-            mutants: partition 96.7% /
+                           coverage,                                                             95%, top 90% / 95%; top
+                           mutants                                                               3, 108 and partition 93
+                                                                                                 caught; 27, 91 stay
 ===== ========== ========= =============== ======== ======== ====== ======== ===== ============= ==========================
