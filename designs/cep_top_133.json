@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=resets",
       "+test=disable",
-      "+test=drops"
+      "+test=drops",
+      "+test=follow"
     ]
   },
   "spec": "doc/interface.rst",
