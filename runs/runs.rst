@@ -144,6 +144,11 @@ R23   10972ea    cep_top   record at       +1.572   0        +0.076 0        0  
 R24   7ec918c    cep_part  sign-off,       +1.590   0        +0.039 0        0     529,961       clean checkout: same
       (1.4)                115 MHz                                                               partition hash, PASS;
                                                                                                  stopped before the top
+R25   96557e1    both      make signoff,   +1.572   0        +0.039 0        0     529,961 part  clean checkout: both
+      (1.4)                both grades     +0.395                                  980,596 top   hashes as R23, 4 x
+                                                                                                 SIGNOFF PASS; own checks
+                                                                                                 as R23; hand-off part
+                                                                                                 46/63
 R26   e53f537    both      bench,          \-       \-       \-     \-       \-    \-            mutants: partition 96.7% /
                            coverage,                                                             95%, top 90% / 95%; top
                            mutants                                                               3, 108 and partition 93

@@ -7,7 +7,7 @@ line bytes into CEP packets and plays received packets back onto the line with a
 (`cep_top`) dispatches ingress packets by label, adds transport headers from a template SRAM on egress and holds the
 APB registers and counters.
 
-![Release 1.4: the routed partition, the four SRAM strips north and south of its logic (run R23, the layout that R24 rebuilt)](runs/cep_part_routed_1_4.png)
+![Release 1.4: the routed partition, the four SRAM strips north and south of its logic (run R23, the layout that R25 rebuilt)](runs/cep_part_routed_1_4.png)
 
 ![Release 1.4: the routed top with the four partitions, the template SRAM and the east column (run R23)](runs/cep_top_routed_1_4.png)
 
@@ -19,20 +19,20 @@ word. H3 of a path in path AIS is all ones. Each repair has a test that fails on
 partition bench, and a structural check of the top's netlist for the template SRAM, which no simulation without
 delays can show. The repairs add 285 registers a partition against its 30 spare flops, so both levels were rebuilt
 from the RTL by the release 1.3 flow with its settings, constraints, pins and outline ("Titlis-CEP plan", section
-"Release 1.4: RTL repairs on a new layout"). `make signoff` in a fresh clone of that commit (run R24, "R24: release
-1.4 run from a clean checkout") rebuilt the partition to the same hash and signed it
-off at 115 MHz, and was then stopped, since the whole run would have ended after the session's time limit. The
-sign-offs of both levels at both grades were made on the development build of the same sources (run R23, "R23:
-release 1.4, first layout of the repaired RTL and its recorded figures"): SIGNOFF PASS for `cep_part`, `cep_top`,
-`cep_part_133` and `cep_top_133`, the project's own checks at both grades, and the hand-off views, whose partition
-comparison fails (below). So release 1.4 has no clean-checkout run of its top yet. The project counts the design as signed off only when one clean run
+"Release 1.4: RTL repairs on a new layout"). `make signoff` in a fresh clone of commit 96557e1, whose sources, flow
+and constraints are those of 7ec918c (run R25, "R25: release 1.4 from a clean checkout"), rebuilt both levels to the
+hashes of the development build (run R23) and gave SIGNOFF PASS for `cep_part`, `cep_part_133`, `cep_top` and
+`cep_top_133` with the figures of R23, the project's own checks at both grades with R23's results, and the hand-off
+views, whose partition comparison fails (below). The project counts the design as signed off only when one clean run
 also meets both flow targets. The net capacitance target is missed at both levels after three recorded attempts, and
 the partition's routed utilization is now 57.2% against 52% within 3 points (see "Open items" and `signoff/pending`).
 
 ## Targets
 
-Figures are from run R23, the development build of release 1.4 (layouts 557280e306e0 and 134578949e08, the
-partition's rebuilt to the hash from a clean checkout in R24), with the whole sign-off of each level at each grade.
+Figures are from run R23, the development build of release 1.4 (layouts 557280e306e0 and 134578949e08), with the
+whole sign-off of each level at each grade; the clean-checkout run R25 rebuilt both layouts to the same hashes and its
+sign-offs passed with every recorded figure within the sign-off command's bounds. Coverage and mutants are from R26,
+the benches of commit e53f537.
 Where the grades share a figure, the 133 MHz column says so.
 
 | target | required | 115 MHz grade | 133 MHz grade | from |
@@ -55,7 +55,7 @@ Where the grades share a figure, the 133 MHz column says so.
 | net capacitance after global route | within 5% in total, 10% on 95% of nets over 100 um | total +0.0% (partition) and -4.6% (top); 68.5% of 4,136 and 53.1% of 9,935 long nets within 10%: **missed** | the same layouts and figures | `make net-capacitance-part`, `-top` |
 | endpoints meeting the stage margin at global route also meet sign-off | every endpoint | partition: 0 misses of 15,370, largest optimism 1.060 ns; top: 0 misses of 27,168, largest optimism 0.932 ns | not repeated: a new period moves both slacks alike | `make stage-endpoints-part`, `-top` |
 | stage margins | derived from measured optimism | 1.18 ns at placement and after the tree, 1.07 ns at global route | the same (the layouts are 115 MHz builds) | R11, `make stage-margins` |
-| coverage and mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | partition 100%/100%, mutants 96.7%/90%; top 99.2%/98.8%, mutants 90%/90%; 6 of 6 mutants of the 1.1 lines caught | the same benches at 7.5 ns pass | sign-off, `make mutants-1-1` |
+| coverage and mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | partition 100%/100%, mutants 96.7%/95%; top 99.8%/99.4%, mutants 90%/95%; 6 of 6 mutants of the 1.1 lines caught | the same benches at 7.5 ns pass | sign-off, `make mutants-1-1` |
 | strict antenna deck | ratio at most 200 (220 allowed for this deck) | no gate over the allowance; worst metal ratio 194.71 (partition), 199.74 (top, merged) | the same GDS | `make antenna-strict-part`, `-top` |
 | size | 17,000 cells a partition, 13,000 at the top | 18,406 and 30,430 at synthesis, `CEP_PATHS` = 3 | the same | sign-off `size` |
 
@@ -124,8 +124,11 @@ runs `rx_sts1`, `rx_vc4`, `reset_cfg`, `tx_sts1` and `tx_vc4` test the first, se
 1.3's RTL, and `make tpl-reset-check` fails on its netlist. The change adds 285 registers to each partition, far more
 than its 30 spare flops, so no metal-only change was possible and both levels were laid out anew by the release 1.3
 flow (R23); no ECO script or patch belongs to this release. R23 signs both levels off at both grades on the
-development build; the clean-checkout run R24 was stopped after the partition's 115 MHz sign-off, and the partition's
-hand-off comparison fails. Like the releases before it, it is not signed off by the project's own definition.
+development build. The clean-checkout run R24 was stopped after the partition's 115 MHz sign-off; R25, from commit
+96557e1 (only documents and records differ from 7ec918c), rebuilt both levels to R23's hashes and signed both off at
+both grades, with the own checks and the hand-off views as in R23. The partition's hand-off comparison fails, for a cause now read (below). Later
+commits add bench checks for the mutants that survived in the repaired lines (R26) and change no source, flow or
+constraint. Like the releases before it, it is not signed off by the project's own definition.
 
 ## Layout of the repository
 
@@ -158,7 +161,7 @@ mutants of the 1.1 lines on the top bench (and an unchanged line that must survi
 detailed placement with its checks (unmatched constraints, unconstrained endpoints, macros, supplies, floorplan, scan
 and spare-cell targets, and their bad inputs), an equivalence proof of the placed partition against the RTL, and
 `signoff run --early` on the placed partition and on the top's netlist, and the check of the reset clears behind the
-template SRAM on the top's netlist with its bad input. The sign-off command's bench checks run side by side. It took 4 minutes (251 s) on 8 threads from a clean clone of commit d12aafc with an empty home folder and a bare `PATH`, with `lock` comparing the locked limits (and 260 s on 6 threads at de10d1e, beside the release run R22).
+template SRAM on the top's netlist with its bad input. The sign-off command's bench checks run side by side. It took 4 minutes (251 s) on 8 threads from a clean clone of commit d12aafc with an empty home folder and a bare `PATH`, with `lock` comparing the locked limits (260 s on 6 threads at de10d1e, beside the release run R22, and 16 minutes at 64bc374, with the top bench's twelve runs, beside the last hour of R25).
 Other targets:
 
 | target | what it does |
@@ -199,28 +202,42 @@ Other targets:
   tests the margins only weakly. The placement and global-route estimates keep the platform's via resistance (a tenth
   of the kit's), whose share of the optimism was not measured.
 - Mutants of the top: the bench catches 27 of the whole draw's 30 and 19 of the control draw's 20, on 1.0 (R12), on
-  the patched 1.1 sources (R14 to R19) and on the folded sources (R21, R22). Of the survivors, whole-draw 18 is proved
-  equal to the RTL at the packetizer's ports (`make mutant-proof-put-neg`). Whole-draw 0 and control 101 have no test
-  and their proofs ended without an answer, and whole-draw 1 (a counter event bit without reset) has no test and its
-  proof was refused or undecided, so all three stay listed survivors (R10). The six mutants of the 1.1 lines are caught
-  (`make mutants-1-1`). The draws of release 1.4 (R23) left new survivors in the repaired lines, and none has a test yet
-  for want of time: at the top, whole-draw 3 (the state test of the buffer manager's candidate J1 inverted) and control
-  108 (the candidate never kept), since the top bench moves no J1; in the partition, control 91 (the learn pipeline's
-  `a_valid` inverted) and 93 (the live test of a packet in flight stuck at 1), and whole-draw 27 in the packetizer.
-  The partition's control draw is at 90% and the top's at 90%, both over the 70% asked.
+  the patched 1.1 sources (R14 to R19), on the folded sources (R21, R22) and on release 1.4 with the follow run (R26).
+  Of the survivors, whole-draw 18 is proved equal to the RTL at the packetizer's ports (`make mutant-proof-put-neg`).
+  Whole-draw 0 and control 101 have no test and their proofs ended without an answer, and whole-draw 1 (a counter
+  event bit without reset) has no test and its proof was refused or undecided, so all three stay listed survivors
+  (R10). The six mutants of the 1.1 lines are caught (`make mutants-1-1`). Of the survivors that R23's draws left in
+  the repaired lines, the top's whole-draw 3 and control 108 are caught by the top bench's `follow` run and the
+  partition's control 93 by `reset_cfg` (R26). Two partition survivors stay: whole-draw 27 in the packetizer differs
+  from the RTL only while the sending slot names a path 3, which a probe outside the project's checks (not committed)
+  proved unreachable from reset, and control 91 in the depacketizer's learn pipeline, for which a sweep of `cfg_vc4`
+  changes around a header found no difference at the ports and an equivalence proof had no answer (R26). Neither has
+  a committed proof.
+- The top bench's twelve runs took 67 s in all in R26 (71 s for the eleven runs of the release commit in R25, on the
+  same loaded machine), over the sign-off command's advice of 40 s, which makes its gate-level and mutant checks slow.
+  The runs were not shortened.
 - The hand-off comparison of the partition fails at 115 MHz (R23, `make handoff`; its 133 MHz comparison did not run
-  after that): 46 of its 63 figures are
-  within bounds. Its views are up to 0.038 ns off the layout where 0.03 ns is allowed, up to 0.031 ns optimistic on
-  input setup at the slow corner and up to 0.165 ns pessimistic on outputs against sign-off. The cause was not read.
-  The top's comparison passes (66 of 66), and the views and manifest were written.
+  after that): 46 of its 63 figures are within bounds, all 17 misses at the slow corner, where the views are up to
+  0.038 ns off the layout against 0.03 ns allowed. The cause was read on R25's layout (the same files): the
+  partition's `clk` net runs 926 um from its pin to the tree's root buffer, and the view gives the pin that wire's
+  0.137 pF as a lumped load, so a cell driving the pin is slower against the view and every clocked arc lands about
+  33 ps late. With the driving cell replaced by a transition at the pin, view and layout agree within 3 ps on 18 of the
+  20 port figures ("Titlis-CEP integration notes", section "Release 1.4"). A clock buffer beside the pin would cure it
+  and needs a new layout. The top's comparison passes (66 of 66), and the views and manifest were written.
+- The partition took 92 minutes to GDS in R25, 89 of them in detailed routing, against 35 minutes in R24 on an
+  earlier machine of the same kind, for the same `final.def`. The global route gives up the long nets' spacing rule on 3,044 of its 3,697 nets and leaves 2 gcell edges 2
+  tracks over; the detailed router then restarts its last iteration 16 times on 7 to 12 Metal5 spacing violations
+  along the south edges of the north SRAMs before it closes. It did close, to the same `final.def`, so the layout
+  repeats, but the next change to the partition may not route.
 - The partition's routed utilization is 57.2% against 52% within 3 points (`make floorplan-final-part` fails, listed
   in `signoff/pending`). The repairs of release 1.4 add about 5% of cell area inside release 1.2's outline, which
-  this release keeps. It took 35 minutes to GDS against 7 in release 1.3.
+  this release keeps. It took 35 minutes to GDS in R24 and 92 in R25 (below), against 7 in release 1.3.
 - The new rules have gaps that the tests do not reach. A J1 that the play-out point has already passed when its second
   packet is learned (possible only with the fill below one payload) is dropped at the end of its place, a packet
   learned in the cycle in which a follow starts is compared with the old J1, and a follow replaced in the last cycle of
-  its place can stay pending. No test mixes packets with the L bit or of the wrong length into a follow, and the top
-  bench has no follow of its own. The partition bench holds its 12 sign-off runs, so the two sweeps of the restarts
+  its place can stay pending. No test mixes packets with the L bit or of the wrong length into a follow. The top
+  bench's follow has no justification during it, never moves J1 back or replaces a waiting J1, and gives partitions 0
+  and 1 only a VC-4 follow and partitions 2 and 3 only STS-1 follows. The partition bench holds its 12 sign-off runs, so the two sweeps of the restarts
   run inside `reset_cfg` (`+test=restart_long` and `restart_vc4` run them alone, outside sign-off), and the window in
   which a byte of the left stream may still be played around a restart (8 cycles) is the bench's own choice.
 - The template reset check looks one register stage behind the macro's capture registers. That a mix of clears
@@ -237,10 +254,11 @@ Other targets:
   sign-off at both grades.
 - The 1.1 ECO's figures (cells added, nets rerouted) and the timing ECO stage that release 1.2's plan described are
   history: release 1.3 needed no timing ECO, so that stage was never built and its refusals never shown.
-- `make signoff` does not run the bad inputs of the own checks and of the hand-off. They ran after R22 on its build, in
-  the same clone moved to commit 3845a34, and each was refused (R22's record). Two of them had first failed to be bad
-  enough on the 1.3 layouts (the ECO stage's broken partition met setup and hold, and the spare-cell break found no
-  placed partition in a release build); both were mended after de10d1e, so the release commit's own copies of those
-  two targets are the older ones.
-- Commits after de10d1e change only the bad-input targets (`scripts/eco_break.tcl`, and their recipes in `flow/eco.mk`
-  and `scripts/checks.mk`), pictures and documents; every step that `make signoff` runs is as in de10d1e.
+- `make signoff` does not run the bad inputs of the own checks and of the hand-off. On R25's build they were run
+  after it, in the same clone, and two failed to run through (R25's record). `flat-timing-bad` times the top's placed
+  netlist, which `make signoff` does not build; after `make place-top` it refused its bad input. `eco-stage-bad` is
+  not passed on the 1.4 layout: the ECO stage mended the broken copy of the partition (setup -4.010 to +0.443 ns, hold
+  and fan-out too, final checks passed) but left one of the eight slowed cells unchanged, where the target asks a
+  change on each, so its last step (the stage endpoint check refusing the ECO's result) did not run. The target was
+  not changed. Every other bad input was refused (nine of the own checks', the simulation checks' and the
+  hand-off's).
