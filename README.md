@@ -216,8 +216,8 @@ Other targets:
 - The top bench's twelve runs took 67 s in all in R26 (71 s for the eleven runs of the release commit in R25, on the
   same loaded machine), over the sign-off command's advice of 40 s, which makes its gate-level and mutant checks slow.
   The runs were not shortened.
-- The hand-off comparison of the partition fails at 115 MHz (R23, `make handoff`; its 133 MHz comparison did not run
-  after that): 46 of its 63 figures are within bounds, all 17 misses at the slow corner, where the views are up to
+- The hand-off comparison of the partition fails at both grades (`make handoff`, R23 at 115 MHz, R25 at both): 46 of
+  its 63 figures are within bounds, all 17 misses at the slow corner, where the views are up to
   0.038 ns off the layout against 0.03 ns allowed. The cause was read on R25's layout (the same files): the
   partition's `clk` net runs 926 um from its pin to the tree's root buffer, and the view gives the pin that wire's
   0.137 pF as a lumped load, so a cell driving the pin is slower against the view and every clocked arc lands about
@@ -231,7 +231,7 @@ Other targets:
   repeats, but the next change to the partition may not route.
 - The partition's routed utilization is 57.2% against 52% within 3 points (`make floorplan-final-part` fails, listed
   in `signoff/pending`). The repairs of release 1.4 add about 5% of cell area inside release 1.2's outline, which
-  this release keeps. It took 35 minutes to GDS in R24 and 92 in R25 (below), against 7 in release 1.3.
+  this release keeps. It took 35 minutes to GDS in R24 and 92 in R25 (above), against 7 in release 1.3.
 - The new rules have gaps that the tests do not reach. A J1 that the play-out point has already passed when its second
   packet is learned (possible only with the fill below one payload) is dropped at the end of its place, a packet
   learned in the cycle in which a follow starts is compared with the old J1, and a follow replaced in the last cycle of
